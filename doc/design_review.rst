@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Each row gives the failing case, its severity, the
+fix that went into the specification, and the test or run that covers it.
+Bench runs are named by their plusargs; ``check_adaptation`` is the model's own
+long adaptation run.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A frame's last symbols stayed in the pipeline until the next frame was
+       released, which never happens if the link goes idle or the next frame
+       is a dummy.
+     - serious
+     - The datapath steps on zero padding after a frame's last sample until its
+       last symbol is in the egress FIFO. The model pads the same way. The
+       interface document bounds the drain at 600 cycles.
+     - ``+test=drain``
+   * - 2
+     - With the header dropped, a frame's first FFE windows held the previous
+       frame's samples, and b1 to b3 subtracted its decisions.
+     - serious
+     - The last ``K`` header samples are kept as context words. The decision
+       history is cleared at each frame start.
+     - ``+test=mixed``, ``+test=workload``
+   * - 3
+     - Copy-in replaced the centroids but the tap-one table kept the old
+       MODCOD's products for up to 32 symbols.
+     - serious
+     - Full refresh of all 32 entries in the frame change, and a refresh of the
+       decided entry after each decision.
+     - ``+test=mixed`` (MODCOD change with non-zero b1)
+   * - 4
+     - Ring writes and ``cr_hold``/``cr_freeze`` took effect at a cycle, so the
+       output depended on stalls.
+     - serious
+     - Settings apply from shadows in the frame change, with the frame number
+       in FRAME. Hold and freeze are sampled at each strobe and govern symbol
+       ``n + 4``.
+     - ``+test=mixed +seed=1`` and ``+seed=2`` against one expected stream
+   * - 5
+     - A ring write to the running MODCOD's centroids was overwritten by that
+       frame's write-back.
+     - serious
+     - Write-back skips entries written by the ring during the frame.
+     - ``+test=ring +seed=3``
+   * - 6
+     - No frame-change time existed at the slicer, so write-back, copy-in,
+       thresholds and refresh had no slot.
+     - serious
+     - A frame-change sequence of about 100 cycles with the datapath held, inside
+       the 180 header cycles; ``T_mc`` derived from the delay-line capacity.
+     - ``+test=workload``, ``+test=backpressure +seed=4``
+   * - 7
+     - MODCODs paired by order only: one lost or extra MODCOD shifted every
+       later frame.
+     - serious
+     - Pairing by time with ``T_mc = 320``; others dropped and counted, a frame
+       whose window passes is discarded and counted.
+     - ``+test=frame_errors``, ``+test=reset_clk +seed=5``
+   * - 8
+     - The sky130 SRAM model drives X after each edge, so a capture two cycles
+       after a read took X on the reference netlist.
+     - serious
+     - Wrapper contract: read data held until the next read. The sky130
+       wrapper registers the word after each read.
+     - sky130 reference netlist against the IHP netlist on the workload
+   * - 9
+     - The plan's cell budget exceeded 32,000 at every tap count.
+     - serious
+     - ``FFE_TAPS`` is set from the first synthesis count by unit.
+     - first-synthesis record in runs/
+   * - 10
+     - The 350 x 350 um loop region held 84% to 99% of its area in loop cells.
+     - serious
+     - Loop region of about 420 x 420 um.
+     - placement run: region density and loop slack
+   * - 11
+     - An odd payload put the next frame in bank 1.
+     - minor
+     - Every frame starts in bank 0; an odd payload is padded (see case 2
+       below).
+     - ``+test=frame_errors``
+   * - 12
+     - ``rst_n`` falling just before an edge during write-back could write a
+       stray word.
+     - minor
+     - Registers that drive SRAM pins, and the logic that feeds them, take a
+       fully synchronous reset (see case 3 below).
+     - ``+test=reset_clk +seed=5``
+   * - 13
+     - ``cr_strobe`` held for a whole symbol step would be integrated twice.
+     - minor
+     - One-cycle strobe per symbol; each symbol enters the egress FIFO once.
+     - bench assertion in every run
+   * - 14
+     - ``cr_freeze`` rising during write-back left a slot half old, half new.
+     - minor
+     - Write-back is all or none, decided at the frame's last strobe.
+     - ``+test=carrier``
+   * - 15
+     - A throughput figure over the whole run can never reach 2.0 because
+       header symbols are dropped.
+     - minor
+     - The figure is per frame, first to last symbol; the whole-run rate is
+       printed beside it.
+     - ``+test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A fixed centre tap does not stop the gain from collapsing while the
+       centroids follow, because the error power is jointly quadratic in taps
+       and centroids.
+     - serious
+     - The LMS error is taken against the fixed ideal point of the MODCOD; the
+       tracked centroids keep the thresholds and the feedback terms.
+     - ``check_adaptation`` (gain and symbol errors over a long run)
+   * - 2
+     - An odd payload cannot be discarded, because its parity is known only at
+       ``smp_eof``, after most of it has been sent.
+     - serious
+     - The frame is padded with one zero sample, sent with ``sym_last``, its
+       write-back is skipped and it is counted as malformed.
+     - ``+test=frame_errors``
+   * - 3
+     - ``rst_n`` asserted during write-back clears sources asynchronously while
+       the SRAM pin registers still load, so a corrupt word can be written.
+     - serious
+     - The SRAM pin registers and all logic feeding them take a fully
+       synchronous reset, timed as data. The table is also initialized again
+       after every ``rst_n``.
+     - ``+test=reset_clk +seed=5`` (table read after reset); the race itself is
+       not visible in zero-delay simulation
+   * - 4
+     - Resetting the ring domain alone can make the ``clk`` side sample a
+       partly cleared address.
+     - serious
+     - Address, data and command registers of each crossing have no reset and
+       change only after the other side has finished or abandoned the
+       transfer.
+     - ``+test=reset_ring +seed=6`` (reset in each cycle of a transfer)
+   * - 5
+     - With short frames, one lost MODCOD shifts the pairing of every later
+       frame.
+     - serious
+     - ``smp_ready`` is low for a header's sample 179 while an earlier frame
+       still waits for its MODCOD.
+     - ``+test=short_frames``
+   * - 6
+     - The tap-one entry cannot be refreshed before the next symbol selects it.
+     - serious
+     - The specification fixes the lags: the refresh by ``d(n)`` is first
+       selectable for ``d(n + 3)``, and the centroid versions in the b2 and b3
+       terms are stated.
+     - every bench run compares each symbol with the model

@@ -1,0 +1,420 @@
+Spey-DFE specification
+======================
+
+Spey-DFE is the decision-feedback equalizer of the 32APSK ground-terminal
+demodulator. It is one flat hardened block, ``spey_dfe``, on IHP SG13G2. It
+takes T/2 samples from timing recovery, holds each frame's payload until frame
+sync returns the frame's MODCOD, equalizes the payload and hands soft symbols to
+the demapper. The main clock ``clk`` runs at 140 MHz and the block issues one
+symbol every two cycles, so the grade is 70 Mbaud. The same RTL, with the sky130
+memory and clock-gate wrappers, is synthesized for sky130hd at 90 MHz as the
+reference of the shipping part.
+
+The ports, registers, ring packets and the outcome of every collision are in
+the interface document. This document states the function, bit for bit, and
+derives the sizes and margins of the implementation.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* -> ingress -> header_wait (u_dl_bank0/1) -> ffe -> volterra -> dfe_loop -> egress -> sym_*
+                          ^ mc_*                               ^   |  ^      |
+                          |                          dfe_terms |   |  | lms  +-> carrier_port -> cr_*
+                          |                     centroid_store (u_ct_bank0..3)
+   ring_* -> ring_node -> ring_sync (settings, status, table access)
+
+- ``ingress`` registers the sample link, finds frame boundaries, drops the
+  header except its last ``K`` samples (the context words), and writes the
+  context and payload into the delay line with their flags.
+- ``header_wait`` holds the delay line (512 samples in two banks, payload sample
+  ``k`` in bank ``k mod 2``), the frame table, the MODCOD pairing and the frame
+  release.
+- ``eq_core`` holds the symbol datapath and its step control: ``ffe``,
+  ``volterra``, ``dfe_loop`` with the ``slicer`` and the tap-one table,
+  ``dfe_terms``, ``centroid_store``, ``lms`` and ``carrier_port``.
+- ``egress`` is a four-entry output FIFO with the soft-symbol registers.
+- ``ring_node`` (on ``ring_clk``) and ``ring_sync`` carry configuration, status
+  and centroid-table accesses between the ring and ``clk``.
+
+Arithmetic conventions
+----------------------
+
+All values are two's-complement integers. A complex value has an I and a Q part
+of the same width, and every operation acts on both parts unless stated.
+
+==================  ==============================================================
+notation            meaning
+==================  ==============================================================
+``sat(x, w)``       clamp ``x`` to ``[-2^(w-1), 2^(w-1) - 1]``
+``rsh(x, s)``       ``floor(x / 2^s)``, the arithmetic right shift
+``rnd(x, s)``       ``floor((x + 2^(s-1)) / 2^s)``, round half up
+``a * b``           complex product, exact: ``(ai bi - aq bq) + j (ai bq + aq bi)``
+``conj(a)``         ``ai - j aq``
+``|a|2``            ``ai^2 + aq^2``, exact
+==================  ==============================================================
+
+Scales:
+
+- A sample ``s`` is 10 bits, one LSB of the sample link.
+- ``x``, ``y``, ``z``, centroids ``c``, ideal points ``a`` and the tap-one
+  entries are 16 bits with an LSB of 1/8 sample LSB (the soft-symbol scale).
+- FFE taps ``w`` are 12 bits with value ``w / 1024``. The DFE taps ``b1`` to
+  ``b3`` and the Volterra coefficients ``v0``, ``v1`` are 12 bits with value
+  ``/ 2048``.
+- The outer ring of every constellation sits at radius 3200 (400 sample LSBs),
+  which the AGC ahead of the block maintains.
+
+Frames and symbols
+------------------
+
+A frame on the sample link starts with ``smp_sof`` on its first header sample.
+The header is 90 symbols (samples 0 to 179). The payload runs from sample 180
+to the sample marked ``smp_eof``. ``L`` is the number of payload samples.
+
+- ``smp_eof`` on a header sample: the frame is discarded and counted as
+  malformed.
+- ``smp_sof`` before the payload has seen ``smp_eof``: the running frame ends on
+  the sample before, as if that sample had carried ``smp_eof``, and is counted as
+  malformed. The new frame starts normally.
+- Odd ``L``: one zero sample is appended, so the frame has ``(L + 1) / 2``
+  symbols. Its last symbol carries ``sym_last`` as usual. The frame's write-back
+  is skipped and the frame is counted as malformed. The parity is known only at
+  ``smp_eof``, long after output has begun, so the frame cannot be discarded.
+- Samples outside a frame (after ``smp_eof``, before the next ``smp_sof``) are
+  accepted and dropped.
+
+The context is the last ``K`` header samples, where ``K`` is ``FFE_TAPS``
+rounded up to even. They are written ahead of the payload and flagged, so
+every frame starts in bank 0.
+
+The frame's symbols are ``n = 0 .. S-1`` with ``S = ceil(L / 2)``. Symbol ``n``
+is centred on payload sample ``p(2n)``. Payload index ``-K .. -1`` names the
+context words (``p(-1)`` is header sample 179), and indices ``L`` and above are
+zero (padding).
+
+MODCOD table
+------------
+
+Frame sync returns one MODCOD per frame on ``mc_modcod``. The numbering is the
+one of ETSI EN 302 307-1, section 5.5.2.2. The ring ratios are those of its
+sections 5.4.3 and 5.4.4 (Tables 9 and 10), applied to an outer radius of 3200.
+
+=========  ===========  =======  =====================  ==========================
+MODCOD     type         points   rings (inner first)    radii R0, R1, R2
+=========  ===========  =======  =====================  ==========================
+0          dummy        none     discards the frame
+1 - 11     QPSK         4        4                      3200
+12 - 17    8PSK         8        8                      3200
+18         16APSK 2/3   16       4 + 12                 1016, 3200
+19         16APSK 3/4   16       4 + 12                 1123, 3200
+20         16APSK 4/5   16       4 + 12                 1164, 3200
+21         16APSK 5/6   16       4 + 12                 1185, 3200
+22         16APSK 8/9   16       4 + 12                 1231, 3200
+23         16APSK 9/10  16       4 + 12                 1245, 3200
+24         32APSK 3/4   32       4 + 12 + 16            607, 1724, 3200
+25         32APSK 4/5   32       4 + 12 + 16            657, 1787, 3200
+26         32APSK 5/6   32       4 + 12 + 16            690, 1821, 3200
+27         32APSK 8/9   32       4 + 12 + 16            739, 1877, 3200
+28         32APSK 9/10  32       4 + 12 + 16            744, 1883, 3200
+29 - 31    reserved     none     discards the frame
+=========  ===========  =======  =====================  ==========================
+
+The radii are ``round(3200 / gamma)`` for 16APSK and ``round(3200 / gamma2)``,
+``round(3200 gamma1 / gamma2)`` for 32APSK, with gamma = 3.15, 2.85, 2.75, 2.70,
+2.60, 2.57 and (gamma1, gamma2) = (2.84, 5.27), (2.72, 4.87), (2.64, 4.64),
+(2.54, 4.33), (2.53, 4.30).
+
+Points are numbered ring by ring, inner ring first, and counter-clockwise
+within a ring from its first angle. The angle of point ``k`` of a ring is:
+
+============  ==============  ===================
+ring size     first angle     step
+============  ==============  ===================
+4             45 degrees      90 degrees
+8             0               45
+12            15              30
+16            0               22.5
+============  ==============  ===================
+
+Ideal points. Every angle is a multiple of 7.5 degrees. ``U(a)`` for angle index
+``a`` (angle ``7.5 a`` degrees) is the unit vector with 16384 for 1.0:
+
+===  =======  =======     ===  =======  =======
+a    U_i      U_q         a    U_i      U_q
+===  =======  =======     ===  =======  =======
+0    16384    0           7    9974     12998
+1    16244    2139        8    8192     14189
+2    15826    4240        9    6270     15137
+3    15137    6270        10   4240     15826
+4    14189    8192        11   2139     16244
+5    12998    9974        12   0        16384
+6    11585    11585
+===  =======  =======     ===  =======  =======
+
+``U(a + 12) = (-U_q(a), U_i(a))``. The ideal point of point ``p`` on ring ``r``
+at angle index ``a`` is ``a(p) = rnd(R_r U(a), 14)`` per part. A point index at
+or above the constellation's size, and every point of MODCOD 0 and 29 to 31,
+has the ideal point 0.
+
+Datapath, symbol by symbol
+--------------------------
+
+The equations below are the reference model. Each state has a stated
+version, so the model can work symbol by symbol without cycle timing.
+
+Feedforward filter. ``N = FFE_TAPS``, centre index ``C = floor(N / 2)``.
+``w_C`` is fixed at ``1024 + 0j``; the other taps adapt.
+
+.. code-block:: text
+
+   s_k(n) = p(2n + C - k)                      k = 0 .. N-1
+   x(n)   = sat(rnd(sum_k w_k s_k(n), 7), 16)
+
+Volterra section. ``u(-1) = 0`` at each frame start.
+
+.. code-block:: text
+
+   m(n)  = |rsh(x(n), 4)|2 >> 8                  unsigned, below 2^16
+   u(n)  = sat(rsh(x(n) m(n), 8), 16)            x times a real number
+   y(n)  = sat(x(n) + rnd(v0 u(n) + v1 u(n-1), 11), 16)
+
+Feedback terms. ``P[0..31]`` is the tap-one table and ``c[0..31]`` the working
+centroids.
+
+.. code-block:: text
+
+   T1(n) = P[d(n-1)]                             0 for n < 1
+   T2(n) = sat(rnd(b2 c[d(n-2)], 11), 16)         0 for n < 2
+   T3(n) = sat(rnd(b3 c[d(n-3)], 11), 16)         0 for n < 3
+   z(n)  = sat(y(n) - T1(n) - T2(n) - T3(n), 16)  exact sum, one saturation
+
+Slicer. ``t = rsh(z, 6)`` (10 bits) and ``mag = |t|2``.
+
+- Ring: for two rings ``r = (mag >= T0)``; for three rings ``r = 0`` if
+  ``mag < T0``, else 1 if ``mag < T1``, else 2. One ring gives ``r = 0``.
+- Quadrant ``q``: 0 for ``ti >= 0, tq >= 0``; 1 for ``ti < 0, tq >= 0``;
+  2 for ``ti < 0, tq < 0``; 3 for ``ti >= 0, tq < 0``.
+- ``along = |ti|`` and ``across = |tq|`` in quadrants 0 and 2, swapped in 1 and
+  3. The angle within the quadrant is at or beyond boundary ``beta`` when
+  ``across * 2048 >= along * K(beta)``.
+
+  ==========  =========  ==========  =========
+  beta        K(beta)    beta        K(beta)
+  ==========  =========  ==========  =========
+  11.25       407        56.25       3065
+  22.5        848        60          3547
+  30          1182       67.5        4944
+  33.75       1368       78.75       10296
+  ==========  =========  ==========  =========
+
+- Sector ``k`` within the ring, from the count ``b`` of boundaries passed:
+
+  ==========  ======================  ===================
+  ring size   boundaries              k
+  ==========  ======================  ===================
+  4           none                    q
+  8           22.5, 67.5              (2q + b) mod 8
+  12          30, 60                  3q + b
+  16          11.25, 33.75, 56.25,    (4q + b) mod 16
+              78.75
+  ==========  ======================  ===================
+
+- The decision ``d(n)`` is the ring's first point index plus ``k``.
+
+Ring thresholds are computed in each frame change from the copied-in centroids.
+``S_r`` is the sum of ``|rsh(c[p], 6)|2`` over the points of ring ``r``, and
+``G(4) = 8192``, ``G(12) = 2731``, ``G(16) = 2048``.
+
+.. code-block:: text
+
+   T_j = (S_j G(size_j) + S_(j+1) G(size_(j+1))) >> 16      j = 0, 1
+
+Centroid tracking and adaptation. ``mu_c``, ``mu_f`` and ``mu_b`` are shift
+settings.
+
+.. code-block:: text
+
+   c[d(n)] = sat(c[d(n)] + rsh(z(n) - c[d(n)], mu_c), 16)    unless frozen
+   e(n)    = sat(z(n) - a(d(n)), 16)                          error against the ideal point
+   P[d(n)] = sat(rnd(b1 c[d(n)], 11), 16)                     refresh, every decision
+
+The LMS error is taken against the fixed ideal point, not the tracked
+centroid. With a unity centre tap alone, taps and centroids could otherwise
+drift together towards a low-gain solution of lower error power, because the
+error is jointly quadratic in both. The centroids still set the thresholds and
+the feedback terms.
+
+One tap adapts per symbol, by round robin over the adaptive taps, with index
+``i = n mod (N + 2)``. Indices ``0 .. N-2`` are the FFE taps in order without
+the centre tap, ``N-1`` is ``b1``, ``N`` is ``b2`` and ``N+1`` is ``b3``.
+
+.. code-block:: text
+
+   w_k = sat(w_k - rnd(e(n) conj(s_k(n)), mu_f), 12)
+   b_j = sat(b_j + rnd(e(n) conj(g_j(n)), mu_b), 12)
+   g_j(n) = c[d(n-j)], or 0 when n < j
+
+Carrier phase error, one per symbol:
+
+.. code-block:: text
+
+   pe(n) = sat(rnd(zq(n) ai - zi(n) aq, 12), 12)      a = a(d(n))
+
+Versions of the state
+---------------------
+
+The datapath is pipelined, so an update reaches later symbols after a fixed
+lag. The model applies exactly these lags; stalls change none of them.
+
+===============================================  ===============================================
+value used for symbol n                          includes the updates of
+===============================================  ===============================================
+FFE taps in ``x(n)``                             symbols ``j <= n - 8`` of the frame
+``b2``, ``b3`` in ``T2(n)``, ``T3(n)``           symbols ``j <= n - 4``
+``c`` in ``T2(n)``, ``T3(n)`` and ``g_j(n)``     symbols ``j <= n - 3``
+``P[d(n-1)]`` in ``T1(n)``                       refreshes by decisions ``j <= n - 4``
+``c[d(n)]`` in its own update                    symbols ``j <= n - 1``
+``b1`` in the refresh by ``d(n)``                symbols ``j <= n - 1``
+``c[d(n)]`` in the refresh by ``d(n)``           symbol ``n`` itself
+the tap updated by symbol ``n``                  symbols ``j <= n - 1``
+===============================================  ===============================================
+
+Every update of a frame's symbols is applied before the next frame's
+frame-change sequence, and the values at a frame start include all of them.
+The refresh by ``d(j)`` is thus first selectable for ``d(j + 3)``.
+
+Carrier port hold and freeze
+----------------------------
+
+``cr_strobe`` is a one-cycle pulse for each output symbol, in symbol order, with
+``cr_phase_err`` holding ``pe(n)`` from that cycle until the next strobe.
+``cr_hold`` and ``cr_freeze`` are sampled in each strobe cycle. The values
+sampled at the strobe of symbol ``n`` govern the updates driven by symbol
+``n + 4`` of the same frame. Symbols 0 to 3 of a frame are governed by zeros.
+
+- hold: no tap update (FFE or ``b``) by that symbol.
+- freeze: no tap update and no centroid update by that symbol.
+- The tap-one refresh runs for every decision.
+- ``cr_freeze`` sampled at the strobe of the frame's last symbol skips the
+  frame's write-back, all of it.
+
+Frame change
+------------
+
+A released frame starts once the previous frame's last symbol is in the egress
+FIFO and its updates are done. The datapath holds while the frame-change
+sequence runs, in this order:
+
+1. Write-back: the 32 working centroids go to the previous frame's MODCOD slot,
+   except entries that the ring wrote since that frame's copy-in. Skipped when
+   ``cr_freeze`` was sampled high at the previous frame's last symbol, when that
+   frame had an odd payload, or when there was no previous frame since reset.
+2. Settings: the shadow settings (``mu_f``, ``mu_b``, ``mu_c``, ``v0``, ``v1``)
+   become active, and the frame number counts up.
+3. Copy-in: the 32 centroids of the new MODCOD's slot go to the working
+   registers.
+4. Thresholds from the copied-in centroids.
+5. Full refresh: ``P[p] = sat(rnd(b1 c[p], 11), 16)`` for all 32 entries.
+6. The decision history, the round-robin index and ``u(-1)`` are cleared.
+
+FFE taps, ``b1`` to ``b3`` and the settings carry over from frame to frame.
+
+After ``rst_n`` the block initializes the centroid table with the ideal points
+of every slot (1,024 words). ``smp_ready`` stays low until that is done. Reset
+values: ``w_C = 1024``, every other tap 0, ``c`` and ``P`` 0, settings at their
+defaults (interface document).
+
+MODCOD pairing and frame release
+--------------------------------
+
+A frame's header ends in the cycle its sample 179 is accepted (cycle ``h``). A
+MODCOD accepted in cycle ``t`` belongs to the oldest stored frame that has none
+yet and for which ``h < t <= h + T_mc``, with ``T_mc = 320``. Any other MODCOD
+is dropped and counted. A frame with no MODCOD by cycle ``h + T_mc`` is
+discarded and counted, and so is a frame paired with MODCOD 0 or 29 to 31.
+
+Two rules keep the pairing unambiguous and the delay line bounded:
+
+- While a stored frame still waits for its MODCOD inside its window,
+  ``smp_ready`` is low for the next frame's sample 179. At most one frame waits
+  for a MODCOD, so a lost MODCOD can shift no later frame, however short the
+  frames. Payloads of 140 samples or more never meet this stall at full rate.
+- At most two frames wait in the delay line (stored and not yet being read).
+  While two wait, ``smp_ready`` is low for the next ``smp_sof``.
+
+``smp_ready`` is also low while the delay line is full, during reset and
+during the table initialization.
+
+Sizes and margins
+-----------------
+
+Delay line. A frame's payload is written as it arrives, one sample a cycle, and
+read two samples per two-cycle step, one from each bank. Reading of a frame
+starts after its MODCOD and the frame change, so the delay line must hold
+``K + T_mc + F + X`` samples, where ``F`` is the flush of the previous frame and
+``X`` the frame-change sequence. The sequence takes about 16 flush cycles, 8 for
+write-back, 8 for copy-in, 32 for thresholds in parallel with 64 for the full
+refresh, and a few of control: about 100 cycles. With ``K = 8`` that is
+``8 + 320 + 16 + 100 = 444`` of 512 words, a margin of 68 words. The header
+gives 180 cycles per frame for the flush and the sequence, so back-to-back
+frames at full rate never lose a symbol.
+
+Decision loop. The loop is one symbol, two cycles, two register stages, and no
+multicycle exception. Stage A subtracts the registered ``T1`` from ``y - T2 -
+T3`` and starts ``mag`` on the top 10 bits of ``z``. Stage B finishes ``mag``,
+compares it with the thresholds, resolves the sector, forms the one-hot point
+index and selects ``P(d)`` from the 32 entries. The loop never multiplies by a
+variable. The per-stage budget at the slow corner is:
+
+=======================================  =========
+item                                     ns
+=======================================  =========
+period                                   7.14
+setup uncertainty                        -0.20
+clock to Q                               -0.45
+scan flop setup                          -0.25
+skew                                     -0.20
+5% OCV on the remaining path             -0.30
+logic and wire per stage                 5.74
+=======================================  =========
+
+SRAM read path. The read clock-to-data of the 256x32 macros is about 5.3 ns at
+the slow corner, so read data goes straight into capture registers placed
+within 50 um of the pin edge, and the macro clock pins are clocked about 0.3 ns
+ahead of those registers.
+
+Carrier port. The neighbour's loop filter takes the phase error
+combinationally, so the port budget is 4.65 ns in and out (65% of the period
+outside, 35% inside). The output registers and the hold and freeze input
+registers sit at the west edge, and the phase error crosses the die through
+one transport register stage.
+
+Reset lengths. ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and
+released through two-flop synchronizers. Each domain sees the other's reset
+through a two-flop synchronizer, which needs the pulse to span two edges of
+the slower clock plus its metastability window. Both resets must therefore be
+held low for at least 4 periods of ``ring_clk`` and 4 of ``clk``, which is
+200 ns in ``func`` and 160 ns in ``shift``.
+
+Floorplan and clocking
+----------------------
+
+The core is sized from the scan-inserted netlist so that standard cells and
+macros fill 53% of it, with an aspect ratio of 1.6:1. The grid is Metal1
+followpins, Metal5 straps over the macros and TopMetal1 straps as the block's
+supply pins; TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
+
+.. code-block:: text
+
+            north: ring_*, clk, rst_n in the gap
+  +-------------------------------------------------------------+
+  | u_dl_bank1 (pins south)    |gap|  u_ct_bank2 | u_ct_bank3   |
+  |                                                             |
+W | ingress  header_wait  ffe multipliers  volterra  lms        | E
+  | carrier_port                  dfe_terms  centroid regs      | sym_*
+  |                               dfe_loop region    egress     |
+  | u_dl_bank0 (pins north)    |gap|  u_ct_bank0 | u_ct_bank1   |
+  +-------------------------------------------------------------+
+            south: test and scan ports in the gap
