@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+
+from channel import Channel, outer_points
+from spey_model import (ADDRESS_ADAPT, ADDRESS_CENTROID, ADDRESS_COUNT, ADDRESS_FRAME, ADDRESS_ID,
+                        ADDRESS_VOLT0, ADDRESS_VOLT1, HEADER, IDEAL, SYNC_END, SYNC_START, RingOp,
+                        pack_coefficient, pack_pair, parse_link, points, run_case, write_hex)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+class Case:
+    def __init__(self, name, seed, snr_db=20.0, ffe_taps=8):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.channel = Channel(snr_db)
+        self.ffe_taps = ffe_taps
+        self.samples = []
+        self.events = []
+        self.controls = []
+        self.sent = []
+        self.ring_ops = []
+
+    def frame(self, modcod, length, events=None, gap=0, idle=None, control=None,
+              header_eof=None, cut=None):
+        """Appends one frame to the link.
+
+        events: (delay, MODCOD) pairs, by default one at a random delay of 20 to 300 cycles.
+        idle: function of the sample index giving the idle cycles before that sample.
+        control: function (n, symbols) -> (hold, freeze) for the frame's output symbols.
+        header_eof: header sample that carries smp_eof. cut: payload samples sent before the
+        next frame's smp_sof interrupts this one (no smp_eof)."""
+        shape = modcod if 1 <= modcod <= 28 else 1
+        samples, sent = self.channel.frame(self.rng, shape, length)
+        if header_eof is not None:
+            samples = samples[:header_eof + 1]
+        elif cut is not None:
+            samples = samples[:HEADER + cut]
+        for k, (si, sq) in enumerate(samples):
+            wait = gap if k == 0 else 0
+            if idle is not None:
+                wait += idle(k)
+            eof = int(k == len(samples) - 1 and cut is None)
+            self.samples.append((min(wait, 255), int(k == 0), eof, si, sq))
+        if events is None:
+            events = [(int(self.rng.integers(20, 301)), modcod)]
+        if header_eof is not None:
+            events = []
+        self.events.append(list(events))
+        self.controls.append(control)
+        self.sent.append(sent)
+
+    def ring(self, sync, address, data=None, node=1, data_mask=0xFFFFFFFF, status_mask=0xFF):
+        write = int(data is not None)
+        self.ring_ops.append(RingOp(sync, write, node, address, data or 0, data_mask, status_mask))
+
+    def build(self):
+        released, _ = parse_link(self.samples, self.events)
+        control = []
+        for frame in released:
+            count = (len(frame.payload) + 1) // 2
+            rule = self.controls[frame.index]
+            control.extend(rule(n, count) if rule else (0, 0) for n in range(count))
+        symbols, frames, model = run_case(self.samples, self.events, control, self.ring_ops,
+                                          self.ffe_taps, trace_frame="all")
+        self.symbols, self.frames, self.model, self.control = symbols, frames, model, control
+
+    def write(self):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / "meta.hex", [len(self.samples), len(self.events), len(self.ring_ops),
+                                        len(self.symbols), len(self.frames)])
+        write_hex(folder / "smp.hex", [(idle << 24) | (sof << 21) | (eof << 20)
+                                       | ((si & 0x3FF) << 10) | (sq & 0x3FF)
+                                       for idle, sof, eof, si, sq in self.samples])
+        mc = []
+        for frame_events in self.events:
+            group = [(1 << 31) | (delay << 5) | modcod for delay, modcod in frame_events]
+            mc.extend(group + [0] * (4 - len(group)))
+        write_hex(folder / "mc.hex", mc)
+        write_hex(folder / "cr.hex", [(freeze << 1) | hold for hold, freeze in self.control])
+        write_hex(folder / "ring.hex", [w for op in self.ring_ops for w in op.words()])
+        write_hex(folder / "exp.hex", [w for s in self.symbols for w in s.exp_words()])
+
+    def figures(self):
+        """Symbol error rate against the sent points and mean |y| on the outer ring, per frame."""
+        rows = []
+        position = 0
+        for frame in self.frames:
+            count = (len(frame.payload) + 1) // 2
+            symbols = self.symbols[position:position + count]
+            position += count
+            sent = self.sent[frame.index]
+            errors = sum(1 for s, p in zip(symbols, sent) if s.point != p)
+            outer = set(outer_points(frame.modcod).tolist())
+            gains = [math.hypot(*s.trace["y"]) for s, p in zip(symbols, sent) if p in outer]
+            drift = max(math.hypot(c[0] - a[0], c[1] - a[1])
+                        for c, a in zip(frame.centroids, IDEAL[frame.modcod][:points(frame.modcod)]))
+            rows.append((frame.modcod, count, errors / count, float(np.mean(gains)), drift))
+        return rows
+
+# CASES
+
+
+def random_idle(rng, probability, longest):
+    def idle(k):
+        return int(rng.integers(1, longest + 1)) if rng.random() < probability else 0
+    return idle
+
+
+def bursts(rng, rate, longest):
+    """Random hold and freeze bursts over a frame's symbols."""
+    def rule_factory():
+        state = {}
+
+        def rule(n, count):
+            if n == 0:
+                state.clear()
+                state["left"] = 0
+                state["value"] = (0, 0)
+            if state["left"] == 0:
+                if rng.random() < rate:
+                    kind = int(rng.integers(1, 4))
+                    state["value"] = (kind & 1, kind >> 1)
+                    state["left"] = int(rng.integers(1, longest + 1))
+                else:
+                    state["value"] = (0, 0)
+                    state["left"] = 1
+            state["left"] -= 1
+            return state["value"]
+        return rule
+    return rule_factory
+
+
+def case_workload():
+    case = Case("workload", 101)
+    plan = [(4, 1600), (13, 1200), (20, 1800), (26, 2000), (8, 1000), (16, 1400), (22, 2000), (28, 1800)]
+    for modcod, length in plan:
+        case.frame(modcod, length)
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    return case
+
+
+def case_mixed():
+    case = Case("mixed", 202)
+    rng = case.rng
+    idle = random_idle(rng, 0.05, 6)
+    control = bursts(rng, 0.03, 12)
+    plan = [(5, 1600), (25, 1200), (19, 800), (15, 600), (27, 1000), (21, 700), (3, 500), (24, 900)]
+    for k, (modcod, length) in enumerate(plan):
+        case.frame(modcod, length, gap=int(rng.integers(0, 200)), idle=idle,
+                   control=control() if k >= 1 else None)
+    case.ring(SYNC_START, ADDRESS_ADAPT)
+    case.ring(1, ADDRESS_ADAPT, 0x0004100E)
+    case.ring(1, ADDRESS_FRAME)
+    case.ring(2, ADDRESS_VOLT0, pack_coefficient((150, -20)))
+    case.ring(3, ADDRESS_VOLT1, pack_coefficient((-40, 12)))
+    case.ring(3, ADDRESS_VOLT0)
+    case.ring(5, ADDRESS_ADAPT, 0x0005110F)
+    case.ring(6, ADDRESS_FRAME)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
+def case_frame_errors():
+    case = Case("frame_errors", 303)
+    case.frame(4, 400, events=[(50, 4)])
+    case.frame(0, 300, events=[(40, 0)])
+    case.frame(30, 300, events=[(60, 30)])
+    case.frame(6, 300, events=[])
+    case.frame(20, 600, events=[(30, 20), (60, 13)])
+    case.frame(26, 600, events=[(320, 26)])
+    case.frame(26, 300, events=[(321, 26)])
+    case.frame(4, 400, events=[(0, 12), (40, 4)])
+    case.frame(20, 501, events=[(35, 20)])
+    case.frame(9, 400, header_eof=100)
+    case.frame(20, 800, events=[(45, 20)], cut=400)
+    case.frame(4, 400, events=[(25, 4)])
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    return case
+
+
+def case_short_frames():
+    case = Case("short_frames", 404)
+    plan = [2, 2, 13, 13, 18, 4, 14, 19, 7, 12, 20, 3]
+    for k, modcod in enumerate(plan):
+        case.frame(modcod, 100, events=[] if k == 5 else [(20, modcod)])
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
+def case_drain():
+    case = Case("drain", 505)
+
+    def idle_header(k):
+        return 255 if k < 5 else 0
+    case.frame(18, 600, events=[(60, 18)])
+    case.frame(0, 400, events=[(30, 0)], idle=idle_header)
+    case.frame(7, 400, events=[(90, 7)], gap=255)
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
+def centroid(modcod, point):
+    return ADDRESS_CENTROID + 32 * modcod + point
+
+
+def nudged(modcod, point, di, dq):
+    ideal = IDEAL[modcod][point]
+    return pack_pair((ideal[0] + di, ideal[1] + dq))
+
+
+def case_ring():
+    case = Case("ring", 606)
+    for modcod, length in [(14, 800), (22, 800), (14, 800), (22, 600)]:
+        case.frame(modcod, length)
+
+    # settings and status after reset
+    for address in (ADDRESS_ID, ADDRESS_ADAPT, ADDRESS_VOLT0, ADDRESS_VOLT1, ADDRESS_FRAME,
+                    ADDRESS_COUNT, 0x0006, 0x7FFF, 0x8400):
+        case.ring(SYNC_START, address)
+    case.ring(SYNC_START, 0x0010, 0x12345678, data_mask=0)
+    case.ring(SYNC_START, ADDRESS_ADAPT, node=2)
+    case.ring(SYNC_START, ADDRESS_VOLT0, 0x0ABC0123, node=5)
+    case.ring(SYNC_START, centroid(14, 3))
+    case.ring(SYNC_START, centroid(22, 5), nudged(22, 5, -90, 60))
+    case.ring(SYNC_START, centroid(22, 5))
+
+    # write to the running slot, skipped by its write-back
+    case.ring(0, ADDRESS_FRAME)
+    case.ring(0, centroid(14, 2), nudged(14, 2, 120, -150))
+    case.ring(0, centroid(14, 2))
+    case.ring(0, centroid(14, 5))
+
+    case.ring(1, centroid(14, 2))
+    case.ring(1, centroid(14, 5))
+    case.ring(1, ADDRESS_ADAPT, 0x0003100D)
+    case.ring(1, ADDRESS_FRAME)
+    case.ring(1, ADDRESS_ADAPT)
+    case.ring(1, centroid(22, 5))
+
+    case.ring(2, ADDRESS_FRAME)
+    case.ring(2, centroid(22, 5))
+    case.ring(2, centroid(22, 11))
+    case.ring(2, centroid(14, 2))
+
+    case.ring(3, ADDRESS_VOLT0, pack_coefficient((64, 0)))
+    case.ring(3, ADDRESS_VOLT0)
+    case.ring(3, ADDRESS_FRAME)
+
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    case.ring(SYNC_END, centroid(14, 2))
+    case.ring(SYNC_END, centroid(14, 5))
+    return case
+
+
+def case_carrier():
+    case = Case("carrier", 707)
+    rng = case.rng
+    control = bursts(rng, 0.04, 10)
+
+    def ending(tail, rule):
+        def combined(n, count):
+            value = rule(n, count)
+            return tail.get(count - 1 - n, value)
+        return combined
+    freeze_last = {0: (0, 1), 1: (1, 0), 2: (0, 1)}
+    hold_last = {0: (1, 0), 1: (1, 0), 2: (0, 0)}
+    freeze_before_last = {0: (0, 0), 1: (0, 1), 2: (0, 1), 3: (1, 1)}
+    case.frame(20, 1000, control=ending(freeze_last, control()))
+    case.frame(9, 600, control=ending(hold_last, control()))
+    case.frame(20, 800, control=ending(freeze_before_last, control()))
+    case.frame(9, 600, control=ending({0: (1, 1)}, control()))
+    case.frame(20, 600, control=control())
+    for point in (0, 4, 9):
+        case.ring(1, centroid(20, point))
+        case.ring(3, centroid(20, point))
+    for point in (1, 2):
+        case.ring(2, centroid(9, point))
+        case.ring(4, centroid(9, point))
+    return case
+
+
+def case_backpressure():
+    case = Case("backpressure", 808)
+    plan = [(11, 1200, 320), (17, 800, 250), (23, 1000, 320), (28, 600, 100),
+            (1, 400, 320), (15, 1200, 200), (21, 800, 320), (26, 1000, 300)]
+    for modcod, length, delay in plan:
+        case.frame(modcod, length, events=[(delay, modcod)])
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
+BUILDERS = {
+    "workload": case_workload,
+    "mixed": case_mixed,
+    "frame_errors": case_frame_errors,
+    "short_frames": case_short_frames,
+    "drain": case_drain,
+    "ring": case_ring,
+    "carrier": case_carrier,
+    "backpressure": case_backpressure,
+}
+
+
+def write_ideal():
+    write_hex(CASES / "ideal.hex", [pack_pair(IDEAL[m][p]) for m in range(32) for p in range(32)])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--ffe-taps", type=int, default=8, help="FFE_TAPS of the RTL under test")
+    args = parser.parse_args()
+    names = args.names or list(BUILDERS)
+    CASES.mkdir(parents=True, exist_ok=True)
+    write_ideal()
+    for name in names:
+        case = BUILDERS[name]()
+        case.ffe_taps = args.ffe_taps
+        case.build()
+        case.write()
+        print("%-13s %6d samples %3d frames in, %3d out, %6d symbols, %2d ring ops"
+              % (name, len(case.samples), len(case.events), len(case.frames),
+                 len(case.symbols), len(case.ring_ops)))
+        for modcod, count, ser, gain, drift in case.figures():
+            print("    MODCOD %2d  %5d symbols  SER %.4f  mean |y| outer %4.0f  centroid drift %3.0f"
+                  % (modcod, count, ser, gain, drift))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
