@@ -1,0 +1,468 @@
+// Working centroids, centroid table banks, ring access and ring thresholds.
+module centroid_store (
+  input  logic        clk,
+  input  logic        rst_an,
+  input  logic        rst_sn,
+  input  logic        scan_en,
+
+  // RING ACCESS
+  input  logic        ct_req,
+  input  logic        ct_we,
+  input  logic [9:0]  ct_addr,
+  input  logic [31:0] ct_wdata,
+  output logic        ct_ack,
+  output logic [31:0] ct_rdata,
+
+  // INITIALIZATION
+  output logic        init_done,
+  output logic [4:0]  init_modcod,
+  output logic [4:0]  init_point,
+  input  logic [15:0] init_i,
+  input  logic [15:0] init_q,
+
+  // FRAME CHANGE
+  input  logic        wb_start,
+  input  logic [4:0]  wb_modcod,
+  input  logic        ci_start,
+  input  logic [4:0]  ci_modcod,
+  output logic        seq_done,
+
+  // READ PORT
+  input  logic        step_read,
+  input  logic [4:0]  step_point,
+  input  logic        full_read,
+  input  logic [4:0]  full_point,
+  output logic [15:0] rd_i,
+  output logic [15:0] rd_q,
+
+  // UPDATE
+  input  logic        upd_step,
+  input  logic        upd_write,
+  input  logic [15:0] z_i,
+  input  logic [15:0] z_q,
+  input  logic [2:0]  mu_c,
+  output logic [15:0] cu_i,
+  output logic [15:0] cu_q,
+
+  // RING THRESHOLDS
+  input  logic [2:0]  kind,
+  input  logic        th_start,
+  input  logic        th_sample,
+  input  logic [4:0]  th_point,
+  input  logic        th_finish,
+  output logic [20:0] thr0,
+  output logic [20:0] thr1
+);
+
+  import spey_dfe_pkg::*;
+
+  typedef enum logic [2:0] {
+    M_INIT,
+    M_IDLE,
+    M_WB,
+    M_CI,
+    M_RING
+  } mode_t;
+
+  // Working centroids, entry p in bank p[1:0] at row p[4:2].
+  logic [15:0] cent_i [32];
+  logic [15:0] cent_q [32];
+  logic [31:0] cent_en;
+  logic [31:0] cent_clk;
+  logic [15:0] bus_i [4];
+  logic [15:0] bus_q [4];
+
+  // Bank pins and read pipeline
+  logic [3:0]  men_q;
+  logic [3:0]  wen_q;
+  logic [3:0]  ren_q;
+  logic [7:0]  addr_q [4];
+  logic [31:0] din_q [4];
+  logic [31:0] dout [4];
+  logic [31:0] ct_capture_q [4];
+
+  mode_t       mode;
+  logic [9:0]  count;
+  logic        wb_pending;
+  logic        ci_pending;
+  logic [4:0]  seq_modcod;
+  logic        read_issued;
+  logic        read_pending;
+  logic        read_captured;
+  logic [2:0]  read_row;
+  logic [2:0]  pending_row;
+  logic [2:0]  captured_row;
+  logic        read_ring;
+  logic        pending_ring;
+  logic        captured_ring;
+  logic        ring_wait_low;
+  logic        ring_write;
+  logic [1:0]  ring_bank;
+  logic [4:0]  run_modcod;
+  logic [31:0] ring_written;
+  logic        ci_last;
+
+  logic [2:0]  row_sel;
+  logic [4:0]  read_sel;
+  logic [15:0] row_i [4];
+  logic [15:0] row_q [4];
+  logic [15:0] new_i;
+  logic [15:0] new_q;
+
+  // BANKS
+  sram_1p_256x32 u_ct_bank0 (
+    .clk     (clk),
+    .men     (men_q[0]),
+    .wen     (wen_q[0]),
+    .ren     (ren_q[0]),
+    .addr    (addr_q[0]),
+    .din     (din_q[0]),
+    .dout    (dout[0]),
+    .test_en (scan_en)
+  );
+
+  sram_1p_256x32 u_ct_bank1 (
+    .clk     (clk),
+    .men     (men_q[1]),
+    .wen     (wen_q[1]),
+    .ren     (ren_q[1]),
+    .addr    (addr_q[1]),
+    .din     (din_q[1]),
+    .dout    (dout[1]),
+    .test_en (scan_en)
+  );
+
+  sram_1p_256x32 u_ct_bank2 (
+    .clk     (clk),
+    .men     (men_q[2]),
+    .wen     (wen_q[2]),
+    .ren     (ren_q[2]),
+    .addr    (addr_q[2]),
+    .din     (din_q[2]),
+    .dout    (dout[2]),
+    .test_en (scan_en)
+  );
+
+  sram_1p_256x32 u_ct_bank3 (
+    .clk     (clk),
+    .men     (men_q[3]),
+    .wen     (wen_q[3]),
+    .ren     (ren_q[3]),
+    .addr    (addr_q[3]),
+    .din     (din_q[3]),
+    .dout    (dout[3]),
+    .test_en (scan_en)
+  );
+
+  // ROW SELECT
+  // Write-back and the read port share the row multiplexers of the four banks.
+  assign read_sel = full_read ? full_point : step_point;
+  assign row_sel = (mode == M_WB) ? count[2:0] : read_sel[4:2];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      row_i[b] = cent_i[{row_sel, 2'(b)}];
+      row_q[b] = cent_q[{row_sel, 2'(b)}];
+    end
+  end
+
+  // TABLE SEQUENCER
+  assign init_modcod = count[9:5];
+  assign init_point = count[4:0];
+  assign ci_last = read_captured && !captured_ring && captured_row == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      mode <= M_INIT;
+      count <= '0;
+      init_done <= 1'b0;
+      wb_pending <= 1'b0;
+      ci_pending <= 1'b0;
+      seq_modcod <= '0;
+      seq_done <= 1'b0;
+      men_q <= '0;
+      wen_q <= '0;
+      ren_q <= '0;
+      for (int b = 0; b < 4; b++) begin
+        addr_q[b] <= '0;
+        din_q[b] <= '0;
+      end
+      read_issued <= 1'b0;
+      read_pending <= 1'b0;
+      read_captured <= 1'b0;
+      read_row <= '0;
+      pending_row <= '0;
+      captured_row <= '0;
+      read_ring <= 1'b0;
+      pending_ring <= 1'b0;
+      captured_ring <= 1'b0;
+      ring_wait_low <= 1'b0;
+      ring_write <= 1'b0;
+      ring_bank <= '0;
+      run_modcod <= '0;
+      ring_written <= '0;
+      ct_ack <= 1'b0;
+    end else begin
+      men_q <= '0;
+      wen_q <= '0;
+      ren_q <= '0;
+      seq_done <= 1'b0;
+      ct_ack <= 1'b0;
+      read_issued <= 1'b0;
+      read_ring <= 1'b0;
+      read_pending <= read_issued;
+      pending_row <= read_row;
+      pending_ring <= read_ring;
+      read_captured <= read_pending;
+      captured_row <= pending_row;
+      captured_ring <= pending_ring;
+      if (wb_start) begin
+        wb_pending <= 1'b1;
+      end
+      if (ci_start) begin
+        ci_pending <= 1'b1;
+      end
+      if (ring_wait_low && !ct_req) begin
+        ring_wait_low <= 1'b0;
+      end
+      case (mode)
+        M_INIT: begin
+          for (int b = 0; b < 4; b++) begin
+            men_q[b] <= count[1:0] == 2'(b);
+            wen_q[b] <= count[1:0] == 2'(b);
+            addr_q[b] <= {count[9:5], count[4:2]};
+            din_q[b] <= {init_i, init_q};
+          end
+          count <= count + 10'd1;
+          if (count == 10'd1023) begin
+            mode <= M_IDLE;
+          end
+        end
+        M_IDLE: begin
+          init_done <= 1'b1;
+          count <= '0;
+          if (wb_pending) begin
+            wb_pending <= 1'b0;
+            seq_modcod <= wb_modcod;
+            mode <= M_WB;
+          end else if (ci_pending) begin
+            ci_pending <= 1'b0;
+            seq_modcod <= ci_modcod;
+            run_modcod <= ci_modcod;
+            ring_written <= '0;
+            mode <= M_CI;
+          end else if (ct_req && !ring_wait_low) begin
+            ring_bank <= ct_addr[1:0];
+            ring_write <= ct_we;
+            ring_wait_low <= 1'b1;
+            men_q[ct_addr[1:0]] <= 1'b1;
+            wen_q[ct_addr[1:0]] <= ct_we;
+            ren_q[ct_addr[1:0]] <= !ct_we;
+            addr_q[ct_addr[1:0]] <= {ct_addr[9:5], ct_addr[4:2]};
+            din_q[ct_addr[1:0]] <= ct_wdata;
+            if (ct_we && ct_addr[9:5] == run_modcod) begin
+              ring_written[ct_addr[4:0]] <= 1'b1;
+            end
+            read_issued <= !ct_we;
+            read_ring <= 1'b1;
+            mode <= M_RING;
+          end
+        end
+        M_WB: begin
+          for (int b = 0; b < 4; b++) begin
+            men_q[b] <= !ring_written[{count[2:0], 2'(b)}];
+            wen_q[b] <= !ring_written[{count[2:0], 2'(b)}];
+            addr_q[b] <= {seq_modcod, count[2:0]};
+            din_q[b] <= {row_i[b], row_q[b]};
+          end
+          count <= count + 10'd1;
+          if (count[2:0] == 3'd7) begin
+            seq_done <= 1'b1;
+            mode <= M_IDLE;
+          end
+        end
+        M_CI: begin
+          if (count[3] == 1'b0) begin
+            for (int b = 0; b < 4; b++) begin
+              men_q[b] <= 1'b1;
+              ren_q[b] <= 1'b1;
+              addr_q[b] <= {seq_modcod, count[2:0]};
+            end
+            read_issued <= 1'b1;
+            read_row <= count[2:0];
+            count <= count + 10'd1;
+          end
+          if (ci_last) begin
+            seq_done <= 1'b1;
+            mode <= M_IDLE;
+          end
+        end
+        default: begin
+          // A write is sampled by the macro at the next edge, a read is captured one edge later.
+          if (ring_write || (read_captured && captured_ring)) begin
+            ct_ack <= 1'b1;
+            mode <= M_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // READ CAPTURE
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      for (int b = 0; b < 4; b++) begin
+        ct_capture_q[b] <= '0;
+      end
+    end else if (read_pending) begin
+      for (int b = 0; b < 4; b++) begin
+        ct_capture_q[b] <= dout[b];
+      end
+    end
+  end
+
+  assign ct_rdata = ct_capture_q[ring_bank];
+
+  // WORKING CENTROID UPDATE
+  // c = sat(c + rsh(z - c, mu_c), 16) for the decided point, from the value read in cycle A.
+  logic signed [16:0] diff_i;
+  logic signed [16:0] diff_q;
+  logic signed [17:0] sum_i;
+  logic signed [17:0] sum_q;
+
+  always_comb begin
+    diff_i = $signed({z_i[15], z_i}) - $signed({rd_i[15], rd_i});
+    diff_q = $signed({z_q[15], z_q}) - $signed({rd_q[15], rd_q});
+    sum_i = $signed({{2{rd_i[15]}}, rd_i}) + 18'($signed(diff_i >>> mu_c));
+    sum_q = $signed({{2{rd_q[15]}}, rd_q}) + 18'($signed(diff_q >>> mu_c));
+    new_i = saturate16(sum_i);
+    new_q = saturate16(sum_q);
+  end
+
+  function automatic logic [15:0] saturate16(input logic signed [17:0] value);
+    logic [15:0] result;
+    if (value > 18'sd32767) begin
+      result = 16'h7fff;
+    end else if (value < -18'sd32768) begin
+      result = 16'h8000;
+    end else begin
+      result = value[15:0];
+    end
+    return result;
+  endfunction
+
+  // READ PORT AND UPDATED VALUE
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      rd_i <= '0;
+      rd_q <= '0;
+      cu_i <= '0;
+      cu_q <= '0;
+    end else begin
+      if (step_read || full_read) begin
+        rd_i <= row_i[read_sel[1:0]];
+        rd_q <= row_q[read_sel[1:0]];
+      end
+      if (upd_step) begin
+        cu_i <= upd_write ? new_i : rd_i;
+        cu_q <= upd_write ? new_q : rd_q;
+      end
+    end
+  end
+
+  // WORKING CENTROID ENTRIES
+  logic ci_write;
+  assign ci_write = read_captured && !captured_ring;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bus_i[b] = ci_write ? ct_capture_q[b][31:16] : new_i;
+      bus_q[b] = ci_write ? ct_capture_q[b][15:0] : new_q;
+    end
+    for (int p = 0; p < 32; p++) begin
+      cent_en[p] = (ci_write && captured_row == 3'(p >> 2)) || (upd_step && upd_write && step_point == 5'(p));
+    end
+  end
+
+  for (genvar p = 0; p < 32; p++) begin : g_entry
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (cent_en[p]),
+      .test_en (scan_en),
+      .gclk    (cent_clk[p])
+    );
+
+    logic [15:0] entry_i;
+    logic [15:0] entry_q;
+
+    always_ff @(posedge cent_clk[p] or negedge rst_an) begin
+      if (!rst_an) begin
+        entry_i <= '0;
+        entry_q <= '0;
+      end else begin
+        entry_i <= bus_i[p % 4];
+        entry_q <= bus_q[p % 4];
+      end
+    end
+
+    assign cent_i[p] = entry_i;
+    assign cent_q[p] = entry_q;
+  end
+
+  // RING THRESHOLDS
+  // S_r sums |rsh(c, 6)|2 over ring r; T_j = (S_j G_j + S_(j+1) G_(j+1)) >> 16.
+  logic signed [9:0]  coarse_i;
+  logic signed [9:0]  coarse_q;
+  logic [19:0]        square_sum;
+  logic [19:0]        square_q;
+  logic [1:0]         square_ring;
+  logic               square_valid;
+  logic [23:0]        ring_sum [3];
+  logic [1:0]         sample_ring;
+  logic [20:0]        weighted0;
+  logic [20:0]        weighted1;
+
+  always_comb begin
+    coarse_i = $signed(rd_i[15:6]);
+    coarse_q = $signed(rd_q[15:6]);
+    square_sum = 20'(coarse_i * coarse_i) + 20'(coarse_q * coarse_q);
+    if (th_point < 5'd4) begin
+      sample_ring = 2'd0;
+    end else if (th_point < 5'd16) begin
+      sample_ring = 2'd1;
+    end else begin
+      sample_ring = (kind == KIND_32APSK) ? 2'd2 : 2'd3;
+    end
+    weighted0 = 21'((37'(ring_sum[0]) * 37'(WEIGHT_RING4) + 37'(ring_sum[1]) * 37'(WEIGHT_RING12)) >> 16);
+    weighted1 = 21'((37'(ring_sum[1]) * 37'(WEIGHT_RING12) + 37'(ring_sum[2]) * 37'(WEIGHT_RING16)) >> 16);
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      square_q <= '0;
+      square_ring <= '0;
+      square_valid <= 1'b0;
+      for (int r = 0; r < 3; r++) begin
+        ring_sum[r] <= '0;
+      end
+      thr0 <= '0;
+      thr1 <= '0;
+    end else begin
+      square_valid <= th_sample && sample_ring != 2'd3;
+      square_ring <= sample_ring;
+      square_q <= square_sum;
+      if (th_start) begin
+        for (int r = 0; r < 3; r++) begin
+          ring_sum[r] <= '0;
+        end
+      end else if (square_valid) begin
+        ring_sum[square_ring] <= ring_sum[square_ring] + 24'(square_q);
+      end
+      if (th_finish) begin
+        thr0 <= weighted0;
+        thr1 <= weighted1;
+      end
+    end
+  end
+
+endmodule

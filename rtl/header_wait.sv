@@ -1,0 +1,394 @@
+// Delay line, frame table, MODCOD pairing and frame release.
+module header_wait #(
+  parameter int FFE_TAPS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_sn,
+  input  logic        scan_en,
+
+  // MODCOD
+  input  logic        mc_valid,
+  input  logic [4:0]  mc_modcod,
+
+  // FROM INGRESS
+  input  logic        frame_open,
+  input  logic [9:0]  open_start,
+  input  logic        header_end,
+  input  logic        frame_close,
+  input  logic [9:0]  close_end,
+  input  logic        frame_kill,
+  input  logic        malformed,
+  input  logic [9:0]  write_ptr,
+  input  logic        wr_bank0,
+  input  logic        wr_bank1,
+  input  logic [9:0]  wr_word,
+  input  logic [31:0] wr_data,
+
+  // TO INGRESS
+  output logic [9:0]  free_ptr,
+  output logic        wait_next,
+  output logic        two_wait_next,
+  output logic        drop_frame,
+
+  // FRAME RELEASE
+  output logic        rel_valid,
+  output logic [4:0]  rel_modcod,
+  input  logic        rel_ready,
+
+  // SAMPLE PAIRS
+  output logic        pr_valid,
+  input  logic        pr_ready,
+  output logic [9:0]  pr_i0,
+  output logic [9:0]  pr_q0,
+  output logic [9:0]  pr_i1,
+  output logic [9:0]  pr_q1,
+  output logic        pr_ctx,
+  output logic        pr_last,
+  output logic        pr_pad,
+
+  // STATUS PULSES
+  output logic        cnt_mc_dropped,
+  output logic        cnt_timeout,
+  output logic        cnt_dummy,
+  output logic        cnt_malformed
+);
+
+  localparam int CONTEXT = FFE_TAPS + (FFE_TAPS % 2);
+  localparam int ENTRIES = 4;
+  localparam int DEPTH = 3;
+  localparam int T_MC = 320;
+  localparam int DATA_CTX = 20;
+  localparam int DATA_PAD = 21;
+
+  typedef struct packed {
+    logic       valid;
+    logic [9:0] start;     // next word to read
+    logic [9:0] stop;      // first word after the frame, once closed
+    logic       closed;
+    logic       header;    // sample 179 accepted
+    logic       paired;
+    logic [4:0] modcod;
+    logic       released;
+  } entry_t;
+
+  entry_t entry_q [ENTRIES];
+  entry_t entry_upd [ENTRIES];
+  entry_t entry_next [ENTRIES];
+  logic [ENTRIES-1:0] remove;
+
+  logic [8:0]  age_q;
+  logic [8:0]  age_next;
+  logic [9:0]  done_q;
+  logic [9:0]  free_q;
+
+  logic [2:0]  entry_count;
+  logic [1:0]  newest;
+  logic        open_exists;
+  logic [1:0]  waiting_index;
+  logic        waiting_exists;
+  logic        waiting_live;
+  logic        modcod_good;
+  logic        pair_now;
+  logic        dummy_now;
+  logic        dropped_now;
+  logic        timeout_now;
+  logic        discard_open;
+  logic        release_ok;
+  logic        release_now;
+
+  logic [9:0]  span;
+  logic [9:0]  remaining;
+  logic        avail;
+  logic        credit;
+  logic        issue;
+  logic        issue_last;
+
+  logic        rd_en_q;
+  logic [7:0]  rd_addr_q;
+  logic        rd_last_q;
+  logic        rd_pend_q;
+  logic        rd_pend_last_q;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] bank0_dout;          // bits 31..22 are written as zero
+  logic [31:0] bank1_dout;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [21:0] dl_capture0_q [DEPTH];
+  logic [21:0] dl_capture1_q [DEPTH];
+  logic        capture_last_q [DEPTH];
+  logic [1:0]  capture_count_q;
+  logic [1:0]  capture_write_q;
+  logic [1:0]  capture_read_q;
+  logic        pop;
+
+  logic        drop_q;
+  logic        dropped_q;
+  logic        timeout_q;
+  logic        dummy_q;
+  logic        malformed_q;
+
+  // DELAY LINE
+  sram_2p_256x32 u_dl_bank0 (
+    .clk     (clk),
+    .a_men   (wr_bank0),
+    .a_addr  (wr_word[8:1]),
+    .a_din   (wr_data),
+    .b_men   (rd_en_q),
+    .b_addr  (rd_addr_q),
+    .b_dout  (bank0_dout),
+    .test_en (scan_en)
+  );
+
+  sram_2p_256x32 u_dl_bank1 (
+    .clk     (clk),
+    .a_men   (wr_bank1),
+    .a_addr  (wr_word[8:1]),
+    .a_din   (wr_data),
+    .b_men   (rd_en_q),
+    .b_addr  (rd_addr_q),
+    .b_dout  (bank1_dout),
+    .test_en (scan_en)
+  );
+
+  // Words below this pointer are in the array.
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      done_q <= 10'd0;
+    end else if (wr_bank0 || wr_bank1) begin
+      done_q <= wr_word + 10'd1;
+    end
+  end
+
+  // TABLE LOOKUP
+  always_comb begin
+    entry_count = 3'd0;
+    waiting_index = 2'd0;
+    waiting_exists = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_q[i].valid) begin
+        entry_count = 3'(i + 1);
+      end
+      if (entry_q[i].valid && entry_q[i].header && !entry_q[i].paired) begin
+        waiting_index = 2'(i);
+        waiting_exists = 1'b1;
+      end
+    end
+  end
+
+  assign newest = 2'(entry_count - 3'd1);
+  assign open_exists = (entry_count != 3'd0) && !entry_q[newest].closed;
+
+  // A frame killed by ingress in this cycle takes no MODCOD.
+  assign waiting_live = waiting_exists && !(frame_kill && open_exists && (waiting_index == newest));
+
+  // MODCOD PAIRING
+  assign modcod_good = (mc_modcod != 5'd0) && (mc_modcod <= 5'd28);
+  assign pair_now = mc_valid && waiting_live && modcod_good;
+  assign dummy_now = mc_valid && waiting_live && !modcod_good;
+  assign dropped_now = mc_valid && !waiting_live;
+  assign timeout_now = waiting_live && !mc_valid && (age_q == 9'(T_MC));
+  assign discard_open = (dummy_now || timeout_now) && open_exists && (waiting_index == newest);
+
+  always_comb begin
+    if (header_end) begin
+      age_next = 9'd1;
+    end else if (waiting_exists) begin
+      age_next = age_q + 9'd1;
+    end else begin
+      age_next = age_q;
+    end
+  end
+
+  // READ SIDE
+  // An open frame keeps its newest word back, so the pair that holds the
+  // last sample is never sent before the frame is known to end there.
+  assign span = done_q - entry_q[0].start;
+  assign remaining = entry_q[0].stop - entry_q[0].start;
+  always_comb begin
+    if (entry_q[0].closed) begin
+      avail = (remaining != 10'd0) && (span >= 10'd2) && (span <= 10'd512);
+    end else begin
+      avail = (span >= 10'd3) && (span <= 10'd512);
+    end
+  end
+
+  assign credit = ({1'b0, capture_count_q} + {2'd0, rd_en_q} + {2'd0, rd_pend_q}) < 3'(DEPTH);
+  assign issue = entry_q[0].valid && entry_q[0].released && avail && credit;
+  assign issue_last = entry_q[0].closed && (remaining == 10'd2);
+
+  // A frame is released once its first payload word is stored, so a frame
+  // that ends inside its header can still be removed.
+  assign release_ok = entry_q[0].closed || ((span > 10'(CONTEXT)) && (span <= 10'd512));
+  assign rel_valid = entry_q[0].valid && entry_q[0].paired && !entry_q[0].released && release_ok;
+  assign rel_modcod = entry_q[0].modcod;
+  assign release_now = rel_valid && rel_ready;
+
+  // TABLE UPDATE
+  always_comb begin
+    int position;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_upd[i] = entry_q[i];
+      remove[i] = 1'b0;
+    end
+
+    if (open_exists) begin
+      if (frame_kill) begin
+        remove[newest] = 1'b1;
+      end
+      if (frame_close) begin
+        entry_upd[newest].closed = 1'b1;
+        entry_upd[newest].stop = close_end;
+      end
+      if (header_end) begin
+        entry_upd[newest].header = 1'b1;
+      end
+    end
+
+    if (pair_now) begin
+      entry_upd[waiting_index].paired = 1'b1;
+      entry_upd[waiting_index].modcod = mc_modcod;
+    end
+    if (dummy_now || timeout_now) begin
+      remove[waiting_index] = 1'b1;
+    end
+
+    if (release_now) begin
+      entry_upd[0].released = 1'b1;
+    end
+    if (issue) begin
+      entry_upd[0].start = entry_q[0].start + 10'd2;
+      if (issue_last) begin
+        remove[0] = 1'b1;
+      end
+    end
+
+    // compaction, then the new frame at the end
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_next[i] = '0;
+    end
+    position = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_upd[i].valid && !remove[i]) begin
+        entry_next[position] = entry_upd[i];
+        position = position + 1;
+      end
+    end
+    if (frame_open && (position < ENTRIES)) begin
+      entry_next[position].valid = 1'b1;
+      entry_next[position].start = open_start;
+      entry_next[position].stop = open_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_q[i] <= '0;
+      end
+      age_q <= 9'd0;
+      free_q <= 10'd0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_q[i] <= entry_next[i];
+      end
+      age_q <= age_next;
+      free_q <= entry_next[0].valid ? entry_next[0].start : write_ptr;
+    end
+  end
+
+  // READY INPUTS FOR INGRESS
+  always_comb begin
+    int waiting;
+    wait_next = 1'b0;
+    waiting = 0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (entry_next[i].valid && entry_next[i].header && !entry_next[i].paired) begin
+        wait_next = 1'b1;
+      end
+      if (entry_next[i].valid && entry_next[i].header && !entry_next[i].released) begin
+        waiting = waiting + 1;
+      end
+    end
+    two_wait_next = waiting >= 2;
+  end
+
+  assign free_ptr = free_q;
+
+  // READ PINS
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      rd_en_q <= 1'b0;
+      rd_addr_q <= 8'd0;
+      rd_last_q <= 1'b0;
+      rd_pend_q <= 1'b0;
+      rd_pend_last_q <= 1'b0;
+    end else begin
+      rd_en_q <= issue;
+      if (issue) begin
+        rd_addr_q <= entry_q[0].start[8:1];
+      end
+      rd_last_q <= issue && issue_last;
+      rd_pend_q <= rd_en_q;
+      rd_pend_last_q <= rd_last_q;
+    end
+  end
+
+  // CAPTURE QUEUE
+  always_ff @(posedge clk) begin
+    if (rd_pend_q) begin
+      dl_capture0_q[capture_write_q] <= bank0_dout[21:0];
+      dl_capture1_q[capture_write_q] <= bank1_dout[21:0];
+      capture_last_q[capture_write_q] <= rd_pend_last_q;
+    end
+  end
+
+  assign pop = pr_valid && pr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      capture_count_q <= 2'd0;
+      capture_write_q <= 2'd0;
+      capture_read_q <= 2'd0;
+    end else begin
+      capture_count_q <= capture_count_q + {1'b0, rd_pend_q} - {1'b0, pop};
+      if (rd_pend_q) begin
+        capture_write_q <= (capture_write_q == 2'(DEPTH - 1)) ? 2'd0 : capture_write_q + 2'd1;
+      end
+      if (pop) begin
+        capture_read_q <= (capture_read_q == 2'(DEPTH - 1)) ? 2'd0 : capture_read_q + 2'd1;
+      end
+    end
+  end
+
+  assign pr_valid = capture_count_q != 2'd0;
+  assign pr_i0 = dl_capture0_q[capture_read_q][9:0];
+  assign pr_q0 = dl_capture0_q[capture_read_q][19:10];
+  assign pr_i1 = dl_capture1_q[capture_read_q][9:0];
+  assign pr_q1 = dl_capture1_q[capture_read_q][19:10];
+  assign pr_ctx = dl_capture0_q[capture_read_q][DATA_CTX];
+  assign pr_pad = dl_capture1_q[capture_read_q][DATA_PAD];
+  assign pr_last = capture_last_q[capture_read_q];
+
+  // STATUS PULSES
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      drop_q <= 1'b0;
+      dropped_q <= 1'b0;
+      timeout_q <= 1'b0;
+      dummy_q <= 1'b0;
+      malformed_q <= 1'b0;
+    end else begin
+      drop_q <= discard_open;
+      dropped_q <= dropped_now;
+      timeout_q <= timeout_now;
+      dummy_q <= dummy_now;
+      malformed_q <= malformed;
+    end
+  end
+
+  assign drop_frame = drop_q;
+  assign cnt_mc_dropped = dropped_q;
+  assign cnt_timeout = timeout_q;
+  assign cnt_dummy = dummy_q;
+  assign cnt_malformed = malformed_q;
+
+endmodule

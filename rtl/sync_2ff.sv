@@ -1,0 +1,26 @@
+// Two-flop synchronizer for level signals.
+module sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_an,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      sync_stage1 <= '0;
+      sync_stage2 <= '0;
+    end else begin
+      sync_stage1 <= d;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign q = sync_stage2;
+
+endmodule
