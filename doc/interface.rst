@@ -69,12 +69,14 @@ last symbol of each output frame. A frame that is discarded gives no symbol.
 - for a header's sample 179 while an earlier frame waits for its MODCOD inside
   its window.
 
-Otherwise samples are accepted at one per cycle.
+Otherwise samples are accepted at one per cycle. ``smp_ready`` depends on no
+input combinationally.
 
 After a frame's last sample the datapath keeps stepping on zero padding, so
 with ``sym_ready`` high the frame's last symbol, with ``sym_last``, leaves at
 most 600 cycles after its ``smp_eof`` was accepted (or after its MODCOD, if
-that came later), whatever follows on the link.
+that came later), whatever follows on the link. For a frame closed by
+``smp_sof`` inside its payload, the bound counts from that ``smp_sof``.
 
 With ``sym_ready`` high and the link at full rate, a frame's symbols leave
 exactly two cycles apart. The figure ``cycles_per_symbol`` of the workload run
@@ -149,8 +151,16 @@ bit    meaning
 =====  ===================================================================
 
 The master sends a packet only when the previous one has left ``ring_out``,
-with at least one idle cycle between packets. A packet that starts while an
-earlier one is still held is dropped.
+with at least one idle cycle between packets. A packet is held from its first
+byte until its last byte has left ``ring_out``, and a packet that starts while
+an earlier one is held is dropped. A packet whose ``ring_in_valid`` falls
+before its eighth byte is dropped. A write to a read-only register has no
+effect and returns status 0x01.
+
+While ``rst_n`` is low, a packet for node 1 whose last byte arrives more than
+three ``ring_clk`` periods after ``rst_n`` fell is answered with status 0x03.
+The order of ``cr_strobe`` against ``sym_valid`` is free: only the order of
+strobes among themselves is specified.
 
 Registers
 ---------
@@ -180,7 +190,9 @@ frame after reset is frame 1. Unused bits read 0 and ignore writes. An address
 not listed gives the error status.
 
 A CENTROID access reads or writes the stored table, not the working registers
-of the running frame.
+of the running frame. A frame's write-back happens in the frame change of the
+next released frame, so until then a read of its slot returns the values from
+before the frame. The slots of MODCOD 0 and 29 to 31 are ordinary storage.
 
 Collisions and their outcomes
 -----------------------------
