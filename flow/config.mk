@@ -1,0 +1,62 @@
+export DESIGN_NAME = spey_dfe
+export DESIGN_NICKNAME = spey_dfe
+export PLATFORM = ihp-sg13g2
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+export NUM_CORES = 6
+
+# MACRO VIEWS
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+RTL_LIST = $(PROJECT_ROOT)/rtl/files.f
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell awk '!/^\#/ && NF {print $$1}' $(RTL_LIST)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/spey_dfe_flow.sdc
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = FFE_TAPS 8
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+
+# FLOORPLAN
+# The core is sized again in floorplan.tcl from the scan netlist and the macros.
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_HALO = 10
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+export HOLD_SLACK_MARGIN = 0.03
+export TNS_END_PERCENT = 100
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export OR_SEED = 7
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,53 @@
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir guides.tcl]
+
+set block [ord::get_db_block]
+lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+set halo $::env(MACRO_HALO)
+
+# The placer's regions count every blockage against each region, which makes a small one overfull, so the
+# register guides below are laid down after global placement and hold through legalization and repair.
+
+# CARRIER PORT REGISTERS
+set carrier_depth 40.0
+set carrier_registers {}
+set pin_low $core_uy
+set pin_high $core_ly
+foreach bterm [$block getBTerms] {
+  if { ![string match cr_* [$bterm getName]] } {
+    continue
+  }
+  lassign [box_um [$bterm getBBox]] x1 y1 x2 y2
+  set pin_low [expr {min($pin_low, $y1)}]
+  set pin_high [expr {max($pin_high, $y2)}]
+  set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "back" : "forward"}]
+  lappend carrier_registers {*}[registers_from [$bterm getNet] $direction 1]
+}
+add_guide carrier_port [list $core_lx [expr {$pin_low - $carrier_depth}] \
+  [expr {$core_lx + $carrier_depth}] [expr {$pin_high + $carrier_depth}]] [lsort -unique $carrier_registers]
+
+# SRAM CAPTURE REGISTERS
+# Read data reaches its capture register through at most an enable mux, so two gates deep is searched.
+set capture_reach 50.0
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend registers {*}[registers_from [$iterm getNet] forward 2]
+    }
+  }
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  if { [$inst getOrient] eq "MX" } {
+    set strip [list $x1 [expr {$y2 + $halo}] $x2 [expr {$y2 + $capture_reach}]]
+  } else {
+    set strip [list $x1 [expr {$y1 - $capture_reach}] $x2 [expr {$y1 - $halo}]]
+  }
+  regexp {u_(dl|ct)_bank[0-9]+} [$inst getName] unit
+  add_guide capture_$unit $strip [lsort -unique $registers]
+}
+
+# SCAN CHAINS
+source [file join $flow_dir scan_stitch.tcl]

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] guides.tcl]
+
+set block [ord::get_db_block]
+lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+
+# DECISION LOOP
+# The loop's cells are kept in one square in the east band, clear of the egress registers at the east edge.
+set loop_unit u_dfe_loop
+set loop_side 420.0
+set egress_depth 60.0
+
+set loop_insts {}
+foreach inst [$block getInsts] {
+  if { [regexp "(^|/)${loop_unit}/" [$inst getName]] } {
+    lappend loop_insts $inst
+  }
+}
+if { [llength $loop_insts] == 0 } {
+  utl::error FLW 921 "No instances under $loop_unit."
+}
+set loop_x2 [expr {$core_ux - $egress_depth}]
+set loop_y1 [expr {($core_ly + $core_uy - $loop_side) / 2}]
+add_guide decision_loop [list [expr {$loop_x2 - $loop_side}] $loop_y1 $loop_x2 [expr {$loop_y1 + $loop_side}]] \
+  $loop_insts
