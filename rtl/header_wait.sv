@@ -54,6 +54,7 @@ module header_wait #(
 );
 
   localparam int CONTEXT = FFE_TAPS + (FFE_TAPS % 2);
+  // One frame being read, two waiting and one stopped in its header.
   localparam int ENTRIES = 4;
   localparam int DEPTH = 3;
   localparam int T_MC = 320;
@@ -296,15 +297,17 @@ module header_wait #(
   end
 
   // READY INPUTS FOR INGRESS
+  // Taken before compaction to keep the MODCOD input path short. A new
+  // entry has no header yet, so it changes neither result.
   always_comb begin
     int waiting;
     wait_next = 1'b0;
     waiting = 0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_next[i].valid && entry_next[i].header && !entry_next[i].paired) begin
+      if (entry_upd[i].valid && !remove[i] && entry_upd[i].header && !entry_upd[i].paired) begin
         wait_next = 1'b1;
       end
-      if (entry_next[i].valid && entry_next[i].header && !entry_next[i].released) begin
+      if (entry_upd[i].valid && !remove[i] && entry_upd[i].header && !entry_upd[i].released) begin
         waiting = waiting + 1;
       end
     end

@@ -66,12 +66,9 @@ module ingress #(
   logic        pad_pending_q;
   logic        pad_pending_next;
 
-  logic        ready_sof_q;
-  logic        ready_other_q;
-  logic        port_ready_sof_q;
-  logic        port_ready_other_q;
-  logic        ready_sof_next;
-  logic        ready_other_next;
+  logic        ready_q;
+  logic        port_ready_q;
+  logic        ready_next;
 
   logic        accept;
   logic        dropping;
@@ -92,6 +89,7 @@ module ingress #(
   logic [9:0]  used_next;
   logic        room_next;
   logic        at_last_header_next;
+  logic        between_frames_next;
 
   logic        open_q;
   logic [9:0]  open_start_q;
@@ -104,10 +102,8 @@ module ingress #(
   logic [31:0] wr_data_q;
 
   // PORT HANDSHAKE
-  // Only the first-sample rule looks at the sample itself, so the port
-  // ready is a single select between two registered values.
-  assign smp_ready = smp_sof ? port_ready_sof_q : port_ready_other_q;
-  assign accept = smp_valid & (smp_sof ? ready_sof_q : ready_other_q);
+  assign smp_ready = port_ready_q;
+  assign accept = smp_valid && ready_q;
   // A discard reported just after a first sample belongs to the frame
   // that sample closed, not to the new one.
   assign drop_effective = drop_frame && !sof_seen_q;
@@ -236,30 +232,30 @@ module ingress #(
 
   // READY FOR THE NEXT CYCLE
   // Two free words are kept because one sample can take a word and a pad.
+  // Ready is registered, so the first-sample rule holds the link between
+  // frames, where the next sample is the only one that can start a frame.
+  // A first sample inside a payload still closes that frame, and the new
+  // frame then stops at its sample 179 until fewer than two frames wait.
   assign used_next = alloc_ptr_next - free_ptr;
   assign room_next = used_next <= 10'd510;
   assign at_last_header_next = (phase_next == HEADER) && (header_index_next == 8'(HEADER_LAST));
-  assign ready_other_next = init_done && room_next && !(at_last_header_next && wait_next);
-  assign ready_sof_next = init_done && room_next && !two_wait_next;
+  assign between_frames_next = phase_next == OUTSIDE;
+  assign ready_next = init_done && room_next && !(at_last_header_next && (wait_next || two_wait_next)) && !(between_frames_next && two_wait_next);
 
   always_ff @(posedge clk) begin
     if (!rst_sn) begin
-      ready_sof_q <= 1'b0;
-      ready_other_q <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      ready_sof_q <= ready_sof_next;
-      ready_other_q <= ready_other_next;
+      ready_q <= ready_next;
     end
   end
 
-  // The port copies drop at once when rst_n falls.
+  // The port copy drops at once when rst_n falls.
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      port_ready_sof_q <= 1'b0;
-      port_ready_other_q <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
-      port_ready_sof_q <= ready_sof_next && rst_sn;
-      port_ready_other_q <= ready_other_next && rst_sn;
+      port_ready_q <= ready_next && rst_sn;
     end
   end
 

@@ -33,6 +33,8 @@ module ring_node #(
   logic [7:0] in_data_d1;
   logic [7:0] in_data_d2;
   logic       packet_start;
+  logic       held_d1;
+  logic       held_d2;
 
   logic       rx_active_q;
   logic       rx_keep_q;
@@ -60,6 +62,19 @@ module ring_node #(
 
   assign packet_start = in_valid_d2 && !in_valid_d3;
 
+  // A packet is held from its first byte until its last byte has left, so
+  // a new packet is dropped if the hold covered the edge its first byte
+  // arrived (delayed copy) or an earlier packet has finished arriving since.
+  always_ff @(posedge ring_clk or negedge ring_rst_an) begin
+    if (!ring_rst_an) begin
+      held_d1 <= 1'b0;
+      held_d2 <= 1'b0;
+    end else begin
+      held_d1 <= hold_q != EMPTY;
+      held_d2 <= held_d1;
+    end
+  end
+
   // RECEIVE
   always_ff @(posedge ring_clk or negedge ring_rst_an) begin
     if (!ring_rst_an) begin
@@ -68,7 +83,7 @@ module ring_node #(
       rx_count_q <= 3'd0;
     end else if (packet_start) begin
       rx_active_q <= 1'b1;
-      rx_keep_q <= (hold_q == EMPTY);
+      rx_keep_q <= !held_d2 && (hold_q == EMPTY);
       rx_count_q <= 3'd1;
     end else if (rx_active_q) begin
       if (!in_valid_d2 || (rx_count_q == 3'd7)) begin
@@ -83,7 +98,7 @@ module ring_node #(
 
   // PACKET BUFFER
   always_ff @(posedge ring_clk) begin
-    if (packet_start && (hold_q == EMPTY)) begin
+    if (packet_start && !held_d2 && (hold_q == EMPTY)) begin
       packet_q[0] <= in_data_d2;
     end else if (rx_active_q && rx_keep_q && in_valid_d2) begin
       packet_q[rx_count_q] <= in_data_d2;
