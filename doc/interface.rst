@@ -172,7 +172,7 @@ effect at the next frame change, and a read returns the shadow.
 address    rw    fields                                                  reset
 =========  ====  ======================================================  ===========
 0x0000     r     ID: 31..16 0x5DFE, 15..8 0x01, 7..0 ``FFE_TAPS``          0x5DFE_01NN
-0x0001     rw    ADAPT: 4..0 ``mu_f``, 12..8 ``mu_b``, 18..16 ``mu_c``     0x0005_110F
+0x0001     rw    ADAPT: 4..0 ``mu_f``, 12..8 ``mu_b``, 18..16 ``mu_c``     0x0005_1211
 0x0002     rw    VOLT0: 11..0 ``v0`` I, 27..16 ``v0`` Q                     0
 0x0003     rw    VOLT1: 11..0 ``v1`` I, 27..16 ``v1`` Q                     0
 0x0004     r     FRAME: 15..0 frame number, 30..16 frame number at which   0

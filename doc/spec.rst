@@ -271,12 +271,12 @@ lag. The model applies exactly these lags; stalls change none of them.
 ===============================================  ===============================================
 value used for symbol n                          includes the updates of
 ===============================================  ===============================================
-FFE taps in ``x(n)``                             symbols ``j <= n - 8`` of the frame
-``b2``, ``b3`` in ``T2(n)``, ``T3(n)``           symbols ``j <= n - 4``
+FFE taps in ``x(n)``                             symbols ``j <= n - 11`` of the frame
+``b2``, ``b3`` in ``T2(n)``, ``T3(n)``           symbols ``j <= n - 5``
 ``c`` in ``T2(n)``, ``T3(n)`` and ``g_j(n)``     symbols ``j <= n - 3``
 ``P[d(n-1)]`` in ``T1(n)``                       refreshes by decisions ``j <= n - 4``
 ``c[d(n)]`` in its own update                    symbols ``j <= n - 1``
-``b1`` in the refresh by ``d(n)``                symbols ``j <= n - 1``
+``b1`` in the refresh by ``d(n)``                symbols ``j <= n - 2``
 ``c[d(n)]`` in the refresh by ``d(n)``           symbol ``n`` itself
 the tap updated by symbol ``n``                  symbols ``j <= n - 1``
 ===============================================  ===============================================

@@ -15,7 +15,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 class Case:
-    def __init__(self, name, seed, snr_db=20.0, ffe_taps=8):
+    def __init__(self, name, seed, snr_db=20.0, ffe_taps=6):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.channel = Channel(snr_db)
@@ -162,7 +162,7 @@ def case_mixed():
     case.ring(2, ADDRESS_VOLT0, pack_coefficient((150, -20)))
     case.ring(3, ADDRESS_VOLT1, pack_coefficient((-40, 12)))
     case.ring(3, ADDRESS_VOLT0)
-    case.ring(5, ADDRESS_ADAPT, 0x0005110F)
+    case.ring(5, ADDRESS_ADAPT, 0x00051211)
     case.ring(6, ADDRESS_FRAME)
     case.ring(SYNC_END, ADDRESS_FRAME)
     case.ring(SYNC_END, ADDRESS_COUNT)
@@ -319,7 +319,7 @@ def write_ideal():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
-    parser.add_argument("--ffe-taps", type=int, default=8, help="FFE_TAPS of the RTL under test")
+    parser.add_argument("--ffe-taps", type=int, default=6, help="FFE_TAPS of the RTL under test")
     args = parser.parse_args()
     names = args.names or list(BUILDERS)
     CASES.mkdir(parents=True, exist_ok=True)

@@ -214,7 +214,7 @@ def phase_error(z, a):
 
 # REGISTERS
 
-ADAPT_RESET = 0x0005110F
+ADAPT_RESET = 0x00051211
 ADDRESS_ID = 0x0000
 ADDRESS_ADAPT = 0x0001
 ADDRESS_VOLT0 = 0x0002
@@ -286,7 +286,7 @@ class Symbol:
 
 
 class SpeyModel:
-    def __init__(self, ffe_taps=8, lms_error="ideal"):
+    def __init__(self, ffe_taps=6, lms_error="ideal"):
         self.taps = ffe_taps
         self.centre = ffe_taps // 2
         self.context = ffe_taps + (ffe_taps & 1)
@@ -406,26 +406,30 @@ class SpeyModel:
         def sample(index):
             return samples[index + K] if index < length else ZERO
 
-        w_late = list(self.w)           # x(n) sees updates j <= n-8
-        b_late = list(self.b)           # b2, b3 in T2, T3 see j <= n-4
+        w_late = list(self.w)           # x(n) sees updates j <= n-11
+        b_late = list(self.b)           # b2, b3 in T2, T3 see j <= n-5
+        b1_late = self.b[0]             # b1 in the refresh by d(n) sees j <= n-2
         c_late = list(self.c)           # c in T2, T3, g sees j <= n-3
         p_late = list(self.P)           # T1 sees refreshes j <= n-4
         queue_w, queue_b, queue_c, queue_p = deque(), deque(), deque(), deque()
+        queue_b1 = deque()
         decisions = []
         u_previous = ZERO
         symbols = []
 
         for n in range(count):
             # state versions
-            while queue_w and queue_w[0][0] <= n - 8:
+            while queue_w and queue_w[0][0] <= n - 11:
                 _, k, value = queue_w.popleft()
                 w_late[k] = value
-            while queue_b and queue_b[0][0] <= n - 4:
+            while queue_b and queue_b[0][0] <= n - 5:
                 _, k, value = queue_b.popleft()
                 b_late[k] = value
             while queue_c and queue_c[0][0] <= n - 3:
                 _, k, value = queue_c.popleft()
                 c_late[k] = value
+            while queue_b1 and queue_b1[0][0] <= n - 2:
+                b1_late = queue_b1.popleft()[1]
             while queue_p and queue_p[0][0] <= n - 4:
                 _, k, value = queue_p.popleft()
                 p_late[k] = value
@@ -455,7 +459,7 @@ class SpeyModel:
             e = csat(csub(z, reference), 16)
 
             # tap-one refresh
-            refresh = feedback_term(self.b[0], self.c[d])
+            refresh = feedback_term(b1_late, self.c[d])
             self.P[d] = refresh
             queue_p.append((n, d, refresh))
 
@@ -475,6 +479,8 @@ class SpeyModel:
                     step = crnd(cmul(e, conj(g)), mu_b)
                     self.b[j - 1] = csat(cadd(self.b[j - 1], step), 12)
                     queue_b.append((n, j - 1, self.b[j - 1]))
+                    if j == 1:
+                        queue_b1.append((n, self.b[0]))
                     updated = ("b%d" % j, self.b[j - 1])
 
             # carrier phase error
@@ -617,7 +623,7 @@ class RingOp:
                 (self.status_mask << 8) | (self.status & self.status_mask)]
 
 
-def run_case(samples, events, control, ring_ops, ffe_taps=8, lms_error="ideal", trace_frame=None):
+def run_case(samples, events, control, ring_ops, ffe_taps=6, lms_error="ideal", trace_frame=None):
     """Runs a whole case and returns (symbols, frames, model); ring ops get their expected values."""
     model = SpeyModel(ffe_taps, lms_error)
     frames, counts = parse_link(samples, events)
@@ -733,7 +739,7 @@ def main():
     parser.add_argument("--case", required=True, help="case folder under tests/cases")
     parser.add_argument("--trace", type=int, help="print every symbol of this output frame")
     parser.add_argument("--frames", action="store_true", help="list the output frames")
-    parser.add_argument("--ffe-taps", type=int, default=8)
+    parser.add_argument("--ffe-taps", type=int, default=6)
     parser.add_argument("--lms-error", choices=("ideal", "centroid"), default="ideal",
                         help="centroid is wrong on purpose and only serves the adaptation check")
     args = parser.parse_args()

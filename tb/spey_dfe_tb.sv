@@ -15,7 +15,7 @@ module spey_dfe_tb;
   localparam int DrainBound = 600;
   localparam int ProgressLimit = 100000;
   localparam int RingReturnLimit = 1000;   // ring cycles, above the table initialization
-  localparam logic [31:0] IdValue = 32'h5DFE_0108;
+  localparam logic [31:0] IdValue = 32'h5DFE_0106;
   localparam logic [15:0] SyncStart = 16'hFFFF;
   localparam logic [15:0] SyncEnd = 16'hFFFE;
 

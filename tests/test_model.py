@@ -62,7 +62,7 @@ def test_phase_error():
 def test_registers():
     spey = model.SpeyModel(ffe_taps=8)
     assert spey.ring_access(0, 1, model.ADDRESS_ID, 0) == (0x5DFE0108, 0x01)
-    assert spey.ring_access(0, 1, model.ADDRESS_ADAPT, 0) == (0x0005110F, 0x01)
+    assert spey.ring_access(0, 1, model.ADDRESS_ADAPT, 0) == (0x00051211, 0x01)
     assert spey.ring_access(0, 1, 0x0006, 0) == (0, 0x03)
     assert spey.ring_access(0, 2, model.ADDRESS_ADAPT, 0x11223344) == (0x11223344, 0x00)
     spey.ring_access(1, 1, model.ADDRESS_ADAPT, 0xFFFFFFFF)
