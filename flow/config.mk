@@ -28,7 +28,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell awk '!/^\#/ && NF {p
 export SDC_FILE = $(PROJECT_ROOT)/constraints/spey_dfe_flow.sdc
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = FFE_TAPS 8
+export VERILOG_TOP_PARAMS = FFE_TAPS 6
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 

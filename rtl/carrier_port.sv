@@ -9,8 +9,8 @@ module carrier_port (
   // PHASE ERROR
   input  logic [15:0] z_i,
   input  logic [15:0] z_q,
-  input  logic [15:0] a_i,
-  input  logic [15:0] a_q,
+  input  logic [12:0] a_i,
+  input  logic [12:0] a_q,
   input  logic        valid_stage7,
   input  logic        valid_stage8,
   input  logic        last_stage8,
@@ -29,17 +29,17 @@ module carrier_port (
 
   // PHASE ERROR
   // pe = sat(rnd(zq ai - zi aq, 12), 12)
-  logic signed [32:0] cross_term;
-  logic signed [20:0] rounded;
+  logic signed [29:0] cross_term;
+  logic signed [17:0] rounded;
   logic [11:0]        pe;
   logic [11:0]        pe_transport;
 
   always_comb begin
-    cross_term = 33'($signed(z_q) * $signed(a_i)) - 33'($signed(z_i) * $signed(a_q));
-    rounded = 21'((cross_term + 33'sd2048) >>> 12);
-    if (rounded > 21'sd2047) begin
+    cross_term = 30'($signed(z_q) * $signed(a_i)) - 30'($signed(z_i) * $signed(a_q));
+    rounded = 18'((cross_term + 30'sd2048) >>> 12);
+    if (rounded > 18'sd2047) begin
       pe = 12'h7ff;
-    end else if (rounded < -21'sd2048) begin
+    end else if (rounded < -18'sd2048) begin
       pe = 12'h800;
     end else begin
       pe = rounded[11:0];

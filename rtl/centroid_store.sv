@@ -86,7 +86,7 @@ module centroid_store (
   logic        wb_pending;
   logic        ci_pending;
   logic [4:0]  seq_modcod;
-  logic        read_issued;
+  logic        read_sent;
   logic        read_pending;
   logic        read_captured;
   logic [2:0]  read_row;
@@ -187,7 +187,7 @@ module centroid_store (
         addr_q[b] <= '0;
         din_q[b] <= '0;
       end
-      read_issued <= 1'b0;
+      read_sent <= 1'b0;
       read_pending <= 1'b0;
       read_captured <= 1'b0;
       read_row <= '0;
@@ -208,9 +208,9 @@ module centroid_store (
       ren_q <= '0;
       seq_done <= 1'b0;
       ct_ack <= 1'b0;
-      read_issued <= 1'b0;
+      read_sent <= 1'b0;
       read_ring <= 1'b0;
-      read_pending <= read_issued;
+      read_pending <= read_sent;
       pending_row <= read_row;
       pending_ring <= read_ring;
       read_captured <= read_pending;
@@ -263,7 +263,7 @@ module centroid_store (
             if (ct_we && ct_addr[9:5] == run_modcod) begin
               ring_written[ct_addr[4:0]] <= 1'b1;
             end
-            read_issued <= !ct_we;
+            read_sent <= !ct_we;
             read_ring <= 1'b1;
             mode <= M_RING;
           end
@@ -288,7 +288,7 @@ module centroid_store (
               ren_q[b] <= 1'b1;
               addr_q[b] <= {seq_modcod, count[2:0]};
             end
-            read_issued <= 1'b1;
+            read_sent <= 1'b1;
             read_row <= count[2:0];
             count <= count + 10'd1;
           end

@@ -1,6 +1,6 @@
 // Symbol datapath of the equalizer with its step control.
 module eq_core #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_an,
@@ -61,6 +61,10 @@ module eq_core #(
 );
 
   // STEP CONTROL
+  // Symbol n is in stage s during step n - 5 + s: FFE in stage 0, Volterra in 1 to 3,
+  // T2 and T3 in 4, decision in 5, centroid update and error in 6, refresh and tap write
+  // in 7, hold and freeze pickup in 8. Writes land at the end of a step, so the taps
+  // written by symbol j are first read by the FFE of symbol j + 8.
   logic              adv_a;
   // The token pipeline is kept whole although not every stage is read.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -202,7 +206,7 @@ module eq_core #(
     .v0_q      (v0_q),
     .v1_i      (v1_i),
     .v1_q      (v1_q),
-    .have_u    (tok_valid[2]),
+    .have_u    (tok_valid[3]),
     .y_i       (y_i),
     .y_q       (y_q)
   );
@@ -356,8 +360,8 @@ module eq_core #(
   );
 
   // ADAPTATION
-  logic [15:0] a_i;
-  logic [15:0] a_q;
+  logic [12:0] a_i;
+  logic [12:0] a_q;
 
   lms #(
     .FFE_TAPS (FFE_TAPS)
@@ -378,6 +382,7 @@ module eq_core #(
     .point_late   (point_late),
     .index_gather (tok_index[4]),
     .index_merge  (tok_index[5]),
+    .index_next   (tok_index[6]),
     .index_update (tok_index[7]),
     .valid_stage6 (tok_valid[6]),
     .valid_stage7 (tok_valid[7]),

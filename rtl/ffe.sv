@@ -1,6 +1,6 @@
-// T/2 feedforward filter with its multipliers shared over the two cycles of a step.
+// T/2 feedforward filter taking half of the taps in each cycle of a step.
 module ffe #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic                          clk,
   input  logic                          rst_an,

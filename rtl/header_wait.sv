@@ -1,6 +1,6 @@
 // Delay line, frame table, MODCOD pairing and frame release.
 module header_wait #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_sn,

@@ -1,6 +1,6 @@
 // Sample link input, frame detection and delay-line write side.
 module ingress #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_an,

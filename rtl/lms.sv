@@ -1,6 +1,6 @@
 // LMS adaptation of one tap per symbol, round robin over the FFE and feedback taps.
 module lms #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic                       clk,
   input  logic                       rst_an,
@@ -20,6 +20,7 @@ module lms #(
   input  logic [4:0]                 point_late,     // d(n-2) in the step of n
   input  logic [3:0]                 index_gather,   // tap index of the symbol in stage 4
   input  logic [3:0]                 index_merge,    // stage 5
+  input  logic [3:0]                 index_next,     // stage 6
   input  logic [3:0]                 index_update,   // stage 7
   input  logic                       valid_stage6,
   input  logic                       valid_stage7,
@@ -29,8 +30,8 @@ module lms #(
   input  logic [15:0]                z_q,
   input  logic [15:0]                ideal_i,
   input  logic [15:0]                ideal_q,
-  output logic [15:0]                a_i,
-  output logic [15:0]                a_q,
+  output logic [12:0]                a_i,          // ideal points stay within 3200
+  output logic [12:0]                a_q,
 
   // CONTROL
   input  logic [4:0]                 mu_f,
@@ -129,6 +130,7 @@ module lms #(
   end
 
   // ERROR AGAINST THE IDEAL POINT
+  // e(n) is formed in cycle A of the step after the decision, from the lookup of d(n).
   logic [15:0] e_i;
   logic [15:0] e_q;
 
@@ -148,58 +150,90 @@ module lms #(
     if (!rst_an) begin
       a_i <= '0;
       a_q <= '0;
-    end else if (adv_a) begin
-      a_i <= ideal_i;
-      a_q <= ideal_q;
-    end
-  end
-
-  always_ff @(posedge gclk_step or negedge rst_an) begin
-    if (!rst_an) begin
       e_i <= '0;
       e_q <= '0;
-    end else begin
-      e_i <= saturate16(17'($signed(z_i)) - 17'($signed(a_i)));
-      e_q <= saturate16(17'($signed(z_q)) - 17'($signed(a_q)));
+    end else if (adv_a) begin
+      a_i <= ideal_i[12:0];
+      a_q <= ideal_q[12:0];
+      e_i <= saturate16(17'($signed(z_i)) - 17'($signed(ideal_i)));
+      e_q <= saturate16(17'($signed(z_q)) - 17'($signed(ideal_q)));
     end
   end
 
   // PRODUCT e conj(r)
+  // Two multipliers: the real part of symbol n in cycle B of stage 6, the imaginary part
+  // in cycle A of stage 7, while e(n) is still held.
+  logic signed [15:0] reg_x;
+  logic signed [15:0] reg_y;
+  logic signed [31:0] mul_e_i;
+  logic signed [31:0] mul_e_q;
   logic signed [32:0] prod_i;
   logic signed [32:0] prod_q;
+
+  always_comb begin
+    reg_x = adv_b ? $signed(r6_i) : $signed(r7_q);
+    reg_y = adv_b ? $signed(r6_q) : $signed(r7_i);
+    mul_e_i = $signed(e_i) * reg_x;
+    mul_e_q = $signed(e_q) * reg_y;
+  end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       prod_i <= '0;
       prod_q <= '0;
-    end else if (adv_a) begin
-      prod_i <= 33'($signed(e_i) * $signed(r7_i)) + 33'($signed(e_q) * $signed(r7_q));
-      prod_q <= 33'($signed(e_q) * $signed(r7_i)) - 33'($signed(e_i) * $signed(r7_q));
+    end else begin
+      if (adv_b) begin
+        prod_i <= 33'(mul_e_i) + 33'(mul_e_q);
+      end
+      if (adv_a) begin
+        prod_q <= 33'(mul_e_q) - 33'(mul_e_i);
+      end
     end
   end
 
   // TAP UPDATE
-  logic [11:0]        tap_i [NUM_TAPS];
-  logic [11:0]        tap_q [NUM_TAPS];
+  // rnd(p, mu) is taken as (p >>> mu) plus the bit below the cut. The shifted value is
+  // clamped to 14 bits first, which changes no result because the sum saturates to 12 bits.
+  // The real part is rounded in cycle A, the old tap is read in cycle A, so cycle B only
+  // rounds the imaginary part and adds.
+  logic [11:0]         tap_i [NUM_TAPS];
+  logic [11:0]         tap_q [NUM_TAPS];
   logic [NUM_TAPS-1:0] tap_clk;
-  logic               feedback;
-  logic [4:0]         shift;
-  logic signed [33:0] bias;
-  logic signed [33:0] step_i;
-  logic signed [33:0] step_q;
-  logic signed [11:0] old_i;
-  logic signed [11:0] old_q;
-  logic signed [34:0] sum_i;
-  logic signed [34:0] sum_q;
-  logic [11:0]        new_i;
-  logic [11:0]        new_q;
-  logic               write;
+  logic                feedback;
+  logic [4:0]          shift;
+  logic signed [14:0]  step_i;
+  logic signed [14:0]  step_q;
+  logic signed [11:0]  old_i;
+  logic signed [11:0]  old_q;
+  logic signed [11:0]  tap_sel_i;
+  logic signed [11:0]  tap_sel_q;
+  logic signed [15:0]  sum_i;
+  logic signed [15:0]  sum_q;
+  logic [11:0]         new_i;
+  logic [11:0]         new_q;
+  logic                write;
 
-  function automatic logic [11:0] saturate12(input logic signed [34:0] value);
+  function automatic logic signed [14:0] round_step(input logic signed [32:0] value, input logic [4:0] amount);
+    logic signed [32:0] shifted;
+    logic signed [13:0] clamped;
+    logic               below;
+    shifted = value >>> amount;
+    below = (amount == 5'd0) ? 1'b0 : value[6'(amount) - 6'd1];
+    if (shifted > 33'sd8191) begin
+      clamped = 14'sd8191;
+    end else if (shifted < -33'sd8192) begin
+      clamped = -14'sd8192;
+    end else begin
+      clamped = shifted[13:0];
+    end
+    return 15'(clamped) + 15'(below);
+  endfunction
+
+  function automatic logic [11:0] saturate12(input logic signed [15:0] value);
     logic [11:0] result;
-    if (value > 35'sd2047) begin
+    if (value > 16'sd2047) begin
       result = 12'h7ff;
-    end else if (value < -35'sd2048) begin
+    end else if (value < -16'sd2048) begin
       result = 12'h800;
     end else begin
       result = value[11:0];
@@ -207,26 +241,47 @@ module lms #(
     return result;
   endfunction
 
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      feedback <= 1'b0;
+      shift <= '0;
+    end else begin
+      feedback <= index_next >= 4'(N - 1);
+      shift <= (index_next >= 4'(N - 1)) ? mu_b : mu_f;
+    end
+  end
+
   always_comb begin
-    feedback = index_update >= 4'(N - 1);
-    shift = feedback ? mu_b : mu_f;
-    bias = (shift == 5'd0) ? 34'sd0 : 34'sd1 <<< (shift - 5'd1);
-    step_i = (34'(prod_i) + bias) >>> shift;
-    step_q = (34'(prod_q) + bias) >>> shift;
-    old_i = '0;
-    old_q = '0;
+    tap_sel_i = '0;
+    tap_sel_q = '0;
     for (int t = 0; t < NUM_TAPS; t++) begin
       if (index_update == 4'(t)) begin
-        old_i = $signed(tap_i[t]);
-        old_q = $signed(tap_q[t]);
+        tap_sel_i = $signed(tap_i[t]);
+        tap_sel_q = $signed(tap_q[t]);
       end
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      old_i <= '0;
+      old_q <= '0;
+      step_i <= '0;
+    end else if (adv_a) begin
+      old_i <= tap_sel_i;
+      old_q <= tap_sel_q;
+      step_i <= round_step(prod_i, shift);
+    end
+  end
+
+  always_comb begin
+    step_q = round_step(prod_q, shift);
     if (feedback) begin
-      sum_i = 35'(old_i) + 35'(step_i);
-      sum_q = 35'(old_q) + 35'(step_q);
+      sum_i = 16'(old_i) + 16'(step_i);
+      sum_q = 16'(old_q) + 16'(step_q);
     end else begin
-      sum_i = 35'(old_i) - 35'(step_i);
-      sum_q = 35'(old_q) - 35'(step_q);
+      sum_i = 16'(old_i) - 16'(step_i);
+      sum_q = 16'(old_q) - 16'(step_q);
     end
     new_i = saturate12(sum_i);
     new_q = saturate12(sum_q);

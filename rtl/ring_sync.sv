@@ -1,6 +1,6 @@
 // Handshakes between ring_clk and clk, and the clk-side register file.
 module ring_sync #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   // RING SIDE
   input  logic        ring_clk,
@@ -45,7 +45,7 @@ module ring_sync #(
 );
 
   localparam logic [31:0] ID_VALUE = {16'h5dfe, 8'h01, 8'(FFE_TAPS)};
-  localparam logic [31:0] ADAPT_RESET = 32'h0005_110f;
+  localparam logic [31:0] ADAPT_RESET = 32'h0005_1211;
 
   // ---------------------------------------------------------------------
   // RING SIDE

@@ -1,6 +1,6 @@
 // Spey-DFE decision-feedback equalizer block.
 module spey_dfe #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,

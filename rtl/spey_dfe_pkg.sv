@@ -1,4 +1,4 @@
-// Constants and constellation functions shared by the equalizer units.
+// Constants and constellation functions of the equalizer units.
 package spey_dfe_pkg;
 
   // CONSTELLATION KINDS

@@ -2,7 +2,7 @@
 module step_control
   import spey_dfe_pkg::*;
 #(
-  parameter int FFE_TAPS = 8
+  parameter int FFE_TAPS = 6
 ) (
   input  logic             clk,
   input  logic             rst_an,
@@ -76,8 +76,8 @@ module step_control
 );
 
   localparam int NUM_TAPS = FFE_TAPS + 2;
-  localparam int LEAD = FFE_TAPS / 4;             // steps from a symbol's pair to its FFE step
-  localparam int DEPTH = LEAD + 9;
+  localparam int PAIR_AHEAD = FFE_TAPS / 4;             // steps from a symbol's pair to its FFE step
+  localparam int DEPTH = PAIR_AHEAD + 9;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -116,9 +116,9 @@ module step_control
   assign take = phase && !drain;
   assign pr_ready = take;
   assign pair_zero = drain;
-  assign pair_pad = pr_pad;
+  assign pair_pad = pr_pad && pr_last;
   assign rel_ready = (state == S_IDLE) && init_done;
-  assign frame_done = phase && pipe_valid[LEAD + 8] && pipe_last[LEAD + 8];
+  assign frame_done = phase && pipe_valid[PAIR_AHEAD + 8] && pipe_last[PAIR_AHEAD + 8];
 
   clock_gate u_step_gate (
     .clk     (clk),
@@ -157,9 +157,9 @@ module step_control
 
   always_comb begin
     for (int s = 0; s < 9; s++) begin
-      tok_valid[s] = pipe_valid[LEAD + s];
-      tok_last[s] = pipe_last[LEAD + s];
-      tok_index[s] = pipe_index[LEAD + s];
+      tok_valid[s] = pipe_valid[PAIR_AHEAD + s];
+      tok_last[s] = pipe_last[PAIR_AHEAD + s];
+      tok_index[s] = pipe_index[PAIR_AHEAD + s];
     end
   end
 
@@ -192,10 +192,10 @@ module step_control
       eg_first <= 1'b0;
       eg_last <= 1'b0;
     end else begin
-      eg_push <= phase && pipe_valid[LEAD + 5];
+      eg_push <= phase && pipe_valid[PAIR_AHEAD + 5];
       if (phase) begin
-        eg_first <= pipe_first[LEAD + 5];
-        eg_last <= pipe_last[LEAD + 5];
+        eg_first <= pipe_first[PAIR_AHEAD + 5];
+        eg_last <= pipe_last[PAIR_AHEAD + 5];
       end
     end
   end
