@@ -19,6 +19,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 early: place
