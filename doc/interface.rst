@@ -67,7 +67,8 @@ last symbol of each output frame. A frame that is discarded gives no symbol.
 - while the delay line is full;
 - for an ``smp_sof`` while two frames wait in the delay line;
 - for a header's sample 179 while an earlier frame waits for its MODCOD inside
-  its window.
+  its window. The wait ends in the cycle after the MODCOD is accepted, or after
+  the last cycle of the window.
 
 Otherwise samples are accepted at one per cycle. ``smp_ready`` depends on no
 input combinationally.

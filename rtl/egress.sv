@@ -26,18 +26,39 @@ module egress (
 
   localparam int ENTRIES = 4;
   localparam int WIDTH = 44;
+  localparam int GROUPS = 4;
+  localparam int SLICE = WIDTH / GROUPS;
 
   logic [WIDTH-1:0] store_q [ENTRIES];
   logic [2:0]       count_q;
   logic [1:0]       write_q;
-  logic [1:0]       read_q;
+  logic [ENTRIES-1:0] read_q;        // one-hot
   logic             push;
   logic             load;
+  logic             have;
+  logic             advance;
+  logic [WIDTH-1:0] head_word;       // 0 when the FIFO is empty
+  logic [2:0]       count_kept;
   logic [WIDTH-1:0] out_q;
   logic             out_valid_q;
+  logic [GROUPS-1:0] valid_copy_q;    // out_valid_q again, one per slice of out_q
+  logic [GROUPS-1:0] advance_slice;
 
+  // sym_ready arrives late, so it only selects between values prepared from
+  // registers. The output word is cleared when no symbol follows, which keeps
+  // every sym_* output at 0 while sym_valid is low.
   assign push = eg_push && (count_q != 3'(ENTRIES));
-  assign load = (count_q != 3'd0) && (!out_valid_q || sym_ready);
+  assign have = count_q != 3'd0;
+  assign advance = sym_ready || !out_valid_q;
+  assign advance_slice = {GROUPS{sym_ready}} | ~valid_copy_q;
+  assign load = have && advance;
+  always_comb begin
+    head_word = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      head_word = head_word | (store_q[k] & {WIDTH{read_q[k] && have}});
+    end
+  end
+  assign count_kept = count_q + {2'd0, push};
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -50,14 +71,14 @@ module egress (
     if (!rst_an) begin
       count_q <= 3'd0;
       write_q <= 2'd0;
-      read_q <= 2'd0;
+      read_q <= ENTRIES'(1);
     end else begin
-      count_q <= count_q + {2'd0, push} - {2'd0, load};
+      count_q <= load ? count_kept - 3'd1 : count_kept;
       if (push) begin
         write_q <= write_q + 2'd1;
       end
       if (load) begin
-        read_q <= read_q + 2'd1;
+        read_q <= {read_q[ENTRIES-2:0], read_q[ENTRIES-1]};
       end
     end
   end
@@ -69,12 +90,23 @@ module egress (
     if (!rst_an) begin
       out_valid_q <= 1'b0;
       out_q <= '0;
+    end else if (advance) begin
+      out_valid_q <= have;
+    end
+  end
+
+  // The output word is loaded in slices, each under its own copy of the
+  // valid flag, to keep the fanout of sym_ready small.
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      valid_copy_q <= '0;
+      out_q <= '0;
     end else begin
-      if (load) begin
-        out_valid_q <= 1'b1;
-        out_q <= store_q[read_q];
-      end else if (sym_ready) begin
-        out_valid_q <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (advance_slice[g]) begin
+          valid_copy_q[g] <= have;
+          out_q[g*SLICE +: SLICE] <= head_word[g*SLICE +: SLICE];
+        end
       end
     end
   end

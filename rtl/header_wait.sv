@@ -70,22 +70,25 @@ module header_wait #(
     logic       paired;
     logic [4:0] modcod;
     logic       released;
+    logic       dead;      // discarded, removed in the next cycle
   } entry_t;
 
   entry_t entry_q [ENTRIES];
   entry_t entry_upd [ENTRIES];
   entry_t entry_next [ENTRIES];
-  logic [ENTRIES-1:0] remove;
+  logic [ENTRIES-1:0] keep;
+  logic        kill_hit;
+
+  logic        mc_valid_q;
+  logic [4:0]  mc_modcod_q;
 
   logic [8:0]  age_q;
   logic [8:0]  age_next;
   logic [9:0]  done_q;
   logic [9:0]  free_q;
 
-  logic [2:0]  entry_count;
-  logic [1:0]  newest;
-  logic        open_exists;
-  logic [1:0]  waiting_index;
+  logic [ENTRIES-1:0] newest_open;   // newest entry, still being written
+  logic [ENTRIES-1:0] waiting_entry;
   logic        waiting_exists;
   logic        waiting_live;
   logic        modcod_good;
@@ -96,6 +99,7 @@ module header_wait #(
   logic        discard_open;
   logic        release_ok;
   logic        release_now;
+  logic [2:0]  held_count;
 
   logic [9:0]  span;
   logic [9:0]  remaining;
@@ -160,34 +164,41 @@ module header_wait #(
   end
 
   // TABLE LOOKUP
+  // Entries are packed from index 0, so the newest is the last valid one.
   always_comb begin
-    entry_count = 3'd0;
-    waiting_index = 2'd0;
-    waiting_exists = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_q[i].valid) begin
-        entry_count = 3'(i + 1);
-      end
-      if (entry_q[i].valid && entry_q[i].header && !entry_q[i].paired) begin
-        waiting_index = 2'(i);
-        waiting_exists = 1'b1;
-      end
+      newest_open[i] = entry_q[i].valid && !entry_q[i].closed
+                    && ((i == ENTRIES - 1) || !entry_q[(i + 1) % ENTRIES].valid);
+      waiting_entry[i] = entry_q[i].valid && !entry_q[i].dead && entry_q[i].header && !entry_q[i].paired;
     end
   end
 
-  assign newest = 2'(entry_count - 3'd1);
-  assign open_exists = (entry_count != 3'd0) && !entry_q[newest].closed;
+  assign waiting_exists = waiting_entry != '0;
 
   // A frame killed by ingress in this cycle takes no MODCOD.
-  assign waiting_live = waiting_exists && !(frame_kill && open_exists && (waiting_index == newest));
+  assign waiting_live = waiting_exists && !(frame_kill && ((waiting_entry & newest_open) != '0));
+
+  // MODCOD EDGE REGISTERS
+  // Pairing runs one cycle after the pins, like the frame events from ingress.
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      mc_valid_q <= 1'b0;
+    end else begin
+      mc_valid_q <= mc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mc_modcod_q <= mc_modcod;
+  end
 
   // MODCOD PAIRING
-  assign modcod_good = (mc_modcod != 5'd0) && (mc_modcod <= 5'd28);
-  assign pair_now = mc_valid && waiting_live && modcod_good;
-  assign dummy_now = mc_valid && waiting_live && !modcod_good;
-  assign dropped_now = mc_valid && !waiting_live;
-  assign timeout_now = waiting_live && !mc_valid && (age_q == 9'(T_MC));
-  assign discard_open = (dummy_now || timeout_now) && open_exists && (waiting_index == newest);
+  assign modcod_good = (mc_modcod_q != 5'd0) && (mc_modcod_q <= 5'd28);
+  assign pair_now = mc_valid_q && waiting_live && modcod_good;
+  assign dummy_now = mc_valid_q && waiting_live && !modcod_good;
+  assign dropped_now = mc_valid_q && !waiting_live;
+  assign timeout_now = waiting_live && !mc_valid_q && (age_q == 9'(T_MC));
+  assign discard_open = (dummy_now || timeout_now) && ((waiting_entry & newest_open) != '0);
 
   always_comb begin
     if (header_end) begin
@@ -212,8 +223,11 @@ module header_wait #(
     end
   end
 
+  // A read moves the frame's start in the table one cycle after it is
+  // issued, so the table update never waits for the span compare. Reads are
+  // therefore at most every other cycle, which is the rate of the steps.
   assign credit = ({1'b0, capture_count_q} + {2'd0, rd_en_q} + {2'd0, rd_pend_q}) < 3'(DEPTH);
-  assign issue = entry_q[0].valid && entry_q[0].released && avail && credit;
+  assign issue = entry_q[0].valid && entry_q[0].released && avail && credit && !rd_en_q;
   assign issue_last = entry_q[0].closed && (remaining == 10'd2);
 
   // A frame is released once its first payload word is stored, so a frame
@@ -224,42 +238,46 @@ module header_wait #(
   assign release_now = rel_valid && rel_ready;
 
   // TABLE UPDATE
+  // The compaction is selected by registered flags only. A discarded frame
+  // is marked here and leaves the table in the next cycle, and so does a
+  // frame after its last read. A killed frame is always the newest, so it is
+  // only cleared in place.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      keep[i] = entry_q[i].valid && !entry_q[i].dead && !((i == 0) && rd_en_q && rd_last_q);
+    end
+  end
+
+  assign kill_hit = frame_kill && ((newest_open & keep) != '0);
+
   always_comb begin
     int position;
     for (int i = 0; i < ENTRIES; i++) begin
       entry_upd[i] = entry_q[i];
-      remove[i] = 1'b0;
-    end
-
-    if (open_exists) begin
-      if (frame_kill) begin
-        remove[newest] = 1'b1;
+      if (newest_open[i] && frame_kill) begin
+        entry_upd[i].valid = 1'b0;
       end
-      if (frame_close) begin
-        entry_upd[newest].closed = 1'b1;
-        entry_upd[newest].stop = close_end;
+      if (newest_open[i] && frame_close) begin
+        entry_upd[i].closed = 1'b1;
+        entry_upd[i].stop = close_end;
       end
-      if (header_end) begin
-        entry_upd[newest].header = 1'b1;
+      if (newest_open[i] && header_end) begin
+        entry_upd[i].header = 1'b1;
       end
-    end
-
-    if (pair_now) begin
-      entry_upd[waiting_index].paired = 1'b1;
-      entry_upd[waiting_index].modcod = mc_modcod;
-    end
-    if (dummy_now || timeout_now) begin
-      remove[waiting_index] = 1'b1;
+      if (waiting_entry[i] && pair_now) begin
+        entry_upd[i].paired = 1'b1;
+        entry_upd[i].modcod = mc_modcod_q;
+      end
+      if (waiting_entry[i] && (dummy_now || timeout_now)) begin
+        entry_upd[i].dead = 1'b1;
+      end
     end
 
     if (release_now) begin
       entry_upd[0].released = 1'b1;
     end
-    if (issue) begin
+    if (rd_en_q) begin
       entry_upd[0].start = entry_q[0].start + 10'd2;
-      if (issue_last) begin
-        remove[0] = 1'b1;
-      end
     end
 
     // compaction, then the new frame at the end
@@ -268,12 +286,16 @@ module header_wait #(
     end
     position = 0;
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_upd[i].valid && !remove[i]) begin
+      if (keep[i]) begin
         entry_next[position] = entry_upd[i];
         position = position + 1;
       end
     end
+    if (kill_hit) begin
+      position = position - 1;
+    end
     if (frame_open && (position < ENTRIES)) begin
+      entry_next[position] = '0;
       entry_next[position].valid = 1'b1;
       entry_next[position].start = open_start;
       entry_next[position].stop = open_start;
@@ -292,27 +314,27 @@ module header_wait #(
         entry_q[i] <= entry_next[i];
       end
       age_q <= age_next;
-      free_q <= entry_next[0].valid ? entry_next[0].start : write_ptr;
+      free_q <= entry_q[0].valid ? entry_q[0].start : write_ptr;
     end
   end
 
   // READY INPUTS FOR INGRESS
-  // Taken before compaction to keep the MODCOD input path short. A new
-  // entry has no header yet, so it changes neither result.
+  // Taken from the table before this cycle's update, with only the MODCOD,
+  // the header end and the release applied. A timeout or a discard is seen a
+  // cycle later, which only holds the link longer. The free pointer lags the
+  // reads for the same reason.
   always_comb begin
-    int waiting;
-    wait_next = 1'b0;
-    waiting = 0;
+    held_count = {2'd0, header_end};
     for (int i = 0; i < ENTRIES; i++) begin
-      if (entry_upd[i].valid && !remove[i] && entry_upd[i].header && !entry_upd[i].paired) begin
-        wait_next = 1'b1;
-      end
-      if (entry_upd[i].valid && !remove[i] && entry_upd[i].header && !entry_upd[i].released) begin
-        waiting = waiting + 1;
+      if (entry_q[i].valid && !entry_q[i].dead && entry_q[i].header && !entry_q[i].released
+          && !((i == 0) && release_now)) begin
+        held_count = held_count + 3'd1;
       end
     end
-    two_wait_next = waiting >= 2;
   end
+
+  assign wait_next = (waiting_exists && !mc_valid_q) || header_end;
+  assign two_wait_next = held_count >= 3'd2;
 
   assign free_ptr = free_q;
 

@@ -66,11 +66,20 @@ module ingress #(
   logic        pad_pending_q;
   logic        pad_pending_next;
 
-  logic        ready_q;
   logic        port_ready_q;
   logic        ready_next;
+  logic        ready_base;
+  logic        waiting_any;
+  logic        block_idle;
+  logic        block_plain;
+  logic        block_taken;
+  logic        taken_now;
 
   logic        accept;
+  logic        in_sof_q;
+  logic        in_eof_q;
+  logic [9:0]  in_i_q;
+  logic [9:0]  in_q_q;
   logic        dropping;
   logic        drop_effective;
   logic        sof_seen_q;
@@ -88,8 +97,6 @@ module ingress #(
   logic        malformed_extra_q;
   logic [9:0]  used_next;
   logic        room_next;
-  logic        at_last_header_next;
-  logic        between_frames_next;
 
   logic        open_q;
   logic [9:0]  open_start_q;
@@ -101,9 +108,28 @@ module ingress #(
   logic [9:0]  wr_word_q;
   logic [31:0] wr_data_q;
 
-  // PORT HANDSHAKE
+  // EDGE REGISTERS
+  // The link is taken into flops at the pins and the frame logic below works
+  // one cycle behind it. The MODCOD inputs are delayed the same way, so the
+  // pairing window is unchanged.
   assign smp_ready = port_ready_q;
-  assign accept = smp_valid && ready_q;
+  assign taken_now = smp_valid && port_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      accept <= 1'b0;
+    end else begin
+      accept <= taken_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_sof_q <= smp_sof;
+    in_eof_q <= smp_eof;
+    in_i_q <= smp_i;
+    in_q_q <= smp_q;
+  end
+
   // A discard reported just after a first sample belongs to the frame
   // that sample closed, not to the new one.
   assign drop_effective = drop_frame && !sof_seen_q;
@@ -128,7 +154,7 @@ module ingress #(
     after_close_ptr = alloc_ptr_q;
     malformed_events = 2'd0;
 
-    if (accept && smp_sof) begin
+    if (accept && in_sof_q) begin
       // running frame ends on the previous sample
       if (phase_q == HEADER) begin
         kill_event = 1'b1;
@@ -152,7 +178,7 @@ module ingress #(
       drop_next = 1'b0;
       payload_odd_next = 1'b0;
       payload_empty_next = 1'b1;
-      if (smp_eof) begin
+      if (in_eof_q) begin
         phase_next = OUTSIDE;
         malformed_events = malformed_events + 2'd1;
       end else begin
@@ -168,7 +194,7 @@ module ingress #(
             write_context = 1'b1;
             alloc_ptr_next = alloc_ptr_q + 10'd1;
           end
-          if (smp_eof) begin
+          if (in_eof_q) begin
             phase_next = OUTSIDE;
             kill_event = 1'b1;
             malformed_events = 2'd1;
@@ -187,7 +213,7 @@ module ingress #(
             write_sample = 1'b1;
             alloc_ptr_next = alloc_ptr_q + 10'd1;
           end
-          if (smp_eof) begin
+          if (in_eof_q) begin
             phase_next = OUTSIDE;
             close_event = !dropping;
             if (!payload_odd_q) begin
@@ -205,7 +231,7 @@ module ingress #(
       endcase
     end
 
-    pad_pending_next = write_sample && !write_context && smp_eof && !payload_odd_q;
+    pad_pending_next = write_sample && !write_context && in_eof_q && !payload_odd_q;
   end
 
   always_ff @(posedge clk) begin
@@ -226,28 +252,38 @@ module ingress #(
       drop_q <= drop_next;
       alloc_ptr_q <= alloc_ptr_next;
       pad_pending_q <= pad_pending_next;
-      sof_seen_q <= accept && smp_sof;
+      sof_seen_q <= accept && in_sof_q;
     end
   end
 
   // READY FOR THE NEXT CYCLE
-  // Two free words are kept because one sample can take a word and a pad.
-  // Ready is registered, so the first-sample rule holds the link between
-  // frames, where the next sample is the only one that can start a frame.
-  // A first sample inside a payload still closes that frame, and the new
-  // frame then stops at its sample 179 until fewer than two frames wait.
+  // The state here is one sample behind the link, so candidates for the
+  // sample now at the pins are selected late by smp_valid, smp_sof and
+  // smp_eof. A MODCOD or timeout that ends a wait in this cycle is seen one
+  // cycle later, which only holds the link longer. Four words are kept free
+  // because the sample at the pins and the next one can each take a word and
+  // a pad. The first-sample rule holds the link between frames, where the
+  // next sample is the only one that can start a frame; a first sample inside
+  // a payload still closes that frame, and the new frame then stops at its
+  // sample 179 until fewer than two frames wait.
   assign used_next = alloc_ptr_next - free_ptr;
-  assign room_next = used_next <= 10'd510;
-  assign at_last_header_next = (phase_next == HEADER) && (header_index_next == 8'(HEADER_LAST));
-  assign between_frames_next = phase_next == OUTSIDE;
-  assign ready_next = init_done && room_next && !(at_last_header_next && (wait_next || two_wait_next)) && !(between_frames_next && two_wait_next);
+  assign room_next = used_next <= 10'd508;
+  assign waiting_any = wait_next || two_wait_next;
+  assign ready_base = init_done && room_next;
+  assign block_idle = ((phase_next == HEADER) && (header_index_next == 8'(HEADER_LAST)) && waiting_any)
+                   || ((phase_next == OUTSIDE) && two_wait_next);
+  assign block_plain = ((phase_next == HEADER) && (header_index_next == 8'(HEADER_LAST - 1)) && waiting_any)
+                    || ((phase_next == OUTSIDE) && two_wait_next);
 
-  always_ff @(posedge clk) begin
-    if (!rst_sn) begin
-      ready_q <= 1'b0;
+  always_comb begin
+    if (smp_eof) begin
+      block_taken = two_wait_next;
+    end else if (smp_sof) begin
+      block_taken = 1'b0;
     end else begin
-      ready_q <= ready_next;
+      block_taken = block_plain;
     end
+    ready_next = ready_base && !(taken_now ? block_taken : block_idle);
   end
 
   // The port copy drops at once when rst_n falls.
@@ -270,7 +306,7 @@ module ingress #(
       wr_bank0_q <= !alloc_ptr_q[0];
       wr_bank1_q <= alloc_ptr_q[0];
       wr_word_q <= alloc_ptr_q;
-      wr_data_q <= (write_context ? CTX_FLAG : 32'd0) | {12'd0, smp_q, smp_i};
+      wr_data_q <= (write_context ? CTX_FLAG : 32'd0) | {12'd0, in_q_q, in_i_q};
     end else if (pad_now) begin
       wr_bank0_q <= 1'b0;
       wr_bank1_q <= 1'b1;

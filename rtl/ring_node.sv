@@ -122,6 +122,7 @@ module ring_node #(
       out_data_q <= 8'd0;
     end else begin
       out_valid_q <= 1'b0;
+      out_data_q <= 8'd0;
       case (hold_q)
         EMPTY: begin
           if (rx_complete) begin

@@ -176,7 +176,14 @@ module ring_sync #(
   logic [7:0]  count_dummy_q;
   logic [7:0]  count_malformed_q;
 
-  sync_2ff #(.WIDTH(2)) u_clk_in_sync (
+  // TRANSFER REGISTERS AND RESET
+  // The address, data and command of a transfer have no reset on either
+  // side, and each changes only while the other side is idle. On this side
+  // they drive the centroid SRAM pin registers through ct_req_q, which is the
+  // only qualifier and takes the synchronous reset rst_sn like the rest of
+  // the handshake. The request synchronizer has no asynchronous clear either,
+  // so an rst_n edge can never change the capture enable near a clk edge.
+  sync_2ff #(.WIDTH(2), .CLEAR(1'b0)) u_clk_in_sync (
     .clk    (clk),
     .rst_an (rst_an),
     .d      ({ring_up_r, req_r}),
@@ -245,7 +252,7 @@ module ring_sync #(
 
   // The ring words are stable while req_c is high, so they are copied once.
   always_ff @(posedge clk) begin
-    if ((clk_state_q == CLK_IDLE) && req_c && ring_up_c) begin
+    if (rst_sn && (clk_state_q == CLK_IDLE) && req_c && ring_up_c) begin
       capture_addr_c <= request_addr_r;
       capture_wdata_c <= request_wdata_r;
       capture_we_c <= request_we_r;

@@ -568,6 +568,8 @@ module spey_dfe_tb;
       end else begin
         if ($isunknown({smp_ready, sym_valid, cr_strobe})) report("unknown value on smp_ready, sym_valid or cr_strobe");
         if (cr_strobe && prev_strobe) report("cr_strobe high for two cycles in a row");
+        if (!sym_valid && {sym_i, sym_q, sym_point, sym_modcod, sym_first, sym_last} !== '0)
+          report("sym_* not 0 while sym_valid is low");
         if (!prev_in_reset) begin
           if (prev_hold_valid && (!sym_valid || {sym_i, sym_q, sym_point, sym_modcod, sym_first, sym_last} !== prev_sym_data))
             report($sformatf("sym_* changed while sym_valid was high and sym_ready low (next symbol %0d)", sym_count));
@@ -640,6 +642,7 @@ module spey_dfe_tb;
       ring_rx_bytes = 0;
     end else begin
       if (ring_checks_on && $isunknown(ring_out_valid)) report("unknown value on ring_out_valid");
+      if (ring_checks_on && ring_out_valid === 1'b0 && ring_out_data !== 8'd0) report("ring_out_data not 0 while ring_out_valid is low");
       if (ring_out_valid === 1'b1) begin
         ring_rx_shift = {ring_rx_shift[55:0], ring_out_data};
         ring_rx_bytes++;
