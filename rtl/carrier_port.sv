@@ -1,8 +1,9 @@
 // Phase error output and hold and freeze inputs of the carrier port.
-module carrier_port (
+module carrier_port
+  import spey_dfe_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_an,
-  input  logic        adv_a,
   input  logic        adv_b,
   input  logic        gclk_step,
 
@@ -11,8 +12,8 @@ module carrier_port (
   input  logic [15:0] z_q,
   input  logic [12:0] a_i,
   input  logic [12:0] a_q,
-  input  logic        valid_stage7,
   input  logic        valid_stage8,
+  input  logic        valid_stage9,
   input  logic        last_stage8,
 
   // PORT
@@ -23,52 +24,82 @@ module carrier_port (
 
   // GOVERNANCE
   output logic        freeze_update,   // symbol in stage 6
-  output logic        hold_update,     // symbol in stage 7, hold or freeze
+  output logic        hold_update,     // symbol in stage 8, hold or freeze
   output logic        last_freeze      // freeze at the last strobe of the previous frame
 );
 
   // PHASE ERROR
-  // pe = sat(rnd(zq ai - zi aq, 12), 12)
-  logic signed [29:0] cross_term;
-  logic signed [17:0] rounded;
-  logic [11:0]        pe;
-  logic [11:0]        pe_transport;
+  // pe = sat(rnd(zq ai - zi aq, 12), 12): tree in cycle B of the step after the decision,
+  // addition in cycle A and saturation in cycle B of the next step.
+  logic [29:0] cross_sum;
+  logic [29:0] cross_carry;
+  logic [29:0] cross_sum_q;
+  logic [29:0] cross_carry_q;
+  logic [29:0] cross_term;
+  logic [17:0] rounded;
+  logic [11:0] pe_step;
+  logic [11:0] pe_transport;
 
-  always_comb begin
-    cross_term = 30'($signed(z_q) * $signed(a_i)) - 30'($signed(z_i) * $signed(a_q));
-    rounded = 18'((cross_term + 30'sd2048) >>> 12);
-    if (rounded > 18'sd2047) begin
-      pe = 12'h7ff;
-    end else if (rounded < -18'sd2048) begin
-      pe = 12'h800;
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (13),
+    .WIDTH   (30),
+    .OFFSET  (2048)
+  ) u_cross (
+    .multiplicand   ({z_q, z_i}),
+    .multiplier     ({a_i, a_q}),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         (2'b01),
+    .addend         ('0),
+    .sum            (cross_sum),
+    .carry          (cross_carry)
+  );
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      cross_sum_q <= '0;
+      cross_carry_q <= '0;
     end else begin
-      pe = rounded[11:0];
+      cross_sum_q <= cross_sum;
+      cross_carry_q <= cross_carry;
     end
   end
 
-  logic [11:0] pe_step;
+  assign cross_term = 30'(add_select(40'(cross_sum_q), 40'(cross_carry_q), 15));
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      rounded <= '0;
+    end else begin
+      rounded <= cross_term[29:12];
+    end
+  end
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       pe_step <= '0;
     end else begin
-      pe_step <= pe;
+      pe_step <= saturate12(40'($signed(rounded)));
     end
   end
 
   // TRANSPORT AND OUTPUT REGISTERS
   // The transport register crosses the die; the output registers sit at the west edge.
+  logic strobe_last;
+
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       pe_transport <= '0;
       cr_phase_err <= '0;
       cr_strobe <= 1'b0;
+      strobe_last <= 1'b0;
     end else begin
-      if (adv_a) begin
-        pe_transport <= pe_step;
-      end
-      cr_strobe <= adv_b && valid_stage7;
-      if (adv_b && valid_stage7) begin
+      pe_transport <= pe_step;
+      cr_strobe <= adv_b && valid_stage8;
+      strobe_last <= adv_b && valid_stage8 && last_stage8;
+      if (adv_b && valid_stage8) begin
         cr_phase_err <= pe_transport;
       end
     end
@@ -88,43 +119,45 @@ module carrier_port (
     end
   end
 
-  // The strobe of symbol n is followed by the step of stage 8 for n, which moves its sample into
+  // The strobe of symbol n is followed by the step of stage 9 for n, which moves its sample into
   // the symbol pipeline, so a stall between strobe and step changes nothing. Symbol n + 4 then
-  // reaches stage 6 two steps later.
+  // reaches stage 6 one step later and stage 8 three steps later.
   logic hold_transport;
   logic freeze_transport;
-  logic hold_gov6;
-  logic freeze_gov6;
   logic hold_gov7;
   logic freeze_gov7;
+  logic hold_gov8;
+  logic freeze_gov8;
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       hold_transport <= 1'b0;
       freeze_transport <= 1'b0;
-      hold_gov6 <= 1'b0;
-      freeze_gov6 <= 1'b0;
       hold_gov7 <= 1'b0;
       freeze_gov7 <= 1'b0;
+      hold_gov8 <= 1'b0;
+      freeze_gov8 <= 1'b0;
     end else begin
-      hold_transport <= valid_stage8 && hold_edge;
-      freeze_transport <= valid_stage8 && freeze_edge;
-      hold_gov6 <= hold_transport;
-      freeze_gov6 <= freeze_transport;
-      hold_gov7 <= hold_gov6;
-      freeze_gov7 <= freeze_gov6;
+      hold_transport <= valid_stage9 && hold_edge;
+      freeze_transport <= valid_stage9 && freeze_edge;
+      hold_gov7 <= hold_transport;
+      freeze_gov7 <= freeze_transport;
+      hold_gov8 <= hold_gov7;
+      freeze_gov8 <= freeze_gov7;
     end
   end
 
+  // The frame change reads this in the second cycle after the last step at the earliest,
+  // when the last strobe has been taken.
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       last_freeze <= 1'b0;
-    end else if (adv_b && valid_stage8 && last_stage8) begin
-      last_freeze <= freeze_edge;
+    end else if (cr_strobe && strobe_last) begin
+      last_freeze <= cr_freeze;
     end
   end
 
-  assign freeze_update = freeze_gov6;
-  assign hold_update = hold_gov7 || freeze_gov7;
+  assign freeze_update = freeze_transport;
+  assign hold_update = hold_gov8 || freeze_gov8;
 
 endmodule

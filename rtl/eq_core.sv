@@ -61,18 +61,20 @@ module eq_core #(
 );
 
   // STEP CONTROL
-  // Symbol n is in stage s during step n - 5 + s: FFE in stage 0, Volterra in 1 to 3,
-  // T2 and T3 in 4, decision in 5, centroid update and error in 6, refresh and tap write
-  // in 7, hold and freeze pickup in 8. Writes land at the end of a step, so the taps
-  // written by symbol j are first read by the FFE of symbol j + 8.
+  // Symbol n is in stage s during step n - 5 + s: filter products in stage -2, filter sum
+  // in -1, Volterra in 0 to 3, T2 and T3 in 4, decision in 5, centroid update and error in 6,
+  // refresh and tap products in 7, tap write in 8, hold and freeze pickup in 9. Writes land
+  // at the end of a step, so the taps written by symbol j are first read by the filter of
+  // symbol j + 11.
   logic              adv_a;
   // The token pipeline is kept whole although not every stage is read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic              adv_b;
   logic              gclk_step;
-  logic [8:0]        tok_valid;
-  logic [8:0]        tok_last;
-  logic [8:0][3:0]   tok_index;
+  logic [3:0]        ffe_index;
+  logic [9:0]        tok_valid;
+  logic [9:0]        tok_last;
+  logic [9:0][3:0]   tok_index;
   /* verilator lint_on UNUSEDSIGNAL */
   logic              pair_zero;
   logic              pair_pad;
@@ -141,6 +143,7 @@ module eq_core #(
     .adv_a            (adv_a),
     .adv_b            (adv_b),
     .gclk_step        (gclk_step),
+    .ffe_index        (ffe_index),
     .tok_valid        (tok_valid),
     .tok_last         (tok_last),
     .tok_index        (tok_index),
@@ -164,14 +167,15 @@ module eq_core #(
   logic [FFE_TAPS-2:0][11:0] w_q;
   logic [9:0]                reg_i;
   logic [9:0]                reg_q;
-  logic [27:0]               acc_i;
-  logic [27:0]               acc_q;
+  logic [15:0]               x_i;
+  logic [15:0]               x_q;
 
   ffe #(
     .FFE_TAPS (FFE_TAPS)
   ) u_ffe (
     .clk       (clk),
     .rst_an    (rst_an),
+    .scan_en   (scan_en),
     .adv_a     (adv_a),
     .adv_b     (adv_b),
     .gclk_step (gclk_step),
@@ -183,11 +187,11 @@ module eq_core #(
     .pair_pad  (pair_pad),
     .w_i       (w_i),
     .w_q       (w_q),
-    .index     (tok_index[0]),
+    .index     (ffe_index),
     .reg_i     (reg_i),
     .reg_q     (reg_q),
-    .acc_i     (acc_i),
-    .acc_q     (acc_q)
+    .x_i       (x_i),
+    .x_q       (x_q)
   );
 
   // VOLTERRA SECTION
@@ -197,16 +201,14 @@ module eq_core #(
   volterra u_volterra (
     .clk       (clk),
     .rst_an    (rst_an),
-    .adv_a     (adv_a),
-    .adv_b     (adv_b),
     .gclk_step (gclk_step),
-    .acc_i     (acc_i),
-    .acc_q     (acc_q),
+    .x_i       (x_i),
+    .x_q       (x_q),
     .v0_i      (v0_i),
     .v0_q      (v0_q),
     .v1_i      (v1_i),
     .v1_q      (v1_q),
-    .have_u    (tok_valid[3]),
+    .have_u    (tok_valid[2]),
     .y_i       (y_i),
     .y_q       (y_q)
   );
@@ -383,9 +385,11 @@ module eq_core #(
     .index_gather (tok_index[4]),
     .index_merge  (tok_index[5]),
     .index_next   (tok_index[6]),
-    .index_update (tok_index[7]),
+    .index_product (tok_index[7]),
+    .index_update (tok_index[8]),
     .valid_stage6 (tok_valid[6]),
     .valid_stage7 (tok_valid[7]),
+    .valid_stage8 (tok_valid[8]),
     .z_i          (z_i),
     .z_q          (z_q),
     .ideal_i      (ideal_i),
@@ -409,15 +413,14 @@ module eq_core #(
   carrier_port u_carrier_port (
     .clk           (clk),
     .rst_an        (rst_an),
-    .adv_a         (adv_a),
     .adv_b         (adv_b),
     .gclk_step     (gclk_step),
     .z_i           (z_i),
     .z_q           (z_q),
     .a_i           (a_i),
     .a_q           (a_q),
-    .valid_stage7  (tok_valid[7]),
     .valid_stage8  (tok_valid[8]),
+    .valid_stage9  (tok_valid[9]),
     .last_stage8   (tok_last[8]),
     .cr_phase_err  (cr_phase_err),
     .cr_strobe     (cr_strobe),

@@ -1,4 +1,5 @@
 rtl/spey_dfe_pkg.sv
+rtl/carry_save_macc.sv
 rtl/ihp/clock_gate.sv
 rtl/ihp/sram_1p_256x32.sv
 rtl/ihp/sram_2p_256x32.sv

@@ -1,4 +1,5 @@
 rtl/spey_dfe_pkg.sv
+rtl/carry_save_macc.sv
 rtl/sky130/clock_gate.sv
 rtl/sky130/sram_1p_256x32.sv
 rtl/sky130/sram_2p_256x32.sv

@@ -1,5 +1,7 @@
 // LMS adaptation of one tap per symbol, round robin over the FFE and feedback taps.
-module lms #(
+module lms
+  import spey_dfe_pkg::*;
+#(
   parameter int FFE_TAPS = 6
 ) (
   input  logic                       clk,
@@ -10,7 +12,7 @@ module lms #(
   input  logic                       gclk_step,
 
   // REGRESSORS
-  input  logic [9:0]                 reg_i,          // s_k(n) in the step after the FFE step
+  input  logic [9:0]                 reg_i,          // s_k(n) in the step after the product step of the filter
   input  logic [9:0]                 reg_q,
   input  logic [15:0]                rd_i,
   input  logic [15:0]                rd_q,
@@ -21,9 +23,11 @@ module lms #(
   input  logic [3:0]                 index_gather,   // tap index of the symbol in stage 4
   input  logic [3:0]                 index_merge,    // stage 5
   input  logic [3:0]                 index_next,     // stage 6
-  input  logic [3:0]                 index_update,   // stage 7
+  input  logic [3:0]                 index_product,  // stage 7
+  input  logic [3:0]                 index_update,   // stage 8
   input  logic                       valid_stage6,
   input  logic                       valid_stage7,
+  input  logic                       valid_stage8,
 
   // ERROR
   input  logic [15:0]                z_i,
@@ -36,7 +40,7 @@ module lms #(
   // CONTROL
   input  logic [4:0]                 mu_f,
   input  logic [4:0]                 mu_b,
-  input  logic                       hold,           // governs the symbol in stage 7
+  input  logic                       hold,           // governs the symbol in stage 8
 
   // TAPS
   output logic [FFE_TAPS-2:0][11:0]  w_i,
@@ -54,8 +58,8 @@ module lms #(
 
   // REGRESSOR PIPELINE
   // Stage 4 picks g2 or g3, stage 5 picks g1 or s_k, so stage 7 holds the regressor of its symbol.
-  logic [9:0]  sp_i [4];
-  logic [9:0]  sp_q [4];
+  logic [9:0]  sp_i [6];
+  logic [9:0]  sp_q [6];
   logic [15:0] gather_i;
   logic [15:0] gather_q;
   logic [15:0] rd_prev_i;
@@ -86,7 +90,7 @@ module lms #(
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      for (int s = 0; s < 4; s++) begin
+      for (int s = 0; s < 6; s++) begin
         sp_i[s] <= '0;
         sp_q[s] <= '0;
       end
@@ -101,7 +105,7 @@ module lms #(
     end else begin
       sp_i[0] <= reg_i;
       sp_q[0] <= reg_q;
-      for (int s = 1; s < 4; s++) begin
+      for (int s = 1; s < 6; s++) begin
         sp_i[s] <= sp_i[s-1];
         sp_q[s] <= sp_q[s-1];
       end
@@ -115,8 +119,8 @@ module lms #(
         gather_q <= valid_stage7 ? cu_q : 16'd0;
       end
       if (index_merge < 4'(N - 1)) begin
-        r6_i <= 16'($signed(sp_i[3]));
-        r6_q <= 16'($signed(sp_q[3]));
+        r6_i <= 16'($signed(sp_i[5]));
+        r6_q <= 16'($signed(sp_q[5]));
       end else if (index_merge == 4'(N - 1)) begin
         r6_i <= g1_i;
         r6_q <= g1_q;
@@ -130,163 +134,229 @@ module lms #(
   end
 
   // ERROR AGAINST THE IDEAL POINT
-  // e(n) is formed in cycle A of the step after the decision, from the lookup of d(n).
+  // The lookup of d(n) is taken at the end of cycle A and e(n) at the end of the step after the decision.
   logic [15:0] e_i;
   logic [15:0] e_q;
-
-  function automatic logic [15:0] saturate16(input logic signed [16:0] value);
-    logic [15:0] result;
-    if (value > 17'sd32767) begin
-      result = 16'h7fff;
-    end else if (value < -17'sd32768) begin
-      result = 16'h8000;
-    end else begin
-      result = value[15:0];
-    end
-    return result;
-  endfunction
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       a_i <= '0;
       a_q <= '0;
-      e_i <= '0;
-      e_q <= '0;
-    end else if (adv_a) begin
+    end else begin
       a_i <= ideal_i[12:0];
       a_q <= ideal_q[12:0];
-      e_i <= saturate16(17'($signed(z_i)) - 17'($signed(ideal_i)));
-      e_q <= saturate16(17'($signed(z_q)) - 17'($signed(ideal_q)));
     end
   end
 
-  // PRODUCT e conj(r)
-  // Two multipliers: the real part of symbol n in cycle B of stage 6, the imaginary part
-  // in cycle A of stage 7, while e(n) is still held.
-  logic signed [15:0] reg_x;
-  logic signed [15:0] reg_y;
-  logic signed [31:0] mul_e_i;
-  logic signed [31:0] mul_e_q;
-  logic signed [32:0] prod_i;
-  logic signed [32:0] prod_q;
+  logic [15:0] next_e_i;
+  logic [15:0] next_e_q;
 
-  always_comb begin
-    reg_x = adv_b ? $signed(r6_i) : $signed(r7_q);
-    reg_y = adv_b ? $signed(r6_q) : $signed(r7_i);
-    mul_e_i = $signed(e_i) * reg_x;
-    mul_e_q = $signed(e_q) * reg_y;
-  end
+  assign next_e_i = saturate16(40'($signed(z_i)) - 40'($signed(a_i)));
+  assign next_e_q = saturate16(40'($signed(z_q)) - 40'($signed(a_q)));
 
-  always_ff @(posedge clk or negedge rst_an) begin
+  always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      prod_i <= '0;
-      prod_q <= '0;
+      e_i <= '0;
+      e_q <= '0;
     end else begin
-      if (adv_b) begin
-        prod_i <= 33'(mul_e_i) + 33'(mul_e_q);
-      end
-      if (adv_a) begin
-        prod_q <= 33'(mul_e_q) - 33'(mul_e_i);
-      end
+      e_i <= next_e_i;
+      e_q <= next_e_q;
     end
   end
 
-  // TAP UPDATE
-  // rnd(p, mu) is taken as (p >>> mu) plus the bit below the cut. The shifted value is
-  // clamped to 14 bits first, which changes no result because the sum saturates to 12 bits.
-  // The real part is rounded in cycle A, the old tap is read in cycle A, so cycle B only
-  // rounds the imaginary part and adds.
-  logic [11:0]         tap_i [NUM_TAPS];
-  logic [11:0]         tap_q [NUM_TAPS];
-  logic [NUM_TAPS-1:0] tap_clk;
-  logic                feedback;
-  logic [4:0]          shift;
-  logic signed [14:0]  step_i;
-  logic signed [14:0]  step_q;
-  logic signed [11:0]  old_i;
-  logic signed [11:0]  old_q;
-  logic signed [11:0]  tap_sel_i;
-  logic signed [11:0]  tap_sel_q;
-  logic signed [15:0]  sum_i;
-  logic signed [15:0]  sum_q;
-  logic [11:0]         new_i;
-  logic [11:0]         new_q;
-  logic                write;
-
-  function automatic logic signed [14:0] round_step(input logic signed [32:0] value, input logic [4:0] amount);
-    logic signed [32:0] shifted;
-    logic signed [13:0] clamped;
-    logic               below;
-    shifted = value >>> amount;
-    below = (amount == 5'd0) ? 1'b0 : value[6'(amount) - 6'd1];
-    if (shifted > 33'sd8191) begin
-      clamped = 14'sd8191;
-    end else if (shifted < -33'sd8192) begin
-      clamped = -14'sd8192;
-    end else begin
-      clamped = shifted[13:0];
-    end
-    return 15'(clamped) + 15'(below);
-  endfunction
-
-  function automatic logic [11:0] saturate12(input logic signed [15:0] value);
-    logic [11:0] result;
-    if (value > 16'sd2047) begin
-      result = 12'h7ff;
-    end else if (value < -16'sd2048) begin
-      result = 12'h800;
-    end else begin
-      result = value[11:0];
-    end
-    return result;
-  endfunction
+  // STEP SIZE
+  logic       feedback;
+  logic       feedback_late;
+  logic [4:0] shift;
+  logic [4:0] shift_late;
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       feedback <= 1'b0;
       shift <= '0;
+      feedback_late <= 1'b0;
+      shift_late <= '0;
     end else begin
       feedback <= index_next >= 4'(N - 1);
       shift <= (index_next >= 4'(N - 1)) ? mu_b : mu_f;
+      feedback_late <= feedback;
+      shift_late <= shift;
     end
   end
 
-  always_comb begin
-    tap_sel_i = '0;
-    tap_sel_q = '0;
-    for (int t = 0; t < NUM_TAPS; t++) begin
-      if (index_update == 4'(t)) begin
-        tap_sel_i = $signed(tap_i[t]);
-        tap_sel_q = $signed(tap_q[t]);
+  // PRODUCT e conj(r)
+  // One tree: the real part ei ri + eq rq in cycle A, the imaginary part eq ri - ei rq in
+  // cycle B. The factors of the coming cycle are loaded at the edge before it, so no step
+  // enable reaches the tree. The rounding half 2^(mu-1) of rnd(., mu) enters as an addend,
+  // so the step is a plain arithmetic shift of the sum.
+  logic [1:0][15:0]   factor;
+  logic               minus;
+  logic [1:0][32:0]   half;
+  logic [32:0]        tree_sum;
+  logic [32:0]        tree_carry;
+  logic [32:0]        real_sum;
+  logic [32:0]        real_carry;
+  logic [32:0]        imag_sum;
+  logic [32:0]        imag_carry;
+  logic [32:0]        real_coarse;
+  logic [32:0]        imag_coarse;
+
+  logic cycle_b;
+  logic load_clk;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      cycle_b <= 1'b0;
+    end else begin
+      cycle_b <= adv_a;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (adv_a || adv_b),
+    .test_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_an) begin
+    if (!rst_an) begin
+      factor <= '0;
+      minus <= 1'b0;
+    end else if (cycle_b) begin
+      factor <= {next_e_i, next_e_q};
+      minus <= 1'b0;
+    end else begin
+      factor <= {e_q, e_i};
+      minus <= 1'b1;
+    end
+  end
+
+  assign half[0] = (shift == 5'd0) ? 33'd0 : 33'd1 << (shift - 5'd1);
+  assign half[1] = '0;
+
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (16),
+    .ADDENDS (1),
+    .WIDTH   (33)
+  ) u_product (
+    .multiplicand   ({r7_i, r7_q}),
+    .multiplier     (factor),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         ({1'b0, minus}),
+    .addend         (half),
+    .sum            (tree_sum),
+    .carry          (tree_carry)
+  );
+
+  // Three parts of 11 bits, the upper two formed for both carries.
+  function automatic logic [32:0] wide_add(input logic [32:0] a, input logic [32:0] b);
+    logic [11:0] low;
+    logic [21:0] high_zero;
+    logic [22:0] high_one;
+    low = 12'(a[10:0]) + 12'(b[10:0]);
+    high_zero = 22'(add_select(40'(a[32:11]), 40'(b[32:11]), 11));
+    high_one = 23'(add_select(40'({a[32:11], 1'b1}), 40'({b[32:11], 1'b1}), 12));
+    return {low[11] ? high_one[22:1] : high_zero, low[10:0]};
+  endfunction
+
+  function automatic logic [32:0] coarse_shift(input logic [32:0] value, input logic [4:0] amount);
+    return 33'($signed(value) >>> {amount[4:3], 3'b000});
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      real_sum <= '0;
+      real_carry <= '0;
+    end else begin
+      real_sum <= tree_sum;
+      real_carry <= tree_carry;
+    end
+  end
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      imag_sum <= '0;
+      imag_carry <= '0;
+      real_coarse <= '0;
+    end else begin
+      imag_sum <= tree_sum;
+      imag_carry <= tree_carry;
+      real_coarse <= coarse_shift(wide_add(real_sum, real_carry), shift);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      imag_coarse <= '0;
+    end else begin
+      imag_coarse <= coarse_shift(wide_add(imag_sum, imag_carry), shift_late);
+    end
+  end
+
+  // TAP UPDATE
+  // The real part is finished in cycle A, the imaginary part in cycle B, and both are
+  // written at the end of the step.
+  logic [11:0]         tap_i [NUM_TAPS];
+  logic [11:0]         tap_q [NUM_TAPS];
+  logic [NUM_TAPS-1:0] tap_clk;
+  logic [11:0]         old_i;
+  logic [11:0]         old_q;
+  logic [11:0]         new_i;
+  logic [11:0]         new_q;
+  logic                write;
+
+  // A shifted sum beyond 14 bits always saturates the tap, so only its low 14 bits are
+  // added and the overflow is found beside the addition.
+  function automatic logic [11:0] tap_step(input logic [32:0] coarse, input logic [2:0] fine,
+                                           input logic [11:0] old, input logic add);
+    logic [32:0] shifted;
+    logic        negative;
+    logic        big;
+    logic [15:0] term;
+    logic [16:0] total;
+    shifted = 33'($signed(coarse) >>> fine);
+    negative = shifted[32];
+    big = |(shifted[32:13] ^ {20{negative}});
+    term = add ? 16'($signed(shifted[13:0])) : ~16'($signed(shifted[13:0]));
+    total = 17'(add_select(40'({16'($signed(old)), 1'b1}), 40'({term, !add}), 8));
+    if (big) begin
+      return (negative ^ !add) ? 12'h800 : 12'h7ff;
+    end
+    return saturate12(40'($signed(total[16:1])));
+  endfunction
+
+  // Consecutive symbols of a frame update different taps, so the old value can be read a
+  // step before the write.
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      old_i <= '0;
+      old_q <= '0;
+    end else begin
+      old_i <= '0;
+      old_q <= '0;
+      for (int t = 0; t < NUM_TAPS; t++) begin
+        if (index_product == 4'(t)) begin
+          old_i <= tap_i[t];
+          old_q <= tap_q[t];
+        end
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      old_i <= '0;
-      old_q <= '0;
-      step_i <= '0;
-    end else if (adv_a) begin
-      old_i <= tap_sel_i;
-      old_q <= tap_sel_q;
-      step_i <= round_step(prod_i, shift);
+      new_i <= '0;
+    end else begin
+      new_i <= tap_step(real_coarse, shift_late[2:0], old_i, feedback_late);
     end
   end
 
-  always_comb begin
-    step_q = round_step(prod_q, shift);
-    if (feedback) begin
-      sum_i = 16'(old_i) + 16'(step_i);
-      sum_q = 16'(old_q) + 16'(step_q);
-    end else begin
-      sum_i = 16'(old_i) - 16'(step_i);
-      sum_q = 16'(old_q) - 16'(step_q);
-    end
-    new_i = saturate12(sum_i);
-    new_q = saturate12(sum_q);
-    write = adv_b && valid_stage7 && !hold;
-  end
+  assign new_q = tap_step(imag_coarse, shift_late[2:0], old_q, feedback_late);
+  assign write = adv_b && valid_stage8 && !hold;
 
   for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
     clock_gate u_gate (

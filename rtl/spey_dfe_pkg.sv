@@ -1,4 +1,4 @@
-// Constants and constellation functions of the equalizer units.
+// Constants, arithmetic helpers and the carry-save product tree of the equalizer units.
 package spey_dfe_pkg;
 
   // CONSTELLATION KINDS
@@ -143,6 +143,52 @@ package spey_dfe_pkg;
       default:        result = 13'd0;
     endcase
     return result;
+  endfunction
+
+  // SATURATION
+  function automatic logic [15:0] saturate16(input logic signed [39:0] value);
+    logic [15:0] result;
+    if (value > 40'sd32767) begin
+      result = 16'h7fff;
+    end else if (value < -40'sd32768) begin
+      result = 16'h8000;
+    end else begin
+      result = value[15:0];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [11:0] saturate12(input logic signed [39:0] value);
+    logic [11:0] result;
+    if (value > 40'sd2047) begin
+      result = 12'h7ff;
+    end else if (value < -40'sd2048) begin
+      result = 12'h800;
+    end else begin
+      result = value[11:0];
+    end
+    return result;
+  endfunction
+
+  // BOOTH DIGIT
+  // Radix-4 digit of the bit triple (b2j+1, b2j, b2j-1) as {negative, two, one}.
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    return {bits[2], (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]), bits[1] ^ bits[0]};
+  endfunction
+
+  // CARRY-SELECT ADDITION
+  // The upper part is formed for both carries while the lower part ripples, which
+  // keeps a wide final addition within one cycle.
+  function automatic logic [39:0] add_select(input logic [39:0] a, input logic [39:0] b, input int split);
+    logic [39:0] low_mask;
+    logic [40:0] low;
+    logic [39:0] high_zero;
+    logic [39:0] high_one;
+    low_mask = (40'd1 << split) - 40'd1;
+    low = 41'(a & low_mask) + 41'(b & low_mask);
+    high_zero = (a >> split) + (b >> split);
+    high_one = (a >> split) + (b >> split) + 40'd1;
+    return ((low[split] ? high_one : high_zero) << split) | (low[39:0] & low_mask);
   endfunction
 
 endpackage

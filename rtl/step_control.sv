@@ -53,9 +53,10 @@ module step_control
   output logic             adv_a,
   output logic             adv_b,
   output logic             gclk_step,
-  output logic [8:0]       tok_valid,        // bit s: symbol in stage s
-  output logic [8:0]       tok_last,
-  output logic [8:0][3:0]  tok_index,
+  output logic [3:0]       ffe_index,        // symbol in the filter product step
+  output logic [9:0]       tok_valid,        // bit s: symbol in stage s
+  output logic [9:0]       tok_last,
+  output logic [9:0][3:0]  tok_index,
 
   // CENTROID TABLE SEQUENCE
   output logic             wb_start,
@@ -77,7 +78,8 @@ module step_control
 
   localparam int NUM_TAPS = FFE_TAPS + 2;
   localparam int PAIR_AHEAD = FFE_TAPS / 4;             // steps from a symbol's pair to its FFE step
-  localparam int DEPTH = PAIR_AHEAD + 9;
+  localparam int STAGE0 = PAIR_AHEAD + 2;                // the filter and the Volterra section take stages -2 to 3
+  localparam int DEPTH = STAGE0 + 10;
 
   typedef enum logic [3:0] {
     S_IDLE,
@@ -118,7 +120,7 @@ module step_control
   assign pair_zero = drain;
   assign pair_pad = pr_pad && pr_last;
   assign rel_ready = (state == S_IDLE) && init_done;
-  assign frame_done = phase && pipe_valid[PAIR_AHEAD + 8] && pipe_last[PAIR_AHEAD + 8];
+  assign frame_done = phase && pipe_valid[STAGE0 + 8] && pipe_last[STAGE0 + 8];
 
   clock_gate u_step_gate (
     .clk     (clk),
@@ -156,10 +158,11 @@ module step_control
   end
 
   always_comb begin
-    for (int s = 0; s < 9; s++) begin
-      tok_valid[s] = pipe_valid[PAIR_AHEAD + s];
-      tok_last[s] = pipe_last[PAIR_AHEAD + s];
-      tok_index[s] = pipe_index[PAIR_AHEAD + s];
+    ffe_index = pipe_index[PAIR_AHEAD];
+    for (int s = 0; s < 10; s++) begin
+      tok_valid[s] = pipe_valid[STAGE0 + s];
+      tok_last[s] = pipe_last[STAGE0 + s];
+      tok_index[s] = pipe_index[STAGE0 + s];
     end
   end
 
@@ -192,10 +195,10 @@ module step_control
       eg_first <= 1'b0;
       eg_last <= 1'b0;
     end else begin
-      eg_push <= phase && pipe_valid[PAIR_AHEAD + 5];
+      eg_push <= phase && pipe_valid[STAGE0 + 5];
       if (phase) begin
-        eg_first <= pipe_first[PAIR_AHEAD + 5];
-        eg_last <= pipe_last[PAIR_AHEAD + 5];
+        eg_first <= pipe_first[STAGE0 + 5];
+        eg_last <= pipe_last[STAGE0 + 5];
       end
     end
   end

@@ -1,199 +1,302 @@
 // Third-order Volterra section on the filter output.
-module volterra (
+module volterra
+  import spey_dfe_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_an,
-  input  logic        adv_a,
-  input  logic        adv_b,
   input  logic        gclk_step,
 
-  input  logic [27:0] acc_i,
-  input  logic [27:0] acc_q,
+  input  logic [15:0] x_i,             // x(n) in the step after the filter sum
+  input  logic [15:0] x_q,
   input  logic [11:0] v0_i,
   input  logic [11:0] v0_q,
   input  logic [11:0] v1_i,
   input  logic [11:0] v1_q,
-  input  logic        have_u,          // a symbol is in stage 3
+  input  logic        have_u,          // a symbol is in the cubic step
 
-  output logic [15:0] y_i,
+  output logic [15:0] y_i,             // y(n) from the end of the third step after x(n)
   output logic [15:0] y_q
 );
 
-  function automatic logic [15:0] saturate16(input logic signed [27:0] value);
-    logic [15:0] result;
-    if (value > 28'sd32767) begin
-      result = 16'h7fff;
-    end else if (value < -28'sd32768) begin
-      result = 16'h8000;
-    end else begin
-      result = value[15:0];
-    end
-    return result;
-  endfunction
+  // Symbol n spends four steps here: the magnitude, the cube, u(n) with the Volterra tree,
+  // and the final addition with the saturation, so y(n) holds through the step of T2 and T3.
 
-  // FILTER OUTPUT
-  // x(n) is held from cycle A of stage 1 until y(n) is formed in cycle A of stage 4.
-  logic [15:0] xa_i;
-  logic [15:0] xa_q;
-  logic [15:0] xb_i;
-  logic [15:0] xb_q;
-  logic [15:0] xc_i;
-  logic [15:0] xc_q;
-  logic [15:0] xd_i;
-  logic [15:0] xd_q;
-
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      xa_i <= '0;
-      xa_q <= '0;
-    end else if (adv_a) begin
-      xa_i <= saturate16(($signed(acc_i) + 28'sd64) >>> 7);
-      xa_q <= saturate16(($signed(acc_q) + 28'sd64) >>> 7);
-    end
-  end
+  // FILTER OUTPUT DELAY
+  logic [15:0] x1_i;
+  logic [15:0] x1_q;
+  logic [15:0] x2_i;
+  logic [15:0] x2_q;
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      xb_i <= '0;
-      xb_q <= '0;
-      xc_i <= '0;
-      xc_q <= '0;
-      xd_i <= '0;
-      xd_q <= '0;
+      x1_i <= '0;
+      x1_q <= '0;
+      x2_i <= '0;
+      x2_q <= '0;
     end else begin
-      xb_i <= xa_i;
-      xb_q <= xa_q;
-      xc_i <= xb_i;
-      xc_q <= xb_q;
-      xd_i <= xc_i;
-      xd_q <= xc_q;
+      x1_i <= x_i;
+      x1_q <= x_q;
+      x2_i <= x1_i;
+      x2_q <= x1_q;
     end
   end
 
   // MAGNITUDE
-  // m = |rsh(x, 4)|2 >> 8 on one squarer: the I part in cycle B of stage 1, the Q part in cycle A of stage 2.
-  logic signed [11:0] coarse;
-  logic [22:0]        square;
-  logic [22:0]        square_i;
-  logic [15:0]        mag;
+  // m = |rsh(x, 4)|2 >> 8, tree in cycle A and addition in cycle B of the step after x.
+  logic [23:0] square_sum;
+  logic [23:0] square_carry;
+  logic [23:0] square_sum_q;
+  logic [23:0] square_carry_q;
+  logic [23:0] square;
+  logic [15:0] mag;
 
-  always_comb begin
-    coarse = adv_b ? $signed(xa_i[15:4]) : $signed(xb_q[15:4]);
-    square = 23'(coarse * coarse);
-  end
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (12),
+    .B_WIDTH (12),
+    .WIDTH   (24)
+  ) u_square (
+    .multiplicand   ({x_i[15:4], x_q[15:4]}),
+    .multiplier     ({x_i[15:4], x_q[15:4]}),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         ('0),
+    .addend         ('0),
+    .sum            (square_sum),
+    .carry          (square_carry)
+  );
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      square_i <= '0;
+      square_sum_q <= '0;
+      square_carry_q <= '0;
+    end else begin
+      square_sum_q <= square_sum;
+      square_carry_q <= square_carry;
+    end
+  end
+
+  assign square = 24'(add_select(40'(square_sum_q), 40'(square_carry_q), 12));
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
       mag <= '0;
     end else begin
-      if (adv_b) begin
-        square_i <= square;
-      end
-      if (adv_a) begin
-        mag <= 16'((24'(square_i) + 24'(square)) >> 8);
-      end
+      mag <= square[23:8];
     end
   end
 
   // CUBIC TERM
-  // u = sat(rsh(x m, 8), 16) on one multiplier: the I part in cycle B of stage 2, the Q part in cycle A of stage 3.
-  logic signed [15:0] cube_x;
-  logic signed [32:0] cube;
-  logic signed [24:0] cube_shifted;
-  logic [15:0]        cube_sat;
-  logic [15:0]        ua_i;
-  logic [15:0]        ua_q;
-  logic [15:0]        uh_i;
-  logic [15:0]        uh_q;
+  // x m in cycle A and its addition in cycle B of the next step, u = sat(rsh(x m, 8), 16)
+  // in cycle A of the step after.
+  logic [31:0] cube_sum_i;
+  logic [31:0] cube_sum_q;
+  logic [31:0] cube_carry_i;
+  logic [31:0] cube_carry_q;
+  logic [31:0] cube_sum_i_q;
+  logic [31:0] cube_sum_q_q;
+  logic [31:0] cube_carry_i_q;
+  logic [31:0] cube_carry_q_q;
+  logic [31:0] cube_i;
+  logic [31:0] cube_q;
+  logic [23:0] scaled_i;
+  logic [23:0] scaled_q;
 
-  always_comb begin
-    cube_x = adv_b ? $signed(xb_i) : $signed(xc_q);
-    cube = 33'(cube_x * $signed({1'b0, mag}));
-    cube_shifted = 25'(cube >>> 8);
-    if (cube_shifted > 25'sd32767) begin
-      cube_sat = 16'h7fff;
-    end else if (cube_shifted < -25'sd32768) begin
-      cube_sat = 16'h8000;
-    end else begin
-      cube_sat = cube_shifted[15:0];
-    end
-  end
+  carry_save_macc #(
+    .TERMS   (1),
+    .A_WIDTH (17),
+    .B_WIDTH (16),
+    .WIDTH   (32)
+  ) u_cube_i (
+    .multiplicand   ({1'b0, mag}),
+    .multiplier     (x1_i),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         ('0),
+    .addend         ('0),
+    .sum            (cube_sum_i),
+    .carry          (cube_carry_i)
+  );
+
+  carry_save_macc #(
+    .TERMS   (1),
+    .A_WIDTH (17),
+    .B_WIDTH (16),
+    .WIDTH   (32)
+  ) u_cube_q (
+    .multiplicand   ({1'b0, mag}),
+    .multiplier     (x1_q),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         ('0),
+    .addend         ('0),
+    .sum            (cube_sum_q),
+    .carry          (cube_carry_q)
+  );
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      ua_i <= '0;
-      ua_q <= '0;
+      cube_sum_i_q <= '0;
+      cube_sum_q_q <= '0;
+      cube_carry_i_q <= '0;
+      cube_carry_q_q <= '0;
     end else begin
-      if (adv_b) begin
-        ua_i <= cube_sat;
-      end
-      if (adv_a) begin
-        ua_q <= cube_sat;
-      end
+      cube_sum_i_q <= cube_sum_i;
+      cube_sum_q_q <= cube_sum_q;
+      cube_carry_i_q <= cube_carry_i;
+      cube_carry_q_q <= cube_carry_q;
     end
   end
 
-  // u(n-1) is zero for the first symbol of a frame because the stage before it held no symbol.
+  assign cube_i = 32'(add_select(40'(cube_sum_i_q), 40'(cube_carry_i_q), 16));
+  assign cube_q = 32'(add_select(40'(cube_sum_q_q), 40'(cube_carry_q_q), 16));
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      scaled_i <= '0;
+      scaled_q <= '0;
+    end else begin
+      scaled_i <= cube_i[31:8];
+      scaled_q <= cube_q[31:8];
+    end
+  end
+
+  logic [15:0] u_i;
+  logic [15:0] u_q;
+  logic [15:0] uh_i;
+  logic [15:0] uh_q;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      u_i <= '0;
+      u_q <= '0;
+    end else begin
+      u_i <= saturate16(40'($signed(scaled_i)));
+      u_q <= saturate16(40'($signed(scaled_q)));
+    end
+  end
+
+  // u(n-1) is zero for the first symbol of a frame because the step before it held no symbol.
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       uh_i <= '0;
       uh_q <= '0;
     end else begin
-      uh_i <= have_u ? ua_i : 16'd0;
-      uh_q <= have_u ? ua_q : 16'd0;
+      uh_i <= have_u ? u_i : 16'd0;
+      uh_q <= have_u ? u_q : 16'd0;
     end
   end
 
   // VOLTERRA SUM
-  // Four multipliers in stage 3: v1 u(n-1) in cycle A, v0 u(n) in cycle B.
-  logic signed [11:0] coef_i;
-  logic signed [11:0] coef_q;
-  logic signed [15:0] term_i;
-  logic signed [15:0] term_q;
-  logic signed [29:0] prod_i;
-  logic signed [29:0] prod_q;
-  logic signed [29:0] first_i;
-  logic signed [29:0] first_q;
-  logic signed [29:0] vs_i;
-  logic signed [29:0] vs_q;
+  // x 2^11 + v0 u(n) + v1 u(n-1) + 1024 in cycle B, then y = sat(sum >> 11, 16).
+  // The coefficients change only in the frame change, so their Booth digits are registered
+  // and the trees start from flops.
+  logic [3:0][5:0][2:0] coef_digits;
 
-  always_comb begin
-    coef_i = adv_b ? $signed(v0_i) : $signed(v1_i);
-    coef_q = adv_b ? $signed(v0_q) : $signed(v1_q);
-    term_i = adv_b ? $signed(ua_i) : $signed(uh_i);
-    term_q = adv_b ? $signed(ua_q) : $signed(uh_q);
-    prod_i = 30'(coef_i * term_i) - 30'(coef_q * term_q);
-    prod_q = 30'(coef_i * term_q) + 30'(coef_q * term_i);
-  end
+  function automatic logic [5:0][2:0] encode(input logic [11:0] value);
+    logic [5:0][2:0] result;
+    logic [12:0]     bits;
+    bits = {value, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      result[j] = booth_digit(bits[2*j +: 3]);
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      first_i <= '0;
-      first_q <= '0;
-    end else if (adv_a) begin
-      first_i <= prod_i;
-      first_q <= prod_q;
+      coef_digits <= '0;
+    end else begin
+      coef_digits <= {encode(v0_i), encode(v0_q), encode(v1_i), encode(v1_q)};
+    end
+  end
+
+  logic [29:0] volt_sum_i;
+  logic [29:0] volt_sum_q;
+  logic [29:0] volt_carry_i;
+  logic [29:0] volt_carry_q;
+  logic [29:0] volt_sum_i_q;
+  logic [29:0] volt_sum_q_q;
+  logic [29:0] volt_carry_i_q;
+  logic [29:0] volt_carry_q_q;
+  logic [29:0] total_i;
+  logic [29:0] total_q;
+  logic [18:0] shifted_i;
+  logic [18:0] shifted_q;
+
+  carry_save_macc #(
+    .TERMS   (4),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .ADDENDS (1),
+    .WIDTH   (30),
+    .OFFSET  (1024),
+    .ENCODED (1'b1)
+  ) u_volt_i (
+    .multiplicand   ({u_i, u_q, uh_i, uh_q}),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         (coef_digits),
+    .negate         (4'b0101),
+    .addend         ({30'd0, 30'($signed({x2_i, 11'd0}))}),
+    .sum            (volt_sum_i),
+    .carry          (volt_carry_i)
+  );
+
+  carry_save_macc #(
+    .TERMS   (4),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .ADDENDS (1),
+    .WIDTH   (30),
+    .OFFSET  (1024),
+    .ENCODED (1'b1)
+  ) u_volt_q (
+    .multiplicand   ({u_q, u_i, uh_q, uh_i}),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         (coef_digits),
+    .negate         (4'b0000),
+    .addend         ({30'd0, 30'($signed({x2_q, 11'd0}))}),
+    .sum            (volt_sum_q),
+    .carry          (volt_carry_q)
+  );
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      volt_sum_i_q <= '0;
+      volt_sum_q_q <= '0;
+      volt_carry_i_q <= '0;
+      volt_carry_q_q <= '0;
+    end else begin
+      volt_sum_i_q <= volt_sum_i;
+      volt_sum_q_q <= volt_sum_q;
+      volt_carry_i_q <= volt_carry_i;
+      volt_carry_q_q <= volt_carry_q;
+    end
+  end
+
+  // OUTPUT
+  assign total_i = 30'(add_select(40'(volt_sum_i_q), 40'(volt_carry_i_q), 15));
+  assign total_q = 30'(add_select(40'(volt_sum_q_q), 40'(volt_carry_q_q), 15));
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      shifted_i <= '0;
+      shifted_q <= '0;
+    end else begin
+      shifted_i <= total_i[29:11];
+      shifted_q <= total_q[29:11];
     end
   end
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      vs_i <= '0;
-      vs_q <= '0;
-    end else begin
-      vs_i <= first_i + prod_i;
-      vs_q <= first_q + prod_q;
-    end
-  end
-
-  // OUTPUT
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
       y_i <= '0;
       y_q <= '0;
-    end else if (adv_a) begin
-      y_i <= saturate16(28'($signed(xd_i)) + 28'(($signed(vs_i) + 30'sd1024) >>> 11));
-      y_q <= saturate16(28'($signed(xd_q)) + 28'(($signed(vs_q) + 30'sd1024) >>> 11));
+    end else begin
+      y_i <= saturate16(40'($signed(shifted_i)));
+      y_q <= saturate16(40'($signed(shifted_q)));
     end
   end
 
