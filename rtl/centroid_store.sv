@@ -101,8 +101,8 @@ module centroid_store (
   logic [4:0]  run_modcod;
   logic [31:0] ring_written;
   logic        ci_last;
+  logic        ring_start;
 
-  logic [2:0]  row_sel;
   logic [4:0]  read_sel;
   logic [15:0] row_i [4];
   logic [15:0] row_q [4];
@@ -155,20 +155,28 @@ module centroid_store (
   );
 
   // ROW SELECT
-  // Write-back and the read port share the row multiplexers of the four banks.
   assign read_sel = full_read ? full_point : step_point;
-  assign row_sel = (mode == M_WB) ? count[2:0] : read_sel[4:2];
+
+  // Write-back reads a row per cycle through one-hot row selects, one set per bank. Each
+  // set carries the bank's own ring-written mask, which matters nowhere else, since a
+  // masked entry is not written.
+  logic [7:0] wb_pick [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      row_i[b] = cent_i[{row_sel, 2'(b)}];
-      row_q[b] = cent_q[{row_sel, 2'(b)}];
+      row_i[b] = '0;
+      row_q[b] = '0;
+      for (int r = 0; r < 8; r++) begin
+        row_i[b] = row_i[b] | (wb_pick[b][r] ? cent_i[4*r + b] : 16'd0);
+        row_q[b] = row_q[b] | (wb_pick[b][r] ? cent_q[4*r + b] : 16'd0);
+      end
     end
   end
 
   // TABLE SEQUENCER
   assign init_modcod = count[9:5];
   assign init_point = count[4:0];
+  assign ring_start = mode == M_IDLE && !wb_pending && !ci_pending && ct_req && !ring_wait_low;
   assign ci_last = read_captured && !captured_ring && captured_row == 3'd7;
 
   always_ff @(posedge clk) begin
@@ -202,6 +210,9 @@ module centroid_store (
       run_modcod <= '0;
       ring_written <= '0;
       ct_ack <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        wb_pick[b] <= '0;
+      end
     end else begin
       men_q <= '0;
       wen_q <= '0;
@@ -231,7 +242,6 @@ module centroid_store (
             men_q[b] <= count[1:0] == 2'(b);
             wen_q[b] <= count[1:0] == 2'(b);
             addr_q[b] <= {count[9:5], count[4:2]};
-            din_q[b] <= {init_i, init_q};
           end
           count <= count + 10'd1;
           if (count == 10'd1023) begin
@@ -242,6 +252,9 @@ module centroid_store (
           init_done <= 1'b1;
           count <= '0;
           if (wb_pending) begin
+            for (int b = 0; b < 4; b++) begin
+              wb_pick[b] <= {7'd0, !ring_written[b]};
+            end
             wb_pending <= 1'b0;
             seq_modcod <= wb_modcod;
             mode <= M_WB;
@@ -259,7 +272,6 @@ module centroid_store (
             wen_q[ct_addr[1:0]] <= ct_we;
             ren_q[ct_addr[1:0]] <= !ct_we;
             addr_q[ct_addr[1:0]] <= {ct_addr[9:5], ct_addr[4:2]};
-            din_q[ct_addr[1:0]] <= ct_wdata;
             if (ct_we && ct_addr[9:5] == run_modcod) begin
               ring_written[ct_addr[4:0]] <= 1'b1;
             end
@@ -273,7 +285,9 @@ module centroid_store (
             men_q[b] <= !ring_written[{count[2:0], 2'(b)}];
             wen_q[b] <= !ring_written[{count[2:0], 2'(b)}];
             addr_q[b] <= {seq_modcod, count[2:0]};
-            din_q[b] <= {row_i[b], row_q[b]};
+            for (int r = 0; r < 8; r++) begin
+              wb_pick[b][r] <= r == int'(count[2:0]) + 1 && !ring_written[4*r + b];
+            end
           end
           count <= count + 10'd1;
           if (count[2:0] == 3'd7) begin
@@ -305,6 +319,12 @@ module centroid_store (
           end
         end
       endcase
+
+      // Only the source of the current write is nonzero.
+      for (int b = 0; b < 4; b++) begin
+        din_q[b] <= {row_i[b], row_q[b]} | ((mode == M_INIT) ? {init_i, init_q} : 32'd0)
+                  | ((ring_start && ct_addr[1:0] == 2'(b)) ? ct_wdata : 32'd0);
+      end
     end
   end
 
@@ -352,6 +372,20 @@ module centroid_store (
   endfunction
 
   // READ PORT AND UPDATED VALUE
+  logic [31:0] read_pick;
+  logic [15:0] read_i;
+  logic [15:0] read_q;
+
+  always_comb begin
+    read_pick = 32'd1 << read_sel;
+    read_i = '0;
+    read_q = '0;
+    for (int p = 0; p < 32; p++) begin
+      read_i = read_i | (read_pick[p] ? cent_i[p] : 16'd0);
+      read_q = read_q | (read_pick[p] ? cent_q[p] : 16'd0);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       rd_i <= '0;
@@ -360,8 +394,8 @@ module centroid_store (
       cu_q <= '0;
     end else begin
       if (step_read || full_read) begin
-        rd_i <= row_i[read_sel[1:0]];
-        rd_q <= row_q[read_sel[1:0]];
+        rd_i <= read_i;
+        rd_q <= read_q;
       end
       if (upd_step) begin
         cu_i <= upd_write ? new_i : rd_i;
@@ -410,6 +444,8 @@ module centroid_store (
   end
 
   // RING THRESHOLDS
+  // The middle weight is applied over three free-running register stages, which settle
+  // two cycles after the last sum. The thresholds load one cycle after th_finish.
   // S_r sums |rsh(c, 6)|2 over ring r; T_j = (S_j G_j + S_(j+1) G_(j+1)) >> 16.
   logic signed [9:0]  coarse_i;
   logic signed [9:0]  coarse_q;
@@ -421,6 +457,10 @@ module centroid_store (
   logic [1:0]         sample_ring;
   logic [20:0]        weighted0;
   logic [20:0]        weighted1;
+  logic [36:0]        middle_high;
+  logic [36:0]        middle_low;
+  logic [36:0]        middle_weighted;
+  logic               finish_late;
 
   always_comb begin
     coarse_i = $signed(rd_i[15:6]);
@@ -433,8 +473,8 @@ module centroid_store (
     end else begin
       sample_ring = (kind == KIND_32APSK) ? 2'd2 : 2'd3;
     end
-    weighted0 = 21'((37'(ring_sum[0]) * 37'(WEIGHT_RING4) + 37'(ring_sum[1]) * 37'(WEIGHT_RING12)) >> 16);
-    weighted1 = 21'((37'(ring_sum[1]) * 37'(WEIGHT_RING12) + 37'(ring_sum[2]) * 37'(WEIGHT_RING16)) >> 16);
+    weighted0 = 21'((37'(ring_sum[0]) * 37'(WEIGHT_RING4) + middle_weighted) >> 16);
+    weighted1 = 21'((middle_weighted + 37'(ring_sum[2]) * 37'(WEIGHT_RING16)) >> 16);
   end
 
   always_ff @(posedge clk or negedge rst_an) begin
@@ -447,7 +487,15 @@ module centroid_store (
       end
       thr0 <= '0;
       thr1 <= '0;
+      middle_high <= '0;
+      middle_low <= '0;
+      middle_weighted <= '0;
+      finish_late <= 1'b0;
     end else begin
+      middle_high <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'hfc0);
+      middle_low <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'h03f);
+      middle_weighted <= middle_high + middle_low;
+      finish_late <= th_finish;
       square_valid <= th_sample && sample_ring != 2'd3;
       square_ring <= sample_ring;
       square_q <= square_sum;
@@ -458,7 +506,7 @@ module centroid_store (
       end else if (square_valid) begin
         ring_sum[square_ring] <= ring_sum[square_ring] + 24'(square_q);
       end
-      if (th_finish) begin
+      if (finish_late) begin
         thr0 <= weighted0;
         thr1 <= weighted1;
       end

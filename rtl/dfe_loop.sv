@@ -1,5 +1,7 @@
 // Decision loop: feedback subtraction, slicer and tap-one table.
-module dfe_loop (
+module dfe_loop
+  import spey_dfe_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_an,
   input  logic        scan_en,
@@ -30,114 +32,267 @@ module dfe_loop (
   output logic [4:0]  point
 );
 
-  logic [15:0] tap_i [32];
-  logic [15:0] tap_q [32];
+  logic [31:0] tap_i [32];
   logic [31:0] tap_clk;
-  logic [15:0] t1_i;
-  logic [15:0] t1_q;
 
-  logic [15:0] za_i;
-  logic [15:0] za_q;
-  logic [18:0] square_i;
-  logic [18:0] square_q;
-  logic [9:0]  along;
-  logic [9:0]  across;
-  logic [1:0]  quadrant;
-
-  logic [15:0] next_z_i;
-  logic [15:0] next_z_q;
-  logic [4:0]  decision;
-  logic [31:0] onehot;
-  logic [15:0] select_i;
-  logic [15:0] select_q;
-
-  function automatic logic [15:0] saturate16(input logic signed [18:0] value);
-    logic [15:0] result;
-    if (value > 19'sd32767) begin
-      result = 16'h7fff;
-    end else if (value < -19'sd32768) begin
-      result = 16'h8000;
-    end else begin
-      result = value[15:0];
+  // a + b + c + 2 by one carry-save row and a prefix adder.
+  function automatic logic [18:0] add3(input logic [18:0] a, input logic [18:0] b, input logic [18:0] c);
+    logic [18:0] sum;
+    logic [18:0] carry;
+    logic [18:0] generate_bits;
+    logic [18:0] propagate_bits;
+    logic [18:0] half;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry[0] = 1'b1;
+    half = sum ^ carry;
+    generate_bits = sum & carry;
+    propagate_bits = half;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    for (int d = 1; d < 19; d = d * 2) begin
+      for (int k = 18; k >= d; k--) begin
+        generate_bits[k] = generate_bits[k] | (propagate_bits[k] & generate_bits[k - d]);
+        propagate_bits[k] = propagate_bits[k] & propagate_bits[k - d];
+      end
     end
-    return result;
+    return half ^ {generate_bits[17:0], 1'b1};
   endfunction
-
-  function automatic logic [9:0] magnitude10(input logic [9:0] value);
-    return value[9] ? 10'(-value) : value;
-  endfunction
-
-  // STAGE A
-  logic [9:0] coarse_i;
-  logic [9:0] coarse_q;
-
-  always_comb begin
-    next_z_i = saturate16(19'($signed(yt_i)) - 19'($signed(t2_i)) - 19'($signed(t1_i)));
-    next_z_q = saturate16(19'($signed(yt_q)) - 19'($signed(t2_q)) - 19'($signed(t1_q)));
-    coarse_i = next_z_i[15:6];
-    coarse_q = next_z_q[15:6];
-  end
+  logic [2:0]  frame_kind;
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      za_i <= '0;
-      za_q <= '0;
-      square_i <= '0;
-      square_q <= '0;
-      along <= '0;
-      across <= '0;
-      quadrant <= '0;
-    end else if (adv_a) begin
-      za_i <= next_z_i;
-      za_q <= next_z_q;
-      square_i <= 19'($signed(coarse_i) * $signed(coarse_i));
-      square_q <= 19'($signed(coarse_q) * $signed(coarse_q));
-      quadrant <= {coarse_q[9], coarse_i[9] ^ coarse_q[9]};
-      if (coarse_i[9] == coarse_q[9]) begin
-        along <= magnitude10(coarse_i);
-        across <= magnitude10(coarse_q);
-      end else begin
-        along <= magnitude10(coarse_q);
-        across <= magnitude10(coarse_i);
-      end
+      frame_kind <= KIND_NONE;
+    end else begin
+      frame_kind <= kind;
     end
   end
 
-  // STAGE B
-  slicer u_slicer (
-    .kind     (kind),
-    .thr0     (thr0),
-    .thr1     (thr1),
-    .square_i (square_i),
-    .square_q (square_q),
-    .along    (along),
-    .across   (across),
-    .quadrant (quadrant),
-    .point    (decision)
-  );
+  // DECISION HALVES
+  // Each half of T1 (I in the upper half) has its own copy of T1, of stage A and of the
+  // slicer, so that no sign, ring or sector line drives both halves. Half 1 keeps T1
+  // inverted, so the two halves never merge in synthesis. Within a half, copies of the
+  // same register differ in their enable: stage B reads stage A in cycle B only, so a
+  // copy that loads in every cycle holds the same value there as one loaded on adv_a.
+  logic [31:0] select;
+  logic [17:0] za_i;                  // z before saturation, with overflow and sign
+  logic [17:0] za_q;
+  logic [1:0]  quadrant;
+  logic        ring_middle;
+  logic        ring_outer;
+  logic [2:0]  sector_middle;
+  logic [4:0]  sector_outer;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [31:0] t1;
+
+    always_ff @(posedge gclk_step or negedge rst_an) begin
+      if (!rst_an) begin
+        t1 <= {32{h[0]}};
+      end else begin
+        t1 <= select ^ {32{h[0]}};
+      end
+    end
+
+    // STAGE A
+    // The coarse parts leave in one's-complement magnitude form with their signs.
+    // A saturated part has the magnitude 511 either way, with the sign adding one for -512.
+    logic signed [18:0] sum_i;
+    logic signed [18:0] sum_q;
+    logic               over_i;
+    logic               over_q;
+    logic [8:0]         next_mag_i;
+    logic [8:0]         next_mag_q;
+    logic [1:0]         next_quadrant;
+    logic [39:0]        next_stage;
+
+    always_comb begin
+      if (h == 0) begin
+        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), ~19'($signed(t1[31:16])));
+        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), ~19'($signed(t1[15:0])));
+      end else begin
+        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), 19'($signed(t1[31:16])));
+        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), 19'($signed(t1[15:0])));
+      end
+      over_i = sum_i[18:15] != {4{sum_i[18]}};
+      over_q = sum_q[18:15] != {4{sum_q[18]}};
+      next_mag_i = (sum_i[14:6] ^ {9{sum_i[18]}}) | {9{over_i}};
+      next_mag_q = (sum_q[14:6] ^ {9{sum_q[18]}}) | {9{over_q}};
+      next_quadrant = {sum_q[18], sum_i[18] ^ sum_q[18]};
+      // Along is kept inverted for the sector rows.
+      if (sum_i[18] == sum_q[18]) begin
+        next_stage = {~next_mag_i, sum_i[18], next_mag_q, sum_q[18], next_mag_i, sum_i[18], next_mag_q, sum_q[18]};
+      end else begin
+        next_stage = {~next_mag_q, sum_q[18], next_mag_i, sum_i[18], next_mag_i, sum_i[18], next_mag_q, sum_q[18]};
+      end
+    end
+
+    logic [39:0] stage;
+    logic [8:0]  along_copy;
+    logic [3:0]  pick_inner;
+    logic [7:0]  pick_middle [3];     // 8PSK by quadrant, then the ring of 12
+    logic [3:0]  pick_outer [5];
+    logic [3:0]  next_pick_inner;
+    logic [7:0]  next_pick_middle;
+
+    assign next_pick_inner = decide ? 4'b1 << next_quadrant : 4'd0;
+    assign next_pick_middle = decide ? 8'b1 << {kind != KIND_8PSK, next_quadrant} : 8'd0;
+
+    always_ff @(posedge clk or negedge rst_an) begin
+      if (!rst_an) begin
+        stage <= '0;
+        along_copy <= '0;
+        pick_inner <= '0;
+        for (int b = 0; b < 3; b++) begin
+          pick_middle[b] <= '0;
+        end
+        for (int b = 0; b < 5; b++) begin
+          pick_outer[b] <= '0;
+        end
+      end else begin
+        if (h == 0 || adv_a) begin
+          stage <= next_stage;
+          pick_inner <= next_pick_inner;
+        end
+        if (h == 1 || adv_a) begin
+          along_copy <= next_stage[39:31];
+        end
+        for (int b = 0; b < 3; b++) begin
+          if ((h + b) % 2 == 0 || adv_a) begin
+            pick_middle[b] <= next_pick_middle;
+          end
+        end
+        for (int b = 0; b < 5; b++) begin
+          if ((h + b) % 2 == 1 || adv_a) begin
+            pick_outer[b] <= next_pick_inner;
+          end
+        end
+      end
+    end
+
+    if (h == 0) begin : g_output
+      always_ff @(posedge clk or negedge rst_an) begin
+        if (!rst_an) begin
+          za_i <= '0;
+          za_q <= '0;
+          quadrant <= '0;
+        end else begin
+          za_i <= {over_i, sum_i[18], sum_i[15:0]};
+          za_q <= {over_q, sum_q[18], sum_q[15:0]};
+          quadrant <= next_quadrant;
+        end
+      end
+    end
+
+    // STAGE B
+    logic       half_middle;
+    logic       half_outer;
+    logic [2:0] half_sector_middle;
+    logic [4:0] half_sector_outer;
+
+    slicer u_slicer (
+      .kind          (frame_kind),
+      .thr0          (thr0),
+      .thr1          (thr1),
+      .along_inverse (stage[39:31]),
+      .along_copy    (along_copy),
+      .along_sign    (stage[30]),
+      .across        (stage[29:21]),
+      .across_sign   (stage[20]),
+      .mag_i         (stage[19:11]),
+      .sign_i        (stage[10]),
+      .mag_q         (stage[9:1]),
+      .sign_q        (stage[0]),
+      .ring_middle   (half_middle),
+      .ring_outer    (half_outer),
+      .sector_middle (half_sector_middle),
+      .sector_outer  (half_sector_outer)
+    );
+
+    // Candidates by quadrant, ahead of the ring and sector tests. The ring picks last.
+    logic [15:0] cand_inner;
+    logic [15:0] cand_middle [3];
+    logic [15:0] cand_outer [5];
+    logic [15:0] value_middle;
+    logic [15:0] value_outer;
+
+    always_comb begin
+      cand_inner = '0;
+      for (int q = 0; q < 4; q++) begin
+        cand_inner = cand_inner | (pick_inner[q] ? tap_i[q][16*h +: 16] : 16'd0);
+      end
+      for (int b = 0; b < 3; b++) begin
+        cand_middle[b] = '0;
+        for (int q = 0; q < 4; q++) begin
+          cand_middle[b] = cand_middle[b]
+                         | (pick_middle[b][q] ? tap_i[(2*q + b) % 8][16*h +: 16] : 16'd0)
+                         | (pick_middle[b][4 + q] ? tap_i[4 + 3*q + b][16*h +: 16] : 16'd0);
+        end
+      end
+      for (int b = 0; b < 5; b++) begin
+        cand_outer[b] = '0;
+        for (int q = 0; q < 4; q++) begin
+          cand_outer[b] = cand_outer[b] | (pick_outer[b][q] ? tap_i[16 + (4*q + b) % 16][16*h +: 16] : 16'd0);
+        end
+      end
+      value_middle = '0;
+      value_outer = '0;
+      for (int b = 0; b < 3; b++) begin
+        value_middle = value_middle | (half_sector_middle[b] ? cand_middle[b] : 16'd0);
+      end
+      for (int b = 0; b < 5; b++) begin
+        value_outer = value_outer | (half_sector_outer[b] ? cand_outer[b] : 16'd0);
+      end
+      if (half_outer) begin
+        select[16*h +: 16] = value_outer;
+      end else if (half_middle) begin
+        select[16*h +: 16] = value_middle;
+      end else begin
+        select[16*h +: 16] = cand_inner;
+      end
+    end
+
+    if (h == 0) begin : g_point
+      assign ring_middle = half_middle;
+      assign ring_outer = half_outer;
+      assign sector_middle = half_sector_middle;
+      assign sector_outer = half_sector_outer;
+    end
+  end
+
+  // POINT
+  // The sector index is formed apart from the ring, which only picks among three points.
+  logic [2:0] index_outer;
+  logic [1:0] index_middle;
+  logic [4:0] point_outer;
+  logic [4:0] point_middle;
+  logic [4:0] decision;
 
   always_comb begin
-    onehot = 32'd1 << decision;
-    select_i = '0;
-    select_q = '0;
-    for (int p = 0; p < 32; p++) begin
-      select_i = select_i | (tap_i[p] & {16{onehot[p]}});
-      select_q = select_q | (tap_q[p] & {16{onehot[p]}});
+    index_outer = 3'd0;
+    for (int b = 1; b < 5; b++) begin
+      index_outer = index_outer | (sector_outer[b] ? 3'(b) : 3'd0);
+    end
+    index_middle = {sector_middle[2], sector_middle[1]};
+    point_outer = {1'b1, 4'({quadrant, 2'b00} + 4'(index_outer))};
+    point_middle = (frame_kind == KIND_8PSK) ? 5'(3'({quadrant, 1'b0} + 3'(index_middle)))
+                                             : 5'd4 + 5'(quadrant) * 5'd3 + 5'(index_middle);
+    if (ring_outer) begin
+      decision = point_outer;
+    end else if (ring_middle) begin
+      decision = point_middle;
+    end else begin
+      decision = 5'(quadrant);
     end
   end
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      t1_i <= '0;
-      t1_q <= '0;
       z_i <= '0;
       z_q <= '0;
       point <= '0;
     end else begin
-      t1_i <= decide ? select_i : 16'd0;
-      t1_q <= decide ? select_q : 16'd0;
-      z_i <= za_i;
-      z_q <= za_q;
+      z_i <= za_i[17] ? {za_i[16], {15{!za_i[16]}}} : za_i[15:0];
+      z_q <= za_q[17] ? {za_q[16], {15{!za_q[16]}}} : za_q[15:0];
       point <= decision;
     end
   end
@@ -151,21 +306,17 @@ module dfe_loop (
       .gclk    (tap_clk[p])
     );
 
-    logic [15:0] entry_i;
-    logic [15:0] entry_q;
+    logic [31:0] entry;
 
     always_ff @(posedge tap_clk[p] or negedge rst_an) begin
       if (!rst_an) begin
-        entry_i <= '0;
-        entry_q <= '0;
+        entry <= '0;
       end else begin
-        entry_i <= pw_i;
-        entry_q <= pw_q;
+        entry <= {pw_i, pw_q};
       end
     end
 
-    assign tap_i[p] = entry_i;
-    assign tap_q[p] = entry_q;
+    assign tap_i[p] = entry;
   end
 
 endmodule
