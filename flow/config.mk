@@ -53,9 +53,26 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
+# CLOCK TREE
+# The fanout limit of 8 binds the clock nets too, so leaf clusters hold at most 8 sinks.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export TREE_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow.sdc
+export SRAM_CLOCK_ADVANCE = 0.3
+
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
+# Fill is placed ahead of detailed routing, so the stock repair after it finds no site for diodes.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export ANTENNA_ROUNDS_DRT = 2
 export OR_SEED = 7
 
 # FINISHING

@@ -22,6 +22,34 @@ check-floorplan: place
 	FLOW_CONFIG=$(FLOW_DIR)/config.mk FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) \
 	  openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
+# CLOCK TREE, ROUTING AND FINISHING
+VIEWS ?= $(FLOW_ROOT)/build/views
+VIEW_CORNERS = slow typ fast
+
+.PHONY: cts route final views
+
+cts:
+	$(FLOW_MAKE) cts
+
+route:
+	$(FLOW_MAKE) route
+
+final:
+	$(FLOW_MAKE) finish
+
+# Timing models are written from the functional SDC without its driving cell.
+views: final
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell $(FLOW_ROOT)/constraints/spey_dfe_func.sdc > $(VIEWS)/spey_dfe_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/spey_dfe_views.sdc VIEWS_DIR=$(VIEWS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/spey_dfe.gds
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/spey_dfe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/spey_dfe.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/spey_dfe.sdc
+
 # SKY130 REFERENCE
 SKY130_WORK = $(FLOW_ROOT)/build/sky130_ref
 SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/spey_dfe/base/1_2_yosys.v

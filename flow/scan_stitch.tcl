@@ -44,6 +44,16 @@ proc clock_source { iterm } {
   return [list "" $inverted]
 }
 
+# A flop without a reset has its RESET_B tied high.
+proc has_reset { inst } {
+  set reset [$inst findITerm RESET_B]
+  if { $reset eq "NULL" || [$reset getNet] eq "NULL" } {
+    return 0
+  }
+  set driver [driver_of [$reset getNet]]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc center { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -230,10 +240,32 @@ foreach {source chains} $chain_plan {
     set north [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
 
+    # The chain ends on the group nearest its end whose last flop has a reset, so that scan_out is known while
+    # reset is asserted. That flop shifts on the chain's last edge and is never a synchronizer's first stage.
+    set entries [concat $north $south]
+    set last_inverted 1
+    foreach entry $entries {
+      foreach member [lindex $entry 2] {
+        set last_inverted [expr {$last_inverted && [lindex $member 1]}]
+      }
+    }
+    set last_index -1
+    for { set index [expr {[llength $entries] - 1}] } { $index >= 0 } { incr index -1 } {
+      lassign [lindex $entries $index 2 end] tail inverted
+      if { $inverted == $last_inverted && [has_reset $tail] && ![dict exists $next_stage [$tail getName]] } {
+        set last_index $index
+        break
+      }
+    }
+    if { $last_index < 0 } {
+      utl::error FLW 932 "Scan chain $chain has no flop with a reset to end on."
+    }
+    set entries [concat [lreplace $entries $last_index $last_index] [list [lindex $entries $last_index]]]
+
     # Flops clocked on the falling edge go first, so that each one is loaded before a rising-edge flop reads it.
     set falling {}
     set rising {}
-    foreach entry [concat $north $south] {
+    foreach entry $entries {
       foreach member [lindex $entry 2] {
         if { [lindex $member 1] } {
           lappend falling [lindex $member 0]

@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] guides.tcl]
+
+# PORT BUDGETS
+# The constraints are read again now that the tree exists, so that port delays count from the registers' mean
+# clock arrival. SDC_FILE is gone by this stage, which is why the path comes in TREE_SDC.
+set ::clock_tree_built 1
+source $::env(TREE_SDC)
+estimate_parasitics -placement
+
+# SRAM CLOCK ADVANCE
+# The SRAM read path binds, while the address and write data have slack to spare. Each SRAM clock pin is moved up
+# its branch of the tree to the net whose arrival lies nearest SRAM_CLOCK_ADVANCE ahead of its capture registers.
+proc clock_arrival { iterm } {
+  set inst [$iterm getInst]
+  return [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+set block [ord::get_db_block]
+set advance $::env(SRAM_CLOCK_ADVANCE)
+foreach macro [$block getInsts] {
+  if { ![[$macro getMaster] isBlock] } {
+    continue
+  }
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend registers {*}[registers_from [$iterm getNet] forward 3]
+    }
+  }
+  set arrivals {}
+  foreach register [lsort -unique $registers] {
+    set arrival [clock_arrival [$register findITerm CLK]]
+    if { $arrival ne "" } {
+      lappend arrivals $arrival
+    }
+  }
+  if { [llength $arrivals] == 0 } {
+    utl::warn FLW 941 "No capture registers found for [$macro getName]."
+    continue
+  }
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $advance}]
+
+  foreach iterm [$macro getITerms] {
+    if { [[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set before [clock_arrival $iterm]
+    set net [$iterm getNet]
+    set best $net
+    set best_error [expr {abs($before - $target)}]
+    while { 1 } {
+      set driver [driver_of $net]
+      if { $driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set input [[$driver getInst] findITerm A]
+      set net [$input getNet]
+      if { [llength [$net getITerms]] > 8 } {
+        break
+      }
+      set error [expr {abs([clock_arrival $input] - $target)}]
+      if { $error < $best_error } {
+        set best $net
+        set best_error $error
+      }
+    }
+    set leaf [$iterm getNet]
+    if { $best ne $leaf } {
+      $iterm disconnect
+      $iterm connect $best
+      if { [llength [$leaf getITerms]] == 1 } {
+        odb::dbInst_destroy [[driver_of $leaf] getInst]
+        odb::dbNet_destroy $leaf
+      }
+    }
+    puts [format "SRAM clock %s/%s: %.3f ns before, %s on %s, capture registers at %.3f ns" [$macro getName] \
+      [[$iterm getMTerm] getName] $before [expr {$best eq $leaf ? "left" : "moved"}] [$best getName] \
+      [expr {$target + $advance}]]
+  }
+}
+estimate_parasitics -placement
+
+# REPAIR
+set repair_args {}
+if { [env_var_exists_and_non_empty TREE_REPAIR_HOLD_ONLY] && $::env(TREE_REPAIR_HOLD_ONLY) } {
+  lappend repair_args -hold
+}
+repair_timing_helper {*}$repair_args
+
+detailed_placement
+check_placement -verbose
