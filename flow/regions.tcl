@@ -6,7 +6,7 @@ lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 # DECISION LOOP
 # The loop's cells are kept in one square in the east band, clear of the egress registers at the east edge.
 set loop_unit u_dfe_loop
-set loop_side 420.0
+set loop_density 0.65
 set egress_depth 60.0
 
 set loop_insts {}
@@ -18,6 +18,15 @@ foreach inst [$block getInsts] {
 if { [llength $loop_insts] == 0 } {
   utl::error FLW 921 "No instances under $loop_unit."
 }
+# The square is sized from the loop's own cells, so that it stays placeable as the loop grows.
+set dbu [$block getDbUnitsPerMicron]
+set loop_area 0.0
+foreach inst $loop_insts {
+  set master [$inst getMaster]
+  set loop_area [expr {$loop_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set loop_side [expr {max(420.0, ceil(sqrt($loop_area / $loop_density)))}]
+puts [format "Decision loop: %.0f um2 of cells in a %.0f um square" $loop_area $loop_side]
 set loop_x2 [expr {$core_ux - $egress_depth}]
 set loop_y1 [expr {($core_ly + $core_uy - $loop_side) / 2}]
 add_guide decision_loop [list [expr {$loop_x2 - $loop_side}] $loop_y1 $loop_x2 [expr {$loop_y1 + $loop_side}]] \

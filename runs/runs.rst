@@ -28,3 +28,23 @@ own Liberty views.
      - not run
      - 1.095
      - ``01_first_placement.rst``
+   * - 02
+     - ``50d773a``
+     - detailed placement, FFE_TAPS = 6
+     - -7.79 (func SDC), -7.44 (flow SDC)
+     - -4,212 (func SDC)
+     - -0.55 (before repair)
+     - not run
+     - not run
+     - 1.128
+     - ``02_pipelined_placement.rst``
+   * - trial
+     - ``523a236`` scripts on the run-01 placement
+     - GDS and views, timing not judged
+     - not judged
+     - not judged
+     - hold repaired
+     - 0
+     - 0 router markers; 36 antenna nets
+     - 1.095
+     - ``03_route_trial.rst``
