@@ -34,6 +34,7 @@ module centroid_store (
   input  logic [4:0]  full_point,
   output logic [15:0] rd_i,
   output logic [15:0] rd_q,
+  output logic [31:0][31:0] entries,
 
   // UPDATE
   input  logic        upd_step,
@@ -102,6 +103,10 @@ module centroid_store (
   logic [31:0] ring_written;
   logic        ci_last;
   logic        ring_start;
+  logic        init_issue;
+  logic [1:0]  init_live;
+  logic [9:0]  init_index [2];   // lookup index one and two cycles behind count
+  logic [31:0] init_word;
 
   logic [4:0]  read_sel;
   logic [15:0] row_i [4];
@@ -174,6 +179,8 @@ module centroid_store (
   end
 
   // TABLE SEQUENCER
+  // The lookup registers its inputs, so an ideal point is captured here two cycles after its
+  // index is sent and written from init_word one cycle later.
   assign init_modcod = count[9:5];
   assign init_point = count[4:0];
   assign ring_start = mode == M_IDLE && !wb_pending && !ci_pending && ct_req && !ring_wait_low;
@@ -213,6 +220,11 @@ module centroid_store (
       for (int b = 0; b < 4; b++) begin
         wb_pick[b] <= '0;
       end
+      init_issue <= 1'b1;
+      init_live <= '0;
+      init_index[0] <= '0;
+      init_index[1] <= '0;
+      init_word <= '0;
     end else begin
       men_q <= '0;
       wen_q <= '0;
@@ -239,12 +251,15 @@ module centroid_store (
       case (mode)
         M_INIT: begin
           for (int b = 0; b < 4; b++) begin
-            men_q[b] <= count[1:0] == 2'(b);
-            wen_q[b] <= count[1:0] == 2'(b);
-            addr_q[b] <= {count[9:5], count[4:2]};
+            men_q[b] <= init_live[1] && init_index[1][1:0] == 2'(b);
+            wen_q[b] <= init_live[1] && init_index[1][1:0] == 2'(b);
+            addr_q[b] <= {init_index[1][9:5], init_index[1][4:2]};
           end
           count <= count + 10'd1;
           if (count == 10'd1023) begin
+            init_issue <= 1'b0;
+          end
+          if (init_live[1] && init_index[1] == 10'd1023) begin
             mode <= M_IDLE;
           end
         end
@@ -320,9 +335,15 @@ module centroid_store (
         end
       endcase
 
+      // INITIALIZATION PIPELINE
+      init_live <= {init_live[0], mode == M_INIT && init_issue};
+      init_index[0] <= count;
+      init_index[1] <= init_index[0];
+      init_word <= {init_i, init_q};
+
       // Only the source of the current write is nonzero.
       for (int b = 0; b < 4; b++) begin
-        din_q[b] <= {row_i[b], row_q[b]} | ((mode == M_INIT) ? {init_i, init_q} : 32'd0)
+        din_q[b] <= {row_i[b], row_q[b]} | ((mode == M_INIT) ? init_word : 32'd0)
                   | ((ring_start && ct_addr[1:0] == 2'(b)) ? ct_wdata : 32'd0);
       end
     end
@@ -441,6 +462,7 @@ module centroid_store (
 
     assign cent_i[p] = entry_i;
     assign cent_q[p] = entry_q;
+    assign entries[p] = {entry_i, entry_q};
   end
 
   // RING THRESHOLDS

@@ -1,97 +1,241 @@
 // Feedback terms of taps two and three, and the tap-one table refresh.
-module dfe_terms (
-  input  logic        clk,
-  input  logic        rst_an,
-  input  logic        adv_a,
-  input  logic        adv_b,
-  input  logic        gclk_step,
+module dfe_terms
+  import spey_dfe_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_an,
+  input  logic             adv_b,
+  input  logic             gclk_step,
 
   // TAPS
-  input  logic [11:0] b1_i,
-  input  logic [11:0] b1_q,
-  input  logic [11:0] b2_i,
-  input  logic [11:0] b2_q,
-  input  logic [11:0] b3_i,
-  input  logic [11:0] b3_q,
+  input  logic [11:0]      b1_i,
+  input  logic [11:0]      b1_q,
+  input  logic [11:0]      b2_i,
+  input  logic [11:0]      b2_q,
+  input  logic [11:0]      b3_i,
+  input  logic [11:0]      b3_q,
 
   // CENTROIDS
-  input  logic [15:0] rd_i,           // c[d(n-2)] before the update of n-2, in the step of n-1
-  input  logic [15:0] rd_q,
-  input  logic [15:0] cu_i,           // c[d(n-3)] after the update of n-3, in the step of n-1
-  input  logic [15:0] cu_q,
-  input  logic        have_d2,        // d(n-2) exists
-  input  logic        have_d3,        // d(n-3) exists
+  input  logic [31:0][31:0] entries,  // working centroids, {i, q} per point
+  input  logic [15:0]      rd_i,      // c[full_point] in the frame change
+  input  logic [15:0]      rd_q,
+  input  logic [15:0]      cu_i,      // c[d(n-3)] after the update of n-3, in the step of n-1
+  input  logic [15:0]      cu_q,
+  input  logic             have_d2,   // d(n-2) exists
+  input  logic             have_d3,   // d(n-3) exists
 
   // FEEDFORWARD PART
-  input  logic [15:0] y_i,
-  input  logic [15:0] y_q,
-  output logic [16:0] yt_i,
-  output logic [16:0] yt_q,
-  output logic [15:0] t2_i,
-  output logic [15:0] t2_q,
+  input  logic [15:0]      y_i,
+  input  logic [15:0]      y_q,
+  output logic [16:0]      yt_i,
+  output logic [16:0]      yt_q,
+  output logic [15:0]      t2_i,
+  output logic [15:0]      t2_q,
 
   // REFRESH
-  input  logic [4:0]  point,          // d(n), registered at the end of its step
-  input  logic        refresh,        // a decision is in the refresh stage
-  input  logic        full_mode,
-  input  logic        full_real,
-  input  logic        full_write,
-  input  logic [4:0]  full_point_write,
-  output logic        pw_en,
-  output logic [4:0]  pw_point,
-  output logic [15:0] pw_i,
-  output logic [15:0] pw_q,
-  output logic [4:0]  point_late      // d(n) one step later
+  input  logic [4:0]       point,     // d(n), registered at the end of its step
+  input  logic             refresh,   // a decision is in the refresh stage
+  input  logic             full_mode,
+  input  logic             full_write,
+  input  logic [4:0]       full_point_write,
+  output logic             pw_en,
+  output logic [4:0]       pw_point,
+  output logic [15:0]      pw_i,
+  output logic [15:0]      pw_q,
+  output logic [4:0]       point_late // d(n) one step later
 );
 
-  function automatic logic [15:0] round_tap_product(input logic signed [28:0] value);
-    logic signed [18:0] rounded;
-    logic [15:0] result;
-    rounded = 19'((value + 29'sd1024) >>> 11);
-    if (rounded > 19'sd32767) begin
-      result = 16'h7fff;
-    end else if (rounded < -19'sd32768) begin
-      result = 16'h8000;
-    end else begin
-      result = rounded[15:0];
+  // Sum of two words and a carry by a parallel prefix.
+  function automatic logic [28:0] add_prefix(input logic [28:0] a, input logic [28:0] b, input logic carry_in);
+    logic [28:0] generate_bits;
+    logic [28:0] propagate_bits;
+    logic [28:0] half;
+    half = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int d = 1; d < 29; d = d * 2) begin
+      for (int k = 28; k >= d; k--) begin
+        generate_bits[k] = generate_bits[k] | (propagate_bits[k] & generate_bits[k - d]);
+        propagate_bits[k] = propagate_bits[k] & propagate_bits[k - d];
+      end
     end
-    return result;
+    return half ^ {generate_bits[27:0], carry_in};
   endfunction
 
-  // TAPS TWO AND THREE
-  // Four multipliers: b3 c[d(n-3)] in cycle A, b2 c[d(n-2)] in cycle B.
-  logic signed [11:0] tap_i;
-  logic signed [11:0] tap_q;
-  logic signed [15:0] cen_i;
-  logic signed [15:0] cen_q;
-  logic signed [28:0] term_i;
-  logic signed [28:0] term_q;
-  logic [15:0]        term_rounded_i;
-  logic [15:0]        term_rounded_q;
-  logic [15:0]        t3_i;
-  logic [15:0]        t3_q;
+  // Rounded tap product from its carry-save form, which already holds the rounding offset.
+  function automatic logic [17:0] round_tap_product(input logic [1:0][28:0] value);
+    logic [28:0] total;
+    total = 29'(add_select(40'(value[0]), 40'(value[1]), 15));
+    return total[28:11];
+  endfunction
 
-  always_comb begin
-    tap_i = adv_b ? $signed(b2_i) : $signed(b3_i);
-    tap_q = adv_b ? $signed(b2_q) : $signed(b3_q);
-    cen_i = adv_b ? $signed(rd_i) : $signed(cu_i);
-    cen_q = adv_b ? $signed(rd_q) : $signed(cu_q);
-    term_i = 29'(tap_i * cen_i) - 29'(tap_q * cen_q);
-    term_q = 29'(tap_i * cen_q) + 29'(tap_q * cen_i);
-    term_rounded_i = round_tap_product(term_i);
-    term_rounded_q = round_tap_product(term_q);
+  function automatic logic [15:0] saturate_term(input logic [17:0] rounded);
+    logic high;
+    logic low;
+    high = !rounded[17] && rounded[16:15] != 2'b00;
+    low = rounded[17] && rounded[16:15] != 2'b11;
+    return {(rounded[15] || low) && !high, (rounded[14:0] | {15{high}}) & ~{15{low}}};
+  endfunction
+
+  function automatic logic [1:0][28:0] add_rows(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Two carry-save pairs down to one.
+  function automatic logic [1:0][28:0] merge_pairs(input logic [3:0][28:0] rows);
+    logic [1:0][28:0] level;
+    level = add_rows(rows[0], rows[1], rows[2]);
+    return add_rows(level[0], level[1], rows[3]);
+  endfunction
+
+  // y - floor(v / 2048) from v in four carry-save rows, as (2048 y + 2051 - v) >> 11 with
+  // -v = ~r0 + ~r1 + ~r2 + ~r3 + 4. The saturated cases are picked apart.
+  function automatic logic [16:0] subtract_term(input logic [15:0] y, input logic [3:0][28:0] rows);
+    logic [28:0]      first;
+    logic [1:0][28:0] level_one;
+    logic [1:0][28:0] level_two;
+    logic [1:0][28:0] level_three;
+    logic [28:0]      total;
+    first = 29'($signed({y, 11'd0})) + 29'd2051;
+    level_one = add_rows(first, ~rows[0], ~rows[1]);
+    level_two = add_rows(~rows[2], ~rows[3], level_one[0]);
+    level_three = add_rows(level_two[0], level_two[1], level_one[1]);
+    total = add_prefix(level_three[0], level_three[1], 1'b0);
+    return total[27:11];
+  endfunction
+
+  function automatic logic [16:0] reduce_term(input logic [15:0] y, input logic [3:0][28:0] rows);
+    logic [17:0] rounded;
+    rounded = round_tap_product(merge_pairs(rows));
+    if (!rounded[17] && rounded[16:15] != 2'b00) begin
+      return 17'($signed(y)) - 17'sd32767;
+    end else if (rounded[17] && rounded[16:15] != 2'b11) begin
+      return 17'($signed(y)) + 17'sd32768;
+    end
+    return subtract_term(y, rows);
+  endfunction
+
+  // TAP THREE
+  // b3 c[d(n-3)] takes cycles A and B. The four products are left apart in carry-save
+  // form in the first.
+  logic [3:0][28:0]      far_sum;
+  logic [3:0][28:0]      far_carry;
+  logic [3:0][1:0][28:0] far_rows;
+
+  // b3i ci, b3q cq, b3i cq and b3q ci, the second one negated
+  for (genvar t = 0; t < 4; t++) begin : g_far
+    carry_save_macc #(
+      .TERMS   (1),
+      .A_WIDTH (16),
+      .B_WIDTH (12),
+      .WIDTH   (29),
+      .OFFSET  (t % 2 == 0 ? 1024 : 0)
+    ) u_product (
+      .multiplicand   (t == 0 || t == 3 ? cu_i : cu_q),
+      .multiplier     (t == 0 || t == 2 ? b3_i : b3_q),
+      .multiplier_low ('0),
+      .digits         ('0),
+      .negate         (t == 1),
+      .addend         ('0),
+      .sum            (far_sum[t]),
+      .carry          (far_carry[t])
+    );
   end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      t3_i <= '0;
-      t3_q <= '0;
-    end else if (adv_a) begin
-      t3_i <= have_d3 ? term_rounded_i : 16'd0;
-      t3_q <= have_d3 ? term_rounded_q : 16'd0;
+      far_rows <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        far_rows[t] <= {far_carry[t], far_sum[t]};
+      end
     end
   end
 
+  // TAP TWO
+  // c[d(n-2)] is picked from the working entries in cycle A, before the update of n-2
+  // lands at the end of the step. The one-hot select is built four times, each copy for
+  // eight bits, to keep its load small. The copies differ only where the term is unused.
+  // The two products of each part stay apart in the first cycle, which saves two
+  // carry-save levels there.
+  logic [3:0]            gate;
+  logic [3:0][3:0]       pick_low;
+  logic [3:0][7:0]       pick_high;
+  logic [15:0]           near_i;
+  logic [15:0]           near_q;
+  logic [3:0][28:0]      near_sum;
+  logic [3:0][28:0]      near_carry;
+  logic [3:0][1:0][28:0] near_rows;
+  logic [1:0][28:0]      near_i_q;
+  logic [1:0][28:0]      near_q_q;
+
+  always_comb begin
+    gate = {have_d2 && !adv_b, !adv_b, have_d2, 1'b1};
+    for (int c = 0; c < 4; c++) begin
+      pick_low[c] = (4'd1 << point[1:0]) & {4{gate[c]}};
+      pick_high[c] = (8'd1 << point[4:2]) & {8{gate[c]}};
+    end
+    near_i = '0;
+    near_q = '0;
+    for (int p = 0; p < 32; p++) begin
+      for (int b = 0; b < 16; b++) begin
+        near_i[b] = near_i[b] | (pick_low[b / 8][p % 4] & pick_high[b / 8][p / 4] & entries[p][16 + b]);
+        near_q[b] = near_q[b] | (pick_low[2 + b / 8][p % 4] & pick_high[2 + b / 8][p / 4] & entries[p][b]);
+      end
+    end
+  end
+
+  // b2i ci, b2q cq, b2i cq and b2q ci, the second one negated
+  for (genvar t = 0; t < 4; t++) begin : g_near
+    carry_save_macc #(
+      .TERMS   (1),
+      .A_WIDTH (16),
+      .B_WIDTH (12),
+      .WIDTH   (29),
+      .OFFSET  (t % 2 == 0 ? 1024 : 0)
+    ) u_product (
+      .multiplicand   (t == 0 || t == 3 ? near_i : near_q),
+      .multiplier     (t == 0 || t == 2 ? b2_i : b2_q),
+      .multiplier_low ('0),
+      .digits         ('0),
+      .negate         (t == 1),
+      .addend         ('0),
+      .sum            (near_sum[t]),
+      .carry          (near_carry[t])
+    );
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      near_rows <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        near_rows[t] <= {near_carry[t], near_sum[t]};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      logic [28:0] level_sum;
+      logic [28:0] level_carry;
+      logic [28:0] fourth;
+      level_sum = near_rows[2*k][0] ^ near_rows[2*k][1] ^ near_rows[2*k+1][0];
+      level_carry = ((near_rows[2*k][0] & near_rows[2*k][1]) | (near_rows[2*k][0] & near_rows[2*k+1][0])
+                    | (near_rows[2*k][1] & near_rows[2*k+1][0])) << 1;
+      fourth = near_rows[2*k+1][1];
+      if (k == 0) begin
+        near_i_q[0] = level_sum ^ level_carry ^ fourth;
+        near_i_q[1] = ((level_sum & level_carry) | (level_sum & fourth) | (level_carry & fourth)) << 1;
+      end else begin
+        near_q_q[0] = level_sum ^ level_carry ^ fourth;
+        near_q_q[1] = ((level_sum & level_carry) | (level_sum & fourth) | (level_carry & fourth)) << 1;
+      end
+    end
+  end
+
+  // STEP OUTPUTS
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       t2_i <= '0;
@@ -100,50 +244,75 @@ module dfe_terms (
       yt_q <= '0;
       point_late <= '0;
     end else begin
-      t2_i <= have_d2 ? term_rounded_i : 16'd0;
-      t2_q <= have_d2 ? term_rounded_q : 16'd0;
-      yt_i <= 17'($signed(y_i)) - 17'($signed(t3_i));
-      yt_q <= 17'($signed(y_q)) - 17'($signed(t3_q));
+      t2_i <= have_d2 ? saturate_term(round_tap_product(near_i_q)) : 16'd0;
+      t2_q <= have_d2 ? saturate_term(round_tap_product(near_q_q)) : 16'd0;
+      yt_i <= have_d3 ? reduce_term(y_i, {far_rows[1], far_rows[0]}) : 17'($signed(y_i));
+      yt_q <= have_d3 ? reduce_term(y_q, {far_rows[3], far_rows[2]}) : 17'($signed(y_q));
       point_late <= point;
     end
   end
 
   // TAP-ONE REFRESH
-  // Two multipliers: the real part in the first cycle, the imaginary part and the write in the second.
-  logic               real_cycle;
-  logic signed [15:0] ref_i;
-  logic signed [15:0] ref_q;
-  logic signed [15:0] ref_a;
-  logic signed [15:0] ref_b;
-  logic signed [28:0] ref_sum;
-  logic [15:0]        ref_rounded;
-  logic [15:0]        ref_real;
+  // b1 c[d(n)] in the step of n+2, or b1 c[full_point] in the frame change, over two cycles.
+  logic [15:0]      ref_cen_i;
+  logic [15:0]      ref_cen_q;
+  logic [28:0]      ref_sum_i;
+  logic [28:0]      ref_carry_i;
+  logic [28:0]      ref_sum_q;
+  logic [28:0]      ref_carry_q;
+  logic [1:0][28:0] ref_i_q;
+  logic [1:0][28:0] ref_q_q;
 
-  always_comb begin
-    real_cycle = full_mode ? full_real : !adv_b;
-    ref_i = full_mode ? $signed(rd_i) : $signed(cu_i);
-    ref_q = full_mode ? $signed(rd_q) : $signed(cu_q);
-    ref_a = real_cycle ? ref_i : ref_q;
-    ref_b = real_cycle ? ref_q : ref_i;
-    if (real_cycle) begin
-      ref_sum = 29'($signed(b1_i) * ref_a) - 29'($signed(b1_q) * ref_b);
-    end else begin
-      ref_sum = 29'($signed(b1_i) * ref_a) + 29'($signed(b1_q) * ref_b);
-    end
-    ref_rounded = round_tap_product(ref_sum);
-  end
+  assign ref_cen_i = full_mode ? rd_i : cu_i;
+  assign ref_cen_q = full_mode ? rd_q : cu_q;
+
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .WIDTH   (29),
+    .OFFSET  (1024)
+  ) u_ref_real (
+    .multiplicand   ({ref_cen_q, ref_cen_i}),
+    .multiplier     ({b1_q, b1_i}),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         (2'b10),
+    .addend         ('0),
+    .sum            (ref_sum_i),
+    .carry          (ref_carry_i)
+  );
+
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .WIDTH   (29),
+    .OFFSET  (1024)
+  ) u_ref_imag (
+    .multiplicand   ({ref_cen_i, ref_cen_q}),
+    .multiplier     ({b1_q, b1_i}),
+    .multiplier_low ('0),
+    .digits         ('0),
+    .negate         (2'b00),
+    .addend         ('0),
+    .sum            (ref_sum_q),
+    .carry          (ref_carry_q)
+  );
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      ref_real <= '0;
-    end else if (full_real || (adv_a && !full_mode)) begin
-      ref_real <= ref_rounded;
+      ref_i_q <= '0;
+      ref_q_q <= '0;
+    end else begin
+      ref_i_q <= {ref_carry_i, ref_sum_i};
+      ref_q_q <= {ref_carry_q, ref_sum_q};
     end
   end
 
   assign pw_en = full_mode ? full_write : adv_b && refresh;
   assign pw_point = full_mode ? full_point_write : point_late;
-  assign pw_i = ref_real;
-  assign pw_q = ref_rounded;
+  assign pw_i = saturate_term(round_tap_product(ref_i_q));
+  assign pw_q = saturate_term(round_tap_product(ref_q_q));
 
 endmodule

@@ -220,6 +220,7 @@ module eq_core #(
   logic [11:0] b2_q;
   logic [11:0] b3_i;
   logic [11:0] b3_q;
+  logic [31:0][31:0] entries;
   logic [15:0] rd_i;
   logic [15:0] rd_q;
   logic [15:0] cu_i;
@@ -238,7 +239,6 @@ module eq_core #(
   dfe_terms u_dfe_terms (
     .clk              (clk),
     .rst_an           (rst_an),
-    .adv_a            (adv_a),
     .adv_b            (adv_b),
     .gclk_step        (gclk_step),
     .b1_i             (b1_i),
@@ -247,6 +247,7 @@ module eq_core #(
     .b2_q             (b2_q),
     .b3_i             (b3_i),
     .b3_q             (b3_q),
+    .entries          (entries),
     .rd_i             (rd_i),
     .rd_q             (rd_q),
     .cu_i             (cu_i),
@@ -262,7 +263,6 @@ module eq_core #(
     .point            (point),
     .refresh          (tok_valid[7]),
     .full_mode        (full_mode),
-    .full_real        (full_real),
     .full_write       (full_write),
     .full_point_write (full_point_write),
     .pw_en            (pw_en),
@@ -336,6 +336,7 @@ module eq_core #(
     .full_point  (full_point),
     .rd_i        (rd_i),
     .rd_q        (rd_q),
+    .entries     (entries),
     .upd_step    (adv_b),
     .upd_write   (tok_valid[6] && !freeze_update),
     .z_i         (z_i),
@@ -353,10 +354,28 @@ module eq_core #(
   );
 
   // IDEAL POINTS
-  // The table initialization and the error share one lookup, since the datapath is idle until init_done.
+  // The table initialization and the error share one lookup, since the datapath is idle until
+  // init_done. The select and the MODCOD are registered to keep init_done off the lookup, so a
+  // new frame MODCOD arrives one cycle late, long before the first decision of the frame.
+  logic       lookup_init;
+  logic [4:0] lookup_modcod;
+  logic [4:0] lookup_point;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sn) begin
+      lookup_init <= 1'b1;
+      lookup_modcod <= '0;
+      lookup_point <= '0;
+    end else begin
+      lookup_init <= !init_done;
+      lookup_modcod <= init_done ? frame_modcod : init_modcod;
+      lookup_point <= init_point;
+    end
+  end
+
   ideal_point u_ideal_point (
-    .modcod  (init_done ? frame_modcod : init_modcod),
-    .point   (init_done ? point : init_point),
+    .modcod  (lookup_modcod),
+    .point   (lookup_init ? lookup_point : point),
     .point_i (ideal_i),
     .point_q (ideal_q)
   );

@@ -121,8 +121,8 @@ module header_wait #(
   logic [21:0] dl_capture1_q [DEPTH];
   logic        capture_last_q [DEPTH];
   logic [1:0]  capture_count_q;
-  logic [1:0]  capture_write_q;
-  logic [1:0]  capture_read_q;
+  logic [1:0]  capture_fill;
+  logic [DEPTH-1:0] capture_valid_q;
   logic        pop;
 
   logic        drop_q;
@@ -244,7 +244,7 @@ module header_wait #(
   // only cleared in place.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      keep[i] = entry_q[i].valid && !entry_q[i].dead && !((i == 0) && rd_en_q && rd_last_q);
+      keep[i] = entry_q[i].valid && !entry_q[i].dead && !((i == 0) && rd_last_q);
     end
   end
 
@@ -358,40 +358,52 @@ module header_wait #(
   end
 
   // CAPTURE QUEUE
+  // Slot 0 is the head, so the pair outputs come straight from registers. A pop shifts the
+  // queue down and a capture fills the first slot that is free after the shift. Both cases
+  // are formed from registers and pr_ready only picks one, since it arrives late from the core.
+  assign pop = pr_valid && pr_ready;
+  assign capture_fill = capture_count_q - {1'b0, pop};
+
   always_ff @(posedge clk) begin
-    if (rd_pend_q) begin
-      dl_capture0_q[capture_write_q] <= bank0_dout[21:0];
-      dl_capture1_q[capture_write_q] <= bank1_dout[21:0];
-      capture_last_q[capture_write_q] <= rd_pend_last_q;
+    for (int s = 0; s < DEPTH; s++) begin
+      if (pop) begin
+        if (rd_pend_q && capture_count_q == 2'(s + 1)) begin
+          dl_capture0_q[s] <= bank0_dout[21:0];
+          dl_capture1_q[s] <= bank1_dout[21:0];
+          capture_last_q[s] <= rd_pend_last_q;
+        end else if (s < DEPTH - 1) begin
+          dl_capture0_q[s] <= dl_capture0_q[(s + 1) % DEPTH];
+          dl_capture1_q[s] <= dl_capture1_q[(s + 1) % DEPTH];
+          capture_last_q[s] <= capture_last_q[(s + 1) % DEPTH];
+        end
+      end else if (rd_pend_q && capture_count_q == 2'(s)) begin
+        dl_capture0_q[s] <= bank0_dout[21:0];
+        dl_capture1_q[s] <= bank1_dout[21:0];
+        capture_last_q[s] <= rd_pend_last_q;
+      end
     end
   end
-
-  assign pop = pr_valid && pr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_sn) begin
       capture_count_q <= 2'd0;
-      capture_write_q <= 2'd0;
-      capture_read_q <= 2'd0;
+      capture_valid_q <= '0;
     end else begin
-      capture_count_q <= capture_count_q + {1'b0, rd_pend_q} - {1'b0, pop};
-      if (rd_pend_q) begin
-        capture_write_q <= (capture_write_q == 2'(DEPTH - 1)) ? 2'd0 : capture_write_q + 2'd1;
-      end
-      if (pop) begin
-        capture_read_q <= (capture_read_q == 2'(DEPTH - 1)) ? 2'd0 : capture_read_q + 2'd1;
+      capture_count_q <= capture_fill + {1'b0, rd_pend_q};
+      for (int s = 0; s < DEPTH; s++) begin
+        capture_valid_q[s] <= capture_fill + {1'b0, rd_pend_q} > 2'(s);
       end
     end
   end
 
-  assign pr_valid = capture_count_q != 2'd0;
-  assign pr_i0 = dl_capture0_q[capture_read_q][9:0];
-  assign pr_q0 = dl_capture0_q[capture_read_q][19:10];
-  assign pr_i1 = dl_capture1_q[capture_read_q][9:0];
-  assign pr_q1 = dl_capture1_q[capture_read_q][19:10];
-  assign pr_ctx = dl_capture0_q[capture_read_q][DATA_CTX];
-  assign pr_pad = dl_capture1_q[capture_read_q][DATA_PAD];
-  assign pr_last = capture_last_q[capture_read_q];
+  assign pr_valid = capture_valid_q[0];
+  assign pr_i0 = dl_capture0_q[0][9:0];
+  assign pr_q0 = dl_capture0_q[0][19:10];
+  assign pr_i1 = dl_capture1_q[0][9:0];
+  assign pr_q1 = dl_capture1_q[0][19:10];
+  assign pr_ctx = dl_capture0_q[0][DATA_CTX];
+  assign pr_pad = dl_capture1_q[0][DATA_PAD];
+  assign pr_last = capture_last_q[0];
 
   // STATUS PULSES
   always_ff @(posedge clk) begin
