@@ -157,6 +157,9 @@ def case_mixed():
         case.frame(modcod, length, gap=int(rng.integers(0, 200)), idle=idle,
                    control=control() if k >= 1 else None)
     case.ring(SYNC_START, ADDRESS_ADAPT)
+    # Point 28 of 32APSK lies at 270 degrees, so its Q is always negative; a positive value
+    # written here makes the sign bit of that working centroid matter in the next frame.
+    case.ring(0, centroid(25, 28), pack_pair((-40, 1500)))
     case.ring(1, ADDRESS_ADAPT, 0x0004100E)
     case.ring(1, ADDRESS_FRAME)
     case.ring(2, ADDRESS_VOLT0, pack_coefficient((150, -20)))
