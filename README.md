@@ -1,0 +1,71 @@
+# Spey-DFE
+
+Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-terminal demodulator, implemented on IHP SG13G2 as one flat hardened block, `spey_dfe`, with six SRAM macros. It takes T/2 samples from timing recovery, holds each frame's payload in a 512-sample delay line until frame sync returns its MODCOD, and equalizes it with a 6-tap T/2 feedforward filter, a third-order Volterra section, a ring-aware slicer and a three-tap decision-feedback filter on tracked centroids, with LMS adaptation. Soft symbols leave at one per two cycles of the 140 MHz clock (70 Mbaud). The same RTL, with sky130 wrappers, is synthesized for sky130hd at 90 MHz as the reference of the shipping part.
+
+![layout](runs/route_trial.png)
+
+The picture is the route trial (run 03) on the first placement: delay-line banks west, centroid banks east, pins facing the logic band.
+
+**Status: not signed off.** The RTL and the testbench are complete and bit-exact against the model; the block is placed but not yet closed: setup misses by 7.79 ns at the slow corner after placement (run 02), and no routed database of the current RTL exists yet. The back-end scripts reach a routed GDS on the earlier placement (run 03). Every open item stands in `signoff/pending`. RTL freeze is not declared.
+
+## Targets and results
+
+Figures come from the runs named; their records are in `runs/`. Measured means measured in that run, and a dash means not measured yet.
+
+| target | specification | measured | run (commit) |
+|---|---|---|---|
+| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); 2.28 over the whole run with headers | bench `+test=workload` (`50d773a`) |
+| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items | bench (`50d773a`) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 and 5 survivors | signoff `--only coverage,mutants` (`50d773a`) |
+| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS -7.79 ns, TNS -4,212 ns after placement | 02 (`50d773a`) |
+| hold | at the fast corner | -0.55 ns before repair after placement | 02 |
+| register-ring clock | 20 MHz, asynchronous | positive slack after placement | 02 |
+| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | SDC held to the limits: early sign-off lock, sdc, constrained, exceptions pass | early on run 02 |
+| cells | about 32,000 | 75,007 without buffers and ties (79,445 with them) at `FFE_TAPS` = 6 | 02 |
+| floorplan | about 1.6:1 at 53% starting utilization | core 2098.56 x 1311.66 um (1.600) at 53.0%; pin sides, macro orientation, 40 um channels, keep-outs pass | 02, `make check-floorplan` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | held at placement; route trial routed with 0 router markers | 02, 03 (`523a236`) |
+| antennas | none | 36 nets over the ratio on the route trial | 03 |
+| static IR drop | 3% per rail | - | - |
+| sky130 reference against IHP | bit-identical on the workload | equal on the RTL and on the synthesized netlists of the run-01 RTL (6,400 symbols) | `make check-ref` (`7f0db69` RTL) |
+| sky130 reference | synthesized at 90 MHz | 47,168 cells without buffers and ties, 453,859 um2 of logic plus 6 SRAMs, setup slack -216 ns (unbuffered netlist) | `make sky130-ref` (`7f0db69` RTL) |
+| kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
+
+There is one level, so flat timing across a hierarchy does not apply.
+
+The sky130 reference figures are from the RTL before pipelining and are not yet redone. Its slack rests on the SRAM's typical view with a 10% derate, so SRAM paths there are estimates.
+
+## Use
+
+```
+make cases          # regenerate the test cases from the model (committed)
+make bench          # signoff: lock, design and the twelve testbench runs
+make place          # ORFS synthesis, floorplan and placement in build/flow
+make final          # clock tree, routing, fill and GDS
+make views          # hand-off views in build/views
+make signoff        # everything from a clean checkout, then signoff and the own checks
+make checks         # own checks: four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP
+```
+
+The test command, which `.ci/run` calls, is `bash .ci/run`: model unit tests, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check.
+
+The project needs the installed `signoff` command (version 1.6d), OpenROAD-flow-scripts with the ihp-sg13g2 and sky130hd platforms, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout's Python module and Python 3 with numpy and pytest. `build/` may be a link to a cache folder; `make` rebuilds every result from committed files.
+
+## Layout of the repository
+
+| folder | content |
+|---|---|
+| `doc/` | `spec.rst` (specification with floorplan and clocking), `interface.rst` (ports, registers, collisions, resets), `design_review.rst`, `integration.rst` |
+| `rtl/` | SystemVerilog, one module per file; `rtl/ihp` and `rtl/sky130` hold the only kit-specific wrappers |
+| `model/` | bit-exact reference model, channel generator, case generator, adaptation check |
+| `tb/`, `tests/` | self-checking testbench, generated cases, model unit tests, harnesses of the own checks |
+| `constraints/` | SDC for `func` and `shift`, and the flow's SDC |
+| `flow/` | ORFS configuration and hooks: floorplan, pins, regions, power grid, scan, clock tree, routing, views |
+| `scripts/` | own checks and the floorplan check |
+| `signoff/` | sign-off configuration, locked limits, pending list |
+| `runs/` | run table, run records, layout picture |
+
+## Known weaknesses
+
+- Mutants that survive the bench: a stuck sign bit of working centroid 28 (answered by a positive centroid written to that point in `mixed`), a Booth digit of one T2 product that the adapted taps never reach, the pad-word address in `ingress` (the core forces the pad sample to zero, so the word is never read), and four control mutants in `ingress`, `step_control` and `header_wait` that the bench does not yet reach.
+- The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
+- `check_adaptation` bounds the raw 32APSK symbol error rate at 16 dB at 0.22; the model gives 0.133.
