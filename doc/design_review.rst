@@ -85,8 +85,9 @@ Findings on the plan
    * - 10
      - The 350 x 350 um loop region held 84% to 99% of its area in loop cells.
      - serious
-     - Loop region of about 420 x 420 um.
-     - placement run: region density and loop slack
+     - Loop region of about 420 x 420 um, now sized from the loop's own cells
+       at 65% density (522 um after the loop was pipelined).
+     - placement runs 02 and later: region density and loop slack
    * - 11
      - An odd payload put the next frame in bank 1.
      - minor
@@ -176,3 +177,35 @@ Second review
        selectable for ``d(n + 3)``, and the centroid versions in the b2 and b3
        terms are stated.
      - every bench run compares each symbol with the model
+
+Pipelining change
+-----------------
+
+The lags of the specification were lengthened so that the FFE, Volterra
+section and LMS could be pipelined for 140 MHz. The changed plan was worked
+through the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With FFE taps seeing updates only from ``n - 11`` and 6 taps, the old ADAPT
+       reset (``mu_f`` 15, ``mu_b`` 17) let the FFE post-cursor taps and ``b1``,
+       which both cancel the previous symbol, drift together: the gain fell to
+       about 1,000 and the symbol error rate rose to 0.89 within ten frames.
+     - serious
+     - ADAPT resets to ``mu_f`` 17, ``mu_b`` 18; the model's adaptation run gives
+       SER 0.133 (32APSK) and 0.021 (16APSK) at 16 dB with the gain within 10%.
+     - ``check_adaptation``
+   * - 2
+     - The loop grew by half with register copies against fanout, and the fixed
+       420 um square held 116% of its area, which stops global placement.
+     - serious
+     - The square is sized from the loop's cells.
+     - run 02
