@@ -48,3 +48,13 @@ own Liberty views.
      - 0 router markers; 36 antenna nets
      - 1.095
      - ``03_route_trial.rst``
+   * - 04
+     - ``f99fc50`` RTL, ``c267f9a`` flow
+     - global route with repair, FFE_TAPS = 6
+     - -2.97 after the tree (func SDC); -1.63 after global route (flow SDC)
+     - -4,376 after the tree (func SDC)
+     - -0.005
+     - 0
+     - not run
+     - 1.218 (placed)
+     - ``04_global_route.rst``

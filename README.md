@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the route trial (run 03) on the first placement: delay-line banks west, centroid banks east, pins facing the logic band.
 
-**Status: not signed off.** The RTL and the testbench are complete and bit-exact against the model; the block is placed but not yet closed: setup misses by 7.79 ns at the slow corner after placement (run 02), and no routed database of the current RTL exists yet. The back-end scripts reach a routed GDS on the earlier placement (run 03). Every open item stands in `signoff/pending`. RTL freeze is not declared.
+**Status: not signed off.** The RTL and the testbench are complete and bit-exact against the model; the block is placed but not yet closed: after the clock tree and global route setup still misses by 1.63 ns at the slow corner (run 04), so detailed routing of the current RTL has not been started. The back-end scripts reach a routed GDS on the earlier placement (run 03). Every open item stands in `signoff/pending`. RTL freeze is not declared.
 
 ## Targets and results
 
@@ -14,16 +14,16 @@ Figures come from the runs named; their records are in `runs/`. Measured means m
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); 2.28 over the whole run with headers | bench `+test=workload` (`50d773a`) |
-| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items | bench (`50d773a`) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 and 5 survivors | signoff `--only coverage,mutants` (`50d773a`) |
-| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS -7.79 ns, TNS -4,212 ns after placement | 02 (`50d773a`) |
-| hold | at the fast corner | -0.55 ns before repair after placement | 02 |
-| register-ring clock | 20 MHz, asynchronous | positive slack after placement | 02 |
-| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | SDC held to the limits: early sign-off lock, sdc, constrained, exceptions pass | early on run 02 |
-| cells | about 32,000 | 75,007 without buffers and ties (79,445 with them) at `FFE_TAPS` = 6 | 02 |
-| floorplan | about 1.6:1 at 53% starting utilization | core 2098.56 x 1311.66 um (1.600) at 53.0%; pin sides, macro orientation, 40 um channels, keep-outs pass | 02, `make check-floorplan` |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | held at placement; route trial routed with 0 router markers | 02, 03 (`523a236`) |
+| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); 2.28 over the whole run with headers | bench `+test=workload` (`c267f9a`) |
+| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items | bench (`c267f9a`) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 and 5 survivors | signoff `--only coverage,mutants` (`c267f9a`) |
+| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | WNS -5.59 ns after placement, -2.97 ns after the tree (func SDC), -1.63 ns after global route (flow SDC) | 04 (`f99fc50`) |
+| hold | at the fast corner | -0.005 ns after global route and repair | 04 |
+| register-ring clock | 20 MHz, asynchronous | ring paths positive after the tree; the ring-to-register-file crossing -1.17 ns against its 7.14 ns bound | 04 |
+| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | SDC held to the limits (early sign-off: lock, sdc, constrained, exceptions pass); `cr_phase_err` misses its 4.65 ns output budget by 2.7 ns after the tree | early on runs 02 and 04 |
+| cells | about 32,000 | 81,964 without buffers and ties (86,559 with them) at `FFE_TAPS` = 6 | 04 |
+| floorplan | about 1.6:1 at 53% starting utilization | core 2159.04 x 1349.46 um (1.600) at 53.0%; pin sides, macro orientation, 40 um channels, keep-outs, nine scan chains pass | 04, `make check-floorplan` |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | held at placement; global route with 0 overflow (run 04); route trial routed with 0 router markers (run 03) | 03 (`523a236`), 04 |
 | antennas | none | 36 nets over the ratio on the route trial | 03 |
 | static IR drop | 3% per rail | - | - |
 | sky130 reference against IHP | bit-identical on the workload | equal on the RTL and on the synthesized netlists of the run-01 RTL (6,400 symbols) | `make check-ref` (`7f0db69` RTL) |
