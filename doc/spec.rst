@@ -361,6 +361,17 @@ refresh, and a few of control: about 100 cycles. With ``K = 8`` that is
 gives 180 cycles per frame for the flush and the sequence, so back-to-back
 frames at full rate never lose a symbol.
 
+Cells and core. The plan counted about 32,000 cells; the first synthesis
+gave 77,533 without buffers and ties at ``FFE_TAPS = 8``, and no tap count
+reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. The planned
+size is the measured one, 81,964 cells after pipelining (run 04 in runs/).
+The core is sized from the scan-inserted netlist: 1,153,396 um2 of standard
+cells and 390,487 um2 of macros (two 702.83 x 136.97 um and four 416.64 x
+118.78 um) make 1,543,883 um2, which at 53% needs 2.913 mm2, so 2159 x 1349 um
+at 1.6:1. The core must also be wider than one delay-line bank, two
+centroid banks and two 40 um channels (702.83 + 2 x 416.64 + 2 x 40 =
+1616 um), which it is.
+
 Decision loop. The loop is one symbol, two cycles, two register stages, and no
 multicycle exception. Stage A subtracts the registered ``T1`` from ``y - T2 -
 T3`` and starts ``mag`` on the top 10 bits of ``z``. Stage B finishes ``mag``,
