@@ -66,6 +66,7 @@ The project needs the installed `signoff` command (version 1.6d), OpenROAD-flow-
 
 ## Known weaknesses
 
-- Mutants that survive the bench: a stuck sign bit of working centroid 28 (answered by a positive centroid written to that point in `mixed`), a Booth digit of one T2 product that the adapted taps never reach, the pad-word address in `ingress` (the core forces the pad sample to zero, so the word is never read), and four control mutants in `ingress`, `step_control` and `header_wait` that the bench does not yet reach.
+- Mutants that survive the bench (run on `c267f9a`): a Booth digit of one T2 product that the adapted taps never reach (`spey_dfe_pkg.sv`, in `dfe_terms`), a write-back row pick in `centroid_store`, the pad-word address in `ingress` (the core forces the pad sample to zero, so the word is never read), the header case of `ingress`'s write decision, two conditions in `step_control`'s frame-change state machine and a table clear in `header_wait`. An earlier survivor, the sign bit of working centroid 28, is answered by a positive centroid written to that point in `mixed`.
+- The RTL repeats I and Q datapaths and some saturation code across modules (`duplicates` lists them); folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
 - `check_adaptation` bounds the raw 32APSK symbol error rate at 16 dB at 0.22; the model gives 0.133.
