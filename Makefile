@@ -25,8 +25,9 @@ include scripts/checks.mk
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-signoff: place
+signoff: final
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) checks
 
 ci:
 	bash .ci/run
