@@ -209,3 +209,20 @@ through the same way.
      - serious
      - The square is sized from the loop's cells.
      - run 02
+   * - 3
+     - After the clock tree (run 04) the tap-one table write missed setup by
+       2.97 ns: the refresh's rounding adder, its saturation and the load of 32
+       entries spread over the loop square were one cycle.
+     - serious
+     - The write (enable, index and data) is registered and lands one cycle
+       later. The table is read only in cycle B and a step lasts two cycles at
+       least, so every entry is read in the same step as before and the lag
+       table is unchanged.
+     - bench (every run compares each symbol with the model); run 05
+   * - 4
+     - The ring-threshold square took its input from ``rd``, which has a wide
+       load, and missed setup by 2.83 ns after the clock tree (run 04).
+     - moderate
+     - The coarse parts are loaded with ``rd`` into registers of their own
+       beside the squares; the sum of squares keeps its cycle.
+     - bench; run 05

@@ -484,9 +484,24 @@ module centroid_store (
   logic [36:0]        middle_weighted;
   logic               finish_late;
 
+  // The coarse parts are loaded with rd in the frame change, into registers of their own
+  // beside the squares, so that the wide load of rd stays off the square's path.
+  logic [9:0]         th_i;
+  logic [9:0]         th_q;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      th_i <= '0;
+      th_q <= '0;
+    end else if (full_read) begin
+      th_i <= read_i[15:6];
+      th_q <= read_q[15:6];
+    end
+  end
+
   always_comb begin
-    coarse_i = $signed(rd_i[15:6]);
-    coarse_q = $signed(rd_q[15:6]);
+    coarse_i = $signed(th_i);
+    coarse_q = $signed(th_q);
     square_sum = 20'(coarse_i * coarse_i) + 20'(coarse_q * coarse_q);
     if (th_point < 5'd4) begin
       sample_ring = 2'd0;

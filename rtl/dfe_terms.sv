@@ -310,9 +310,21 @@ module dfe_terms
     end
   end
 
-  assign pw_en = full_mode ? full_write : adv_b && refresh;
-  assign pw_point = full_mode ? full_point_write : point_late;
-  assign pw_i = saturate_term(round_tap_product(ref_i_q));
-  assign pw_q = saturate_term(round_tap_product(ref_q_q));
+  // The write is registered and lands one cycle after the refresh stage. The table is read
+  // only in cycle B, and a step lasts two cycles at least, so the entry is read in the same
+  // step as it would be when written at the end of the refresh stage.
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      pw_en <= 1'b0;
+      pw_point <= '0;
+      pw_i <= '0;
+      pw_q <= '0;
+    end else begin
+      pw_en <= full_mode ? full_write : adv_b && refresh;
+      pw_point <= full_mode ? full_point_write : point_late;
+      pw_i <= saturate_term(round_tap_product(ref_i_q));
+      pw_q <= saturate_term(round_tap_product(ref_q_q));
+    end
+  end
 
 endmodule
