@@ -69,11 +69,18 @@ module dfe_loop
 
   // DECISION HALVES
   // Each half of T1 (I in the upper half) has its own copy of T1, of stage A and of the
-  // slicer, so that no sign, ring or sector line drives both halves. Half 1 keeps T1
+  // slicer, so that no sign, ring or sector line drives both halves. T1 is kept as the three
+  // candidates of the last decision with its ring, and the ring picks among them at the head
+  // of stage A, which keeps the wide select off the ring test. Half 1 keeps these registers
   // inverted, so the two halves never merge in synthesis. Within a half, copies of the
   // same register differ in their enable: stage B reads stage A in cycle B only, so a
   // copy that loads in every cycle holds the same value there as one loaded on adv_a.
-  logic [31:0] select;
+  logic [31:0] next_inner;            // candidates by ring, I in the upper half
+  logic [31:0] next_middle;
+  logic [31:0] next_outer;
+  logic [1:0]  next_ring_inner;       // ring of each part, I in bit 1
+  logic [1:0]  next_ring_middle;
+  logic [1:0]  next_ring_outer;
   logic [17:0] za_i;                  // z before saturation, with overflow and sign
   logic [17:0] za_q;
   logic [1:0]  quadrant;
@@ -83,13 +90,38 @@ module dfe_loop
   logic [4:0]  sector_outer;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [31:0] last_inner;
+    logic [31:0] last_middle;
+    logic [31:0] last_outer;
+    logic [1:0]  last_ring_inner;
+    logic [1:0]  last_ring_middle;
+    logic [1:0]  last_ring_outer;
     logic [31:0] t1;
 
     always_ff @(posedge gclk_step or negedge rst_an) begin
       if (!rst_an) begin
-        t1 <= {32{h[0]}};
+        last_inner <= {32{h[0]}};
+        last_middle <= {32{h[0]}};
+        last_outer <= {32{h[0]}};
+        last_ring_inner <= {2{h[0]}};
+        last_ring_middle <= {2{h[0]}};
+        last_ring_outer <= {2{h[0]}};
       end else begin
-        t1 <= select ^ {32{h[0]}};
+        last_inner <= next_inner ^ {32{h[0]}};
+        last_middle <= next_middle ^ {32{h[0]}};
+        last_outer <= next_outer ^ {32{h[0]}};
+        last_ring_inner <= next_ring_inner ^ {2{h[0]}};
+        last_ring_middle <= next_ring_middle ^ {2{h[0]}};
+        last_ring_outer <= next_ring_outer ^ {2{h[0]}};
+      end
+    end
+
+    // The ring bits are one-hot after the first decision and all clear after reset, so T1 starts at zero.
+    always_comb begin
+      for (int part = 0; part < 2; part++) begin
+        t1[16*part +: 16] = ({16{last_ring_inner[part] ^ h[0]}} & (last_inner[16*part +: 16] ^ {16{h[0]}}))
+                          | ({16{last_ring_middle[part] ^ h[0]}} & (last_middle[16*part +: 16] ^ {16{h[0]}}))
+                          | ({16{last_ring_outer[part] ^ h[0]}} & (last_outer[16*part +: 16] ^ {16{h[0]}}));
       end
     end
 
@@ -106,13 +138,8 @@ module dfe_loop
     logic [39:0]        next_stage;
 
     always_comb begin
-      if (h == 0) begin
-        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), ~19'($signed(t1[31:16])));
-        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), ~19'($signed(t1[15:0])));
-      end else begin
-        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), 19'($signed(t1[31:16])));
-        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), 19'($signed(t1[15:0])));
-      end
+      sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), ~19'($signed(t1[31:16])));
+      sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), ~19'($signed(t1[15:0])));
       over_i = sum_i[18:15] != {4{sum_i[18]}};
       over_q = sum_q[18:15] != {4{sum_q[18]}};
       next_mag_i = (sum_i[14:6] ^ {9{sum_i[18]}}) | {9{over_i}};
@@ -242,13 +269,12 @@ module dfe_loop
       for (int b = 0; b < 5; b++) begin
         value_outer = value_outer | (half_sector_outer[b] ? cand_outer[b] : 16'd0);
       end
-      if (half_outer) begin
-        select[16*h +: 16] = value_outer;
-      end else if (half_middle) begin
-        select[16*h +: 16] = value_middle;
-      end else begin
-        select[16*h +: 16] = cand_inner;
-      end
+      next_inner[16*h +: 16] = cand_inner;
+      next_middle[16*h +: 16] = value_middle;
+      next_outer[16*h +: 16] = value_outer;
+      next_ring_outer[h] = half_outer;
+      next_ring_middle[h] = half_middle;
+      next_ring_inner[h] = !half_outer && !half_middle;
     end
 
     if (h == 0) begin : g_point
@@ -260,22 +286,24 @@ module dfe_loop
   end
 
   // POINT
-  // The sector index is formed apart from the ring, which only picks among three points.
-  logic [2:0] index_outer;
-  logic [1:0] index_middle;
+  // Every slot's point is formed from the quadrant ahead of the tests, which pick it one-hot.
   logic [4:0] point_outer;
   logic [4:0] point_middle;
   logic [4:0] decision;
 
   always_comb begin
-    index_outer = 3'd0;
-    for (int b = 1; b < 5; b++) begin
-      index_outer = index_outer | (sector_outer[b] ? 3'(b) : 3'd0);
+    point_outer = '0;
+    for (int b = 0; b < 5; b++) begin
+      point_outer = point_outer | (sector_outer[b] ? {1'b1, 4'(4*quadrant + b)} : 5'd0);
     end
-    index_middle = {sector_middle[2], sector_middle[1]};
-    point_outer = {1'b1, 4'({quadrant, 2'b00} + 4'(index_outer))};
-    point_middle = (frame_kind == KIND_8PSK) ? 5'(3'({quadrant, 1'b0} + 3'(index_middle)))
-                                             : 5'd4 + 5'(quadrant) * 5'd3 + 5'(index_middle);
+    point_middle = '0;
+    for (int b = 0; b < 3; b++) begin
+      if (frame_kind == KIND_8PSK) begin
+        point_middle = point_middle | (sector_middle[b] ? 5'(3'(2*quadrant + b)) : 5'd0);
+      end else begin
+        point_middle = point_middle | (sector_middle[b] ? 5'(4 + 3*quadrant + b) : 5'd0);
+      end
+    end
     if (ring_outer) begin
       decision = point_outer;
     end else if (ring_middle) begin
