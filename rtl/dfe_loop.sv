@@ -67,20 +67,35 @@ module dfe_loop
     end
   end
 
+  // T1 STATE
+  // T1 is kept as the nine candidates of the last decision, one per slot of a quadrant,
+  // with the slot one-hot. Stage A picks T1 from them at its head, so that the ring and
+  // sector tests only drive a few slot registers. All slots are clear after reset, which
+  // gives T1 = 0.
+  localparam int SLOTS = 9;           // inner, middle 0 to 2, outer 0 to 4
+
+  logic [31:0] next_cand [SLOTS];     // I in the upper half
+  logic [31:0] kept [SLOTS];
+  logic [8:0]  next_slot [2];         // I in entry 1
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        kept[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        kept[k] <= next_cand[k];
+      end
+    end
+  end
+
   // DECISION HALVES
-  // Each half of T1 (I in the upper half) has its own copy of T1, of stage A and of the
-  // slicer, so that no sign, ring or sector line drives both halves. T1 is kept as the three
-  // candidates of the last decision with its ring, and the ring picks among them at the head
-  // of stage A, which keeps the wide select off the ring test. Half 1 keeps these registers
-  // inverted, so the two halves never merge in synthesis. Within a half, copies of the
-  // same register differ in their enable: stage B reads stage A in cycle B only, so a
+  // Each half of T1 (I in the upper half) has its own copy of the slot registers, of stage A
+  // and of the slicer, so that no sign, ring or sector line drives both halves. Half 1 keeps
+  // its slots inverted, so the two halves never merge in synthesis. Within a half, copies of
+  // the same register differ in their enable: stage B reads stage A in cycle B only, so a
   // copy that loads in every cycle holds the same value there as one loaded on adv_a.
-  logic [31:0] next_inner;            // candidates by ring, I in the upper half
-  logic [31:0] next_middle;
-  logic [31:0] next_outer;
-  logic [1:0]  next_ring_inner;       // ring of each part, I in bit 1
-  logic [1:0]  next_ring_middle;
-  logic [1:0]  next_ring_outer;
   logic [17:0] za_i;                  // z before saturation, with overflow and sign
   logic [17:0] za_q;
   logic [1:0]  quadrant;
@@ -90,38 +105,27 @@ module dfe_loop
   logic [4:0]  sector_outer;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic [31:0] last_inner;
-    logic [31:0] last_middle;
-    logic [31:0] last_outer;
-    logic [1:0]  last_ring_inner;
-    logic [1:0]  last_ring_middle;
-    logic [1:0]  last_ring_outer;
+    logic [8:0]  slot [2];
     logic [31:0] t1;
 
     always_ff @(posedge gclk_step or negedge rst_an) begin
       if (!rst_an) begin
-        last_inner <= {32{h[0]}};
-        last_middle <= {32{h[0]}};
-        last_outer <= {32{h[0]}};
-        last_ring_inner <= {2{h[0]}};
-        last_ring_middle <= {2{h[0]}};
-        last_ring_outer <= {2{h[0]}};
+        for (int part = 0; part < 2; part++) begin
+          slot[part] <= {9{h[0]}};
+        end
       end else begin
-        last_inner <= next_inner ^ {32{h[0]}};
-        last_middle <= next_middle ^ {32{h[0]}};
-        last_outer <= next_outer ^ {32{h[0]}};
-        last_ring_inner <= next_ring_inner ^ {2{h[0]}};
-        last_ring_middle <= next_ring_middle ^ {2{h[0]}};
-        last_ring_outer <= next_ring_outer ^ {2{h[0]}};
+        for (int part = 0; part < 2; part++) begin
+          slot[part] <= next_slot[part] ^ {9{h[0]}};
+        end
       end
     end
 
-    // The ring bits are one-hot after the first decision and all clear after reset, so T1 starts at zero.
     always_comb begin
+      t1 = '0;
       for (int part = 0; part < 2; part++) begin
-        t1[16*part +: 16] = ({16{last_ring_inner[part] ^ h[0]}} & (last_inner[16*part +: 16] ^ {16{h[0]}}))
-                          | ({16{last_ring_middle[part] ^ h[0]}} & (last_middle[16*part +: 16] ^ {16{h[0]}}))
-                          | ({16{last_ring_outer[part] ^ h[0]}} & (last_outer[16*part +: 16] ^ {16{h[0]}}));
+        for (int k = 0; k < SLOTS; k++) begin
+          t1[16*part +: 16] = t1[16*part +: 16] | ({16{slot[part][k] ^ h[0]}} & kept[k][16*part +: 16]);
+        end
       end
     end
 
@@ -235,12 +239,10 @@ module dfe_loop
       .sector_outer  (half_sector_outer)
     );
 
-    // Candidates by quadrant, ahead of the ring and sector tests. The ring picks last.
+    // Candidates by quadrant, ahead of the ring and sector tests
     logic [15:0] cand_inner;
     logic [15:0] cand_middle [3];
     logic [15:0] cand_outer [5];
-    logic [15:0] value_middle;
-    logic [15:0] value_outer;
 
     always_comb begin
       cand_inner = '0;
@@ -261,20 +263,20 @@ module dfe_loop
           cand_outer[b] = cand_outer[b] | (pick_outer[b][q] ? tap_i[16 + (4*q + b) % 16][16*h +: 16] : 16'd0);
         end
       end
-      value_middle = '0;
-      value_outer = '0;
+    end
+
+    // Slot of the decision
+    always_comb begin
+      next_cand[0][16*h +: 16] = cand_inner;
+      next_slot[h][0] = !half_outer && !half_middle;
       for (int b = 0; b < 3; b++) begin
-        value_middle = value_middle | (half_sector_middle[b] ? cand_middle[b] : 16'd0);
+        next_cand[1 + b][16*h +: 16] = cand_middle[b];
+        next_slot[h][1 + b] = half_middle && half_sector_middle[b];
       end
       for (int b = 0; b < 5; b++) begin
-        value_outer = value_outer | (half_sector_outer[b] ? cand_outer[b] : 16'd0);
+        next_cand[4 + b][16*h +: 16] = cand_outer[b];
+        next_slot[h][4 + b] = half_outer && half_sector_outer[b];
       end
-      next_inner[16*h +: 16] = cand_inner;
-      next_middle[16*h +: 16] = value_middle;
-      next_outer[16*h +: 16] = value_outer;
-      next_ring_outer[h] = half_outer;
-      next_ring_middle[h] = half_middle;
-      next_ring_inner[h] = !half_outer && !half_middle;
     end
 
     if (h == 0) begin : g_point
