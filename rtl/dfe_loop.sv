@@ -68,10 +68,10 @@ module dfe_loop
   end
 
   // T1 STATE
-  // T1 is kept as the nine candidates of the last decision, one per slot of a quadrant,
-  // with the slot one-hot. Stage A picks T1 from them at its head, so that the ring and
-  // sector tests only drive a few slot registers. All slots are clear after reset, which
-  // gives T1 = 0.
+  // T1 is kept as the nine candidates of the last decision, one per slot of its quadrant,
+  // and the one-hot slot that was decided. Stage A picks T1 from them at its head, so the
+  // ring and sector tests drive a few slot registers instead of the wide select. All slots
+  // are clear after reset, which gives T1 = 0.
   localparam int SLOTS = 9;           // inner, middle 0 to 2, outer 0 to 4
 
   logic [31:0] next_cand [SLOTS];     // I in the upper half
@@ -91,9 +91,10 @@ module dfe_loop
   end
 
   // DECISION HALVES
-  // Each half of T1 (I in the upper half) has its own copy of the slot registers, of stage A
-  // and of the slicer, so that no sign, ring or sector line drives both halves. Half 1 keeps
-  // its slots inverted, so the two halves never merge in synthesis. Within a half, copies of
+  // Each half has its own copy of the slot registers, of stage A and of the slicer, so that
+  // no sign, ring or sector line drives both halves. The candidates do not depend on the tests
+  // and are kept once. Half 1 keeps its slots inverted, so the two halves never merge in
+  // synthesis. The decision of half h sets the slot of part h (I in part 1). Within a half, copies of
   // the same register differ in their enable: stage B reads stage A in cycle B only, so a
   // copy that loads in every cycle holds the same value there as one loaded on adv_a.
   logic [17:0] za_i;                  // z before saturation, with overflow and sign
@@ -271,7 +272,7 @@ module dfe_loop
       next_slot[h][0] = !half_outer && !half_middle;
       for (int b = 0; b < 3; b++) begin
         next_cand[1 + b][16*h +: 16] = cand_middle[b];
-        next_slot[h][1 + b] = half_middle && half_sector_middle[b];
+        next_slot[h][1 + b] = half_middle && !half_outer && half_sector_middle[b];
       end
       for (int b = 0; b < 5; b++) begin
         next_cand[4 + b][16*h +: 16] = cand_outer[b];
