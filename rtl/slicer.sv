@@ -80,7 +80,7 @@ module slicer
     return {rows[0], rows[1], rows[2], rows[3], rows[4], rows[5]};
   endfunction
 
-  // Both squares, reduced from twelve rows to eight for the two threshold trees.
+  // Both squares, with one level shared by the threshold trees
   logic [23:0] square [12];
   logic [23:0] power [8];
 
@@ -123,7 +123,8 @@ module slicer
   // SECTOR BOUNDARIES
   // across 2048 >= along K. With along = 511 - inverse + sign, the rows are all positive:
   // across 2048 + across sign 2048 + inverse K >= (511 + along sign) K. K is taken in
-  // non-adjacent form, and a negative digit adds ~inverse and 511 to the bound in its place.
+  // non-adjacent form. A negative digit takes the row ~inverse = 511 - inverse, and 511 times
+  // its weight moves to the bound.
   function automatic logic [15:0] naf(input int unsigned tangent, input logic negative);
     logic [15:0] digits;
     int unsigned rest;
