@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/spey_dfe.toml
 
-.PHONY: all cases model-test bench early ci signoff sky130-ref clean
+.PHONY: all cases model-test bench early ci signoff sky130-ref picture clean
 
 all: place
 
@@ -28,6 +28,12 @@ early: place
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
+
+# LAYOUT PICTURE
+PICTURE ?= build/spey_dfe.png
+picture:
+	klayout -b -r scripts/layout_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(PICTURE) -rd width=1600 -rd height=1000
 
 ci:
 	bash .ci/run

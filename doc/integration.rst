@@ -93,3 +93,9 @@ drop is measured from the crossing points. The requirement of 3% per rail
 holds for the block alone; the drop of the chip grid down to the crossings
 adds to it, so the top must keep its own share of the chip budget on top of
 the figure reported in the README.
+
+The chip's TopMetal2 straps are taken as horizontal, 100 um apart for each
+net, VDD and VSS alternating 50 um apart, with the first VDD strap 25 um above
+the block's lower edge. The block is fed at each crossing of those straps with
+its upright TopMetal1 straps (``scripts/feed_points.tcl``); a chip grid of
+another pitch needs the feed points and the drop figure made again.

@@ -6,13 +6,15 @@ CHECKS_RESULTS := build/flow/results/ihp-sg13g2/spey_dfe/base
 XRESET_NETLIST ?= $(wildcard $(CHECKS_RESULTS)/6_final.v)
 SCAN_ODB ?=
 CLOCK_ODB ?=
+FEED_ODB ?= $(CHECKS_RESULTS)/6_final.odb
+CONFIG_TOML ?= signoff/spey_dfe.toml
 TM2_GDS ?= $(CHECKS_RESULTS)/6_final.gds
 REF_IHP_NETLIST ?=
 REF_SKY130_NETLIST ?=
 
-.PHONY: checks check-xreset check-scan check-tm2 check-clocks check-ref
+.PHONY: checks check-xreset check-scan check-tm2 check-clocks check-ref check-feed feed-points
 
-checks: check-xreset check-scan check-tm2 check-clocks check-ref
+checks: check-xreset check-scan check-tm2 check-clocks check-ref check-feed
 
 check-xreset:
 	@mkdir -p $(CHECKS_LOG)
@@ -39,3 +41,16 @@ check-clocks:
 check-ref:
 	@mkdir -p $(CHECKS_LOG)
 	set -o pipefail; scripts/compare_ref.sh $(REF_IHP_NETLIST) $(REF_SKY130_NETLIST) 2>&1 | tee $(CHECKS_LOG)/ref.log
+
+# IR feed points: the [power] sources in the sign-off configuration must be those of the database.
+feed-points:
+	@mkdir -p $(CHECKS_LOG)
+	FEED_ODB=$(FEED_ODB) FEED_TOML=$(CHECKS_LOG)/feed.toml openroad -no_init -exit scripts/feed_points.tcl
+
+check-feed: feed-points
+	@grep '^sources\.' $(CONFIG_TOML) > $(CHECKS_LOG)/feed_committed.toml
+	@if diff -q $(CHECKS_LOG)/feed.toml $(CHECKS_LOG)/feed_committed.toml >/dev/null; then \
+	  echo "check-feed: PASS: $$(grep -o TopMetal1 $(CHECKS_LOG)/feed.toml | wc -l) feed points match $(FEED_ODB)"; \
+	else \
+	  echo "check-feed: FAIL: the [power] sources in $(CONFIG_TOML) differ from $(FEED_ODB); copy $(CHECKS_LOG)/feed.toml"; exit 1; \
+	fi
