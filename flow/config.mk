@@ -48,7 +48,8 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hold_resets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export HOLD_SLACK_MARGIN = 0.03
 export TNS_END_PERCENT = 100

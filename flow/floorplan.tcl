@@ -94,9 +94,13 @@ foreach entry $macro_plan {
 # CHANNELS
 # Soft blockages keep global placement out of the channels between the centroid banks, whose mouths otherwise
 # overflow in global routing. The wide gaps beside the delay line stay open for the ring and test logic.
+# A hard blockage over the same box keeps tie cells and repair buffers out too: legalized into the channel,
+# the SRAM pins' ties had to route round the macro corners, which overflowed in global routing (run 05).
 foreach {left right} {u_ct_bank2 u_ct_bank3 u_ct_bank0 u_ct_bank1} {
   lassign [dict get $macro_boxes $left] left_x1 left_y1 left_x2 left_y2
-  create_blockage -soft -region [list $left_x2 $left_y1 [lindex [dict get $macro_boxes $right] 0] $left_y2]
+  set channel [list $left_x2 $left_y1 [lindex [dict get $macro_boxes $right] 0] $left_y2]
+  create_blockage -soft -region $channel
+  create_blockage -region $channel
 }
 
 # PINS

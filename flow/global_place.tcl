@@ -3,6 +3,18 @@ source [file join $flow_dir guides.tcl]
 
 set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+
+# RESET NETS
+# Released from hold_resets.tcl.
+foreach inst [$block getInsts] {
+  if { [regexp {^u_(ring_)?reset/} [$inst getName]] } {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+}
 set halo $::env(MACRO_HALO)
 
 # The placer's regions count every blockage against each region, which makes a small one overfull, so the

@@ -9,9 +9,12 @@ set loop_unit u_dfe_loop
 set loop_density 0.65
 set egress_depth 60.0
 
+# The step registers that the loop reads (T2, y - T3) and the tap-one table's write registers sit with it, so
+# that their long wires fall on their inputs, which have a cycle to spare, and not on the loop.
+set loop_feeds {u_dfe_terms/(t2_|yt_|pw_)}
 set loop_insts {}
 foreach inst [$block getInsts] {
-  if { [regexp "(^|/)${loop_unit}/" [$inst getName]] } {
+  if { [regexp "(^|/)${loop_unit}/" [$inst getName]] || [regexp "(^|/)${loop_feeds}" [$inst getName]] } {
     lappend loop_insts $inst
   }
 }

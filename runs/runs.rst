@@ -58,3 +58,13 @@ own Liberty views.
      - not run
      - 1.218 (placed)
      - ``04_global_route.rst``
+   * - 05
+     - ``7997498``
+     - global route failed (05a stopped, 05b 44 overflows)
+     - -4.18 (05a), -3.37 (05b) after the tree (func SDC)
+     - -2,321 (05a), -533 (05b) after the tree (func SDC)
+     - not judged
+     - 44 (05b)
+     - not run
+     - 1.262 (05b, placed)
+     - ``05_global_route_overflow.rst``
