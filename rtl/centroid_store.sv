@@ -466,15 +466,14 @@ module centroid_store (
   end
 
   // RING THRESHOLDS
-  // The middle weight is applied over three free-running register stages, which settle
-  // two cycles after the last sum. The thresholds load one cycle after th_finish.
+  // The weights are applied over free-running register stages, which settle two cycles
+  // after the last sum. The thresholds load one cycle after th_finish.
   // S_r sums |rsh(c, 6)|2 over ring r; T_j = (S_j G_j + S_(j+1) G_(j+1)) >> 16.
   logic signed [9:0]  coarse_i;
   logic signed [9:0]  coarse_q;
   logic [19:0]        square_sum;
   logic [19:0]        square_q;
-  logic [1:0]         square_ring;
-  logic               square_valid;
+  logic [2:0]         square_hit;     // one-hot ring of square_q
   logic [23:0]        ring_sum [3];
   logic [1:0]         sample_ring;
   logic [20:0]        weighted0;
@@ -482,6 +481,8 @@ module centroid_store (
   logic [36:0]        middle_high;
   logic [36:0]        middle_low;
   logic [36:0]        middle_weighted;
+  logic [36:0]        inner_weighted;
+  logic [36:0]        outer_weighted;
   logic               finish_late;
 
   // The coarse parts are loaded with rd in the frame change, into registers of their own
@@ -510,15 +511,14 @@ module centroid_store (
     end else begin
       sample_ring = (kind == KIND_32APSK) ? 2'd2 : 2'd3;
     end
-    weighted0 = 21'((37'(ring_sum[0]) * 37'(WEIGHT_RING4) + middle_weighted) >> 16);
-    weighted1 = 21'((middle_weighted + 37'(ring_sum[2]) * 37'(WEIGHT_RING16)) >> 16);
+    weighted0 = 21'((inner_weighted + middle_weighted) >> 16);
+    weighted1 = 21'((middle_weighted + outer_weighted) >> 16);
   end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       square_q <= '0;
-      square_ring <= '0;
-      square_valid <= 1'b0;
+      square_hit <= '0;
       for (int r = 0; r < 3; r++) begin
         ring_sum[r] <= '0;
       end
@@ -527,21 +527,26 @@ module centroid_store (
       middle_high <= '0;
       middle_low <= '0;
       middle_weighted <= '0;
+      inner_weighted <= '0;
+      outer_weighted <= '0;
       finish_late <= 1'b0;
     end else begin
       middle_high <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'hfc0);
       middle_low <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'h03f);
       middle_weighted <= middle_high + middle_low;
+      inner_weighted <= 37'(ring_sum[0]) * 37'(WEIGHT_RING4);
+      outer_weighted <= 37'(ring_sum[2]) * 37'(WEIGHT_RING16);
       finish_late <= th_finish;
-      square_valid <= th_sample && sample_ring != 2'd3;
-      square_ring <= sample_ring;
+      for (int r = 0; r < 3; r++) begin
+        square_hit[r] <= th_sample && sample_ring == 2'(r);
+      end
       square_q <= square_sum;
-      if (th_start) begin
-        for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 3; r++) begin
+        if (th_start) begin
           ring_sum[r] <= '0;
+        end else if (square_hit[r]) begin
+          ring_sum[r] <= ring_sum[r] + 24'(square_q);
         end
-      end else if (square_valid) begin
-        ring_sum[square_ring] <= ring_sum[square_ring] + 24'(square_q);
       end
       if (finish_late) begin
         thr0 <= weighted0;
