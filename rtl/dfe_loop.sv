@@ -67,13 +67,36 @@ module dfe_loop
     end
   end
 
+  // T1 STATE
+  // T1 is kept as the nine candidates of the last decision, one per slot of its quadrant,
+  // and the one-hot slot that was decided. Stage A picks T1 from them at its head, so the
+  // ring and sector tests drive a few slot registers instead of the wide select. All slots
+  // are clear after reset, which gives T1 = 0.
+  localparam int SLOTS = 9;           // inner, middle 0 to 2, outer 0 to 4
+
+  logic [31:0] next_cand [SLOTS];     // I in the upper half
+  logic [31:0] kept [SLOTS];
+  logic [8:0]  next_slot [2];         // I in entry 1
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        kept[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        kept[k] <= next_cand[k];
+      end
+    end
+  end
+
   // DECISION HALVES
-  // Each half of T1 (I in the upper half) has its own copy of T1, of stage A and of the
-  // slicer, so that no sign, ring or sector line drives both halves. Half 1 keeps T1
-  // inverted, so the two halves never merge in synthesis. Within a half, copies of the
-  // same register differ in their enable: stage B reads stage A in cycle B only, so a
+  // Each half has its own copy of the slot registers, of stage A and of the slicer, so that
+  // no sign, ring or sector line drives both halves. The candidates do not depend on the tests
+  // and are kept once. Half 1 keeps its slots inverted, so the two halves never merge in
+  // synthesis. The decision of half h sets the slot of part h (I in part 1). Within a half, copies of
+  // the same register differ in their enable: stage B reads stage A in cycle B only, so a
   // copy that loads in every cycle holds the same value there as one loaded on adv_a.
-  logic [31:0] select;
   logic [17:0] za_i;                  // z before saturation, with overflow and sign
   logic [17:0] za_q;
   logic [1:0]  quadrant;
@@ -83,13 +106,27 @@ module dfe_loop
   logic [4:0]  sector_outer;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
+    logic [8:0]  slot [2];
     logic [31:0] t1;
 
     always_ff @(posedge gclk_step or negedge rst_an) begin
       if (!rst_an) begin
-        t1 <= {32{h[0]}};
+        for (int part = 0; part < 2; part++) begin
+          slot[part] <= {9{h[0]}};
+        end
       end else begin
-        t1 <= select ^ {32{h[0]}};
+        for (int part = 0; part < 2; part++) begin
+          slot[part] <= next_slot[part] ^ {9{h[0]}};
+        end
+      end
+    end
+
+    always_comb begin
+      t1 = '0;
+      for (int part = 0; part < 2; part++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          t1[16*part +: 16] = t1[16*part +: 16] | ({16{slot[part][k] ^ h[0]}} & kept[k][16*part +: 16]);
+        end
       end
     end
 
@@ -106,13 +143,8 @@ module dfe_loop
     logic [39:0]        next_stage;
 
     always_comb begin
-      if (h == 0) begin
-        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), ~19'($signed(t1[31:16])));
-        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), ~19'($signed(t1[15:0])));
-      end else begin
-        sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), 19'($signed(t1[31:16])));
-        sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), 19'($signed(t1[15:0])));
-      end
+      sum_i = add3(19'($signed(yt_i)), ~19'($signed(t2_i)), ~19'($signed(t1[31:16])));
+      sum_q = add3(19'($signed(yt_q)), ~19'($signed(t2_q)), ~19'($signed(t1[15:0])));
       over_i = sum_i[18:15] != {4{sum_i[18]}};
       over_q = sum_q[18:15] != {4{sum_q[18]}};
       next_mag_i = (sum_i[14:6] ^ {9{sum_i[18]}}) | {9{over_i}};
@@ -208,12 +240,10 @@ module dfe_loop
       .sector_outer  (half_sector_outer)
     );
 
-    // Candidates by quadrant, ahead of the ring and sector tests. The ring picks last.
+    // Candidates by quadrant, ahead of the ring and sector tests
     logic [15:0] cand_inner;
     logic [15:0] cand_middle [3];
     logic [15:0] cand_outer [5];
-    logic [15:0] value_middle;
-    logic [15:0] value_outer;
 
     always_comb begin
       cand_inner = '0;
@@ -234,20 +264,19 @@ module dfe_loop
           cand_outer[b] = cand_outer[b] | (pick_outer[b][q] ? tap_i[16 + (4*q + b) % 16][16*h +: 16] : 16'd0);
         end
       end
-      value_middle = '0;
-      value_outer = '0;
+    end
+
+    // Slot of the decision
+    always_comb begin
+      next_cand[0][16*h +: 16] = cand_inner;
+      next_slot[h][0] = !half_outer && !half_middle;
       for (int b = 0; b < 3; b++) begin
-        value_middle = value_middle | (half_sector_middle[b] ? cand_middle[b] : 16'd0);
+        next_cand[1 + b][16*h +: 16] = cand_middle[b];
+        next_slot[h][1 + b] = half_middle && !half_outer && half_sector_middle[b];
       end
       for (int b = 0; b < 5; b++) begin
-        value_outer = value_outer | (half_sector_outer[b] ? cand_outer[b] : 16'd0);
-      end
-      if (half_outer) begin
-        select[16*h +: 16] = value_outer;
-      end else if (half_middle) begin
-        select[16*h +: 16] = value_middle;
-      end else begin
-        select[16*h +: 16] = cand_inner;
+        next_cand[4 + b][16*h +: 16] = cand_outer[b];
+        next_slot[h][4 + b] = half_outer && half_sector_outer[b];
       end
     end
 
@@ -260,22 +289,24 @@ module dfe_loop
   end
 
   // POINT
-  // The sector index is formed apart from the ring, which only picks among three points.
-  logic [2:0] index_outer;
-  logic [1:0] index_middle;
+  // Every slot's point is formed from the quadrant ahead of the tests, which pick it one-hot.
   logic [4:0] point_outer;
   logic [4:0] point_middle;
   logic [4:0] decision;
 
   always_comb begin
-    index_outer = 3'd0;
-    for (int b = 1; b < 5; b++) begin
-      index_outer = index_outer | (sector_outer[b] ? 3'(b) : 3'd0);
+    point_outer = '0;
+    for (int b = 0; b < 5; b++) begin
+      point_outer = point_outer | (sector_outer[b] ? {1'b1, 4'(4*quadrant + b)} : 5'd0);
     end
-    index_middle = {sector_middle[2], sector_middle[1]};
-    point_outer = {1'b1, 4'({quadrant, 2'b00} + 4'(index_outer))};
-    point_middle = (frame_kind == KIND_8PSK) ? 5'(3'({quadrant, 1'b0} + 3'(index_middle)))
-                                             : 5'd4 + 5'(quadrant) * 5'd3 + 5'(index_middle);
+    point_middle = '0;
+    for (int b = 0; b < 3; b++) begin
+      if (frame_kind == KIND_8PSK) begin
+        point_middle = point_middle | (sector_middle[b] ? 5'(3'(2*quadrant + b)) : 5'd0);
+      end else begin
+        point_middle = point_middle | (sector_middle[b] ? 5'(4 + 3*quadrant + b) : 5'd0);
+      end
+    end
     if (ring_outer) begin
       decision = point_outer;
     end else if (ring_middle) begin
