@@ -226,3 +226,23 @@ through the same way.
      - The coarse parts are loaded with ``rd`` into registers of their own
        beside the squares; the sum of squares keeps its cycle.
      - bench; run 05
+   * - 5
+     - After the tree (runs 05 and 06) the loop's stage B missed by 3.3 to 4.2 ns.
+       The ring test alone was 35 levels of cells, and the ring and sector
+       decisions then drove a 32-bit select across the loop square.
+     - serious
+     - The slicer packs the square rows and writes the sector tangents in
+       non-adjacent form (5 carry-save levels instead of 8). T1 is kept as the
+       nine candidates of the decided quadrant with a one-hot slot, and stage A
+       picks it at its head, so the decisions load only the slot registers.
+       The candidates are taken at the same clock edge as the old select, so
+       the table refresh lags are unchanged.
+     - bench; run 07
+   * - 6
+     - The ring sums and the threshold weights missed by 2.2 and 1.7 ns after
+       the tree (run 06).
+     - moderate
+     - Each ring sum has its own adder and a registered hit, and the inner and
+       outer weights have registers like the middle one. The thresholds load
+       at the same cycle.
+     - bench; run 07
