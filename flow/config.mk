@@ -68,6 +68,9 @@ export SRAM_CLOCK_ADVANCE = 0.3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# No timing repair on global-route parasitics. At the worst 5% of endpoints it reached -3.02 ns from -4.16,
+# but the incremental route after it had not ended after 30 minutes of congestion passes (run 07).
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
 # Fill is placed ahead of detailed routing, so the stock repair after it finds no site for diodes.

@@ -60,13 +60,3 @@ puts "Macro pin diodes: $diode_count"
 global_connect
 detailed_placement
 check_placement -verbose
-
-# REPAIR EFFORT
-# Timing repair on global-route parasitics reroutes after every move, and over all of some 10,000 failing
-# endpoints it made about four moves a minute (run 06). Here it works on the worst 5% of them, for at most
-# 100 iterations.
-set ::env(TNS_END_PERCENT) 5
-rename ::repair_timing_helper ::repair_timing_helper_stock
-proc ::repair_timing_helper { args } {
-  ::repair_timing_helper_stock {*}$args -max_iterations 100
-}

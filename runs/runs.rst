@@ -68,3 +68,13 @@ own Liberty views.
      - not run
      - 1.262 (05b, placed)
      - ``05_global_route_overflow.rst``
+   * - 06
+     - ``7997498`` RTL, ``2a6365f`` flow
+     - global route, 0 overflow; repair stopped
+     - -3.26 after the tree (func SDC)
+     - -537 after the tree (func SDC)
+     - not judged
+     - 0
+     - not run
+     - 1.262 (placed)
+     - ``06_slow_route_repair.rst``
