@@ -2,6 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/spey_dfe.toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all cases model-test bench early ci signoff sky130-ref picture clean
 
@@ -26,7 +27,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
 signoff: final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
 	$(MAKE) checks
 
 # LAYOUT PICTURE
