@@ -31,10 +31,10 @@ signoff: final
 	$(MAKE) checks
 
 # LAYOUT PICTURE
-PICTURE ?= build/spey_dfe.png
+PICTURE ?= runs/run07_routed.png
 picture:
 	klayout -b -r scripts/layout_png.py -rd gds=$(FLOW_RESULTS)/6_final.gds \
-	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(PICTURE) -rd width=1600 -rd height=1000
+	  -rd lyp=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp -rd png=$(PICTURE) -rd width=1000 -rd height=625
 
 ci:
 	bash .ci/run

@@ -78,3 +78,13 @@ own Liberty views.
      - not run
      - 1.262 (placed)
      - ``06_slow_route_repair.rst``
+   * - 07
+     - ``ad0e1e6`` RTL, ``f67e81b`` flow
+     - GDS and the whole sign-off (``make signoff``)
+     - -9.15 (slow), -2.24 (typical), met at fast; -2.43 after the tree
+     - -1,544 (slow)
+     - -0.072 (fast), -0.055 (slow)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC deck clean
+     - 1.414
+     - ``07_first_full_pass.rst``
