@@ -26,9 +26,10 @@ include scripts/checks.mk
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
+# The own checks run even when sign-off fails, and the target fails if either did.
 signoff: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) checks
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k checks || status=1; exit $$status
 
 # LAYOUT PICTURE
 PICTURE ?= runs/run07_routed.png
