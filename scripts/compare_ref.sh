@@ -30,7 +30,7 @@ compare() {
         if (a[i] == b[i]) continue
         bad++
         if (bad <= 5) printf "check-ref:   symbol %d word %d: %s %s, %s %s\n", int((i - 1) / 2), (i - 1) % 2,
-          left, (i in a) ? a[i] : "none", right, (i in b) ? b[i] : "none"
+          left, (i <= n) ? a[i] : "none", right, (i <= m) ? b[i] : "none"
       }
       printf "check-ref: %s (%d symbols) against %s (%d symbols): %d words differ\n", left, n / 2, right, m / 2, bad
       exit bad != 0

@@ -21,6 +21,7 @@ RTL_LIST = $(PROJECT_ROOT)/rtl/files_sky130.f
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell awk '!/^\#/ && NF {print $$1}' $(RTL_LIST)))
 export SDC_FILE = $(PROJECT_ROOT)/flow/sky130/spey_dfe_ref.sdc
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS = FFE_TAPS 8
+# Top parameters are read from the IHP configuration, so that the reference is built from the same RTL.
+export VERILOG_TOP_PARAMS = $(shell sed -n 's/^export VERILOG_TOP_PARAMS *= *//p' $(PROJECT_ROOT)/flow/config.mk)
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
