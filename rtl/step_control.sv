@@ -270,6 +270,7 @@ module step_control
   assign wb_start = (state == S_WB) && prev_valid && !prev_pad && !last_freeze;
   assign wb_modcod = frame_modcod;
   assign ci_start = (state == S_CI);
+  assign fc_pulse = (state == S_CI);
 
   // Refresh of entry p: read in count 2p, real part in 2p + 1, imaginary part and write in 2p + 2.
   assign full_mode = (state == S_REF);
@@ -291,10 +292,8 @@ module step_control
       v0_q <= '0;
       v1_i <= '0;
       v1_q <= '0;
-      fc_pulse <= 1'b0;
       frame_num <= '0;
     end else begin
-      fc_pulse <= (state == S_SET);
       if (state == S_SET) begin
         mu_f <= set_mu_f;
         mu_b <= set_mu_b;
