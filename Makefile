@@ -3,6 +3,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/spey_dfe.toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv, after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all cases model-test bench early ci signoff sky130-ref picture clean
 
@@ -28,7 +30,7 @@ early: place
 
 # The own checks run even when sign-off fails, and the target fails if either did.
 signoff: final
-	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; exit $$status
 
 # LAYOUT PICTURE

@@ -1,9 +1,5 @@
 source $::env(FUNC_SDC)
 
-# SCAN AND TEST INPUTS
-# The flow times shift paths and the reset bypass at the functional period so that they get hold repair, so test_mode and scan_en are left free.
-unset_case_analysis [get_ports {test_mode scan_en}]
-
 # DESIGN GUIDE
 # The cells' own transition limit of 2.5 ns lets a weak driver take over 1 ns on a long net. The flow repairs
 # every net to 0.75 ns, so that placement and timing repair start from buffered wires. Sign-off keeps the

@@ -51,14 +51,19 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hold_resets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
+export TEST_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow_test.sdc
+# Run 07 kept 0.03 ns here and missed hold by up to 72 ps on the extracted layout.
+export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
 # The fanout limit of 8 binds the clock nets too, so leaf clusters hold at most 8 sinks.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The gated and free branches of clk share no path above the gates, so every nanosecond of insertion costs
+# 0.1 ns of on-chip variation between them. Repeaters every 200 um rather than 100 shorten the trunk's chains.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
 export TREE_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow.sdc
@@ -68,9 +73,6 @@ export SRAM_CLOCK_ADVANCE = 0.3
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
-# No timing repair on global-route parasitics. At the worst 5% of endpoints it reached -3.02 ns from -4.16,
-# but the incremental route after it had not ended after 30 minutes of congestion passes (run 07).
-export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route.tcl
 # Fill is placed ahead of detailed routing, so the stock repair after it finds no site for diodes.

@@ -90,11 +90,16 @@ foreach macro [$block getInsts] {
 estimate_parasitics -placement
 
 # REPAIR
-set repair_args {}
-if { [env_var_exists_and_non_empty TREE_REPAIR_HOLD_ONLY] && $::env(TREE_REPAIR_HOLD_ONLY) } {
-  lappend repair_args -hold
-}
-repair_timing_helper {*}$repair_args
+# Setup is repaired in functional mode. Hold is repaired with the test inputs free as well, and the functional
+# constraints are read back last, since they are the ones written for the later stages.
+repair_timing_helper -setup
+
+source $::env(TEST_SDC)
+estimate_parasitics -placement
+repair_timing_helper -hold
+
+source $::env(TREE_SDC)
+estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose

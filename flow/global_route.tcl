@@ -1,6 +1,18 @@
 # LAYER ADJUSTMENTS
 # Crowding Metal2 slows detailed routing most, so it is reserved most. Metal3 is held to 0.35 because the
 # feedback terms beside the decision loop overflowed horizontally at 0.5.
+# CLOCK NET RULES
+# The tree's non-default rules double the tracks of every clock net. With them, the incremental routes after
+# timing repair ripped up the tap-one table's gated clock nets for over 30 minutes (run 07), so they are removed.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules removed from $ndr_nets nets"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35

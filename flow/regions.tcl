@@ -9,9 +9,10 @@ set loop_unit u_dfe_loop
 set loop_density 0.65
 set egress_depth 60.0
 
-# The step registers that the loop reads (T2, y - T3) and the tap-one table's write registers sit with it, so
-# that their long wires fall on their inputs, which have a cycle to spare, and not on the loop.
-set loop_feeds {u_dfe_terms/(t2_|yt_|pw_)}
+# The T2 step registers and the tap-one table's write registers sit with it, so that their long wires fall on
+# their inputs, which have a cycle to spare, and not on the loop. The y - T3 registers are left to the placer,
+# since their own input is a deep sum from the Volterra section.
+set loop_feeds {u_dfe_terms/(t2_|pw_)}
 set loop_insts {}
 foreach inst [$block getInsts] {
   if { [regexp "(^|/)${loop_unit}/" [$inst getName]] || [regexp "(^|/)${loop_feeds}" [$inst getName]] } {

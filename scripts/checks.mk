@@ -38,7 +38,7 @@ check-clocks:
 	@mkdir -p $(CHECKS_LOG)
 	set -o pipefail; scripts/clock_report.sh $(CLOCK_ODB) 2>&1 | tee $(CHECKS_LOG)/clocks.log
 
-check-ref:
+check-ref: sky130-ref
 	@mkdir -p $(CHECKS_LOG)
 	set -o pipefail; scripts/compare_ref.sh $(REF_IHP_NETLIST) $(REF_SKY130_NETLIST) 2>&1 | tee $(CHECKS_LOG)/ref.log
 

@@ -1,0 +1,4 @@
+# TEST INPUT NETS
+# Functional constraints hold scan_en and test_mode constant, and repair_design leaves constant nets alone, so
+# scan_en reached 7,423 pins unbuffered (run 08). The repair here sees them free, as in the tree's hold repair.
+source $::env(TEST_SDC)
