@@ -38,8 +38,10 @@ foreach bterm [$block getBTerms] {
 add_guide carrier_port [list $core_lx [expr {$pin_low - $carrier_depth}] \
   [expr {$core_lx + $carrier_depth}] [expr {$pin_high + $carrier_depth}]] [lsort -unique $carrier_registers]
 
-# SRAM CAPTURE REGISTERS
-# Read data reaches its capture register through at most an enable mux, so two gates deep is searched.
+# SRAM CAPTURE REGISTERS AND PIN CELLS
+# Read data reaches its capture register through at most an enable mux, so two gates deep is searched. The
+# gates on the SRAM pins' own nets go in the strip too, because the macro's pins allow 0.595 ns of transition
+# and 64 fF of load (run 07: a read mux 225 um from A_DOUT, and the enable gate 276 um from A_MEN).
 set capture_reach 50.0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -47,8 +49,25 @@ foreach inst [$block getInsts] {
   }
   set registers {}
   foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-      lappend registers {*}[registers_from [$iterm getNet] forward 2]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {A_CLK B_CLK} } {
+      continue
+    }
+    if { [$iterm isOutputSignal] } {
+      lappend registers {*}[registers_from $net forward 2]
+    }
+    if { [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      set master [$cell getMaster]
+      if { [$master isBlock] || [string match sg13g2_tie* [$master getName]] || [$master findMTerm GCLK] ne "NULL" } {
+        continue
+      }
+      if { [$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal] } {
+        lappend registers $cell
+      }
     }
   }
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
