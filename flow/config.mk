@@ -51,6 +51,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hold_resets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
 export TEST_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow_test.sdc
 # Run 07 kept 0.03 ns here and missed hold by up to 72 ps on the extracted layout.
