@@ -1,6 +1,6 @@
 # LAYER ADJUSTMENTS
-# Crowding Metal2 slows detailed routing most, so it is reserved most. Metal3 is held to 0.35 because the
-# feedback terms beside the decision loop overflowed horizontally at 0.5.
+# Crowding Metal2 slows detailed routing most, so it is reserved most. Metal3 is held to 0.25 because the
+# horizontal tracks at the loop square's edges overflowed at 0.5 (run 05) and by 114 at 0.35 (run 08).
 # CLOCK NET RULES
 # The tree's non-default rules double the tracks of every clock net. With them, the incremental routes after
 # timing repair ripped up the tap-one table's gated clock nets for over 30 minutes (run 07), so they are removed.
@@ -15,7 +15,7 @@ puts "Non-default rules removed from $ndr_nets nets"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
