@@ -54,8 +54,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
 export TEST_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow_test.sdc
-# Run 07 kept 0.03 ns here and missed hold by up to 72 ps on the extracted layout.
-export HOLD_SLACK_MARGIN = 0.1
+# Run 07 kept 0.03 ns of hold margin and missed hold by up to 72 ps on the extracted layout, run 09 kept 0.1 and
+# missed by 27 ps. Run 09 met setup after the tree and at global route reached -0.25 ns, and sign-off read
+# -0.31 ns, so the repairs aim 0.3 ns above the target.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
@@ -63,7 +66,8 @@ export TNS_END_PERCENT = 100
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 # The gated and free branches of clk share no path above the gates, so every nanosecond of insertion costs
-# 0.1 ns of on-chip variation between them. Repeaters every 200 um rather than 100 shorten the trunk's chains.
+# 0.1 ns of on-chip variation between them. Repeaters every 200 um rather than 100 took 0.45 ns out of the
+# registers' insertion delay (3.5 to 3.05 ns in the loop, run 08).
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl

@@ -89,6 +89,57 @@ foreach macro [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# CLOCK FANOUT
+# The Liberty allows a fanout of 8, and the tree builder left two ring_clk buffers with 16 buffer loads each
+# (run 09). Such a net is split by location into groups of eight, each behind a copy of its driver, ahead of
+# the repair and the legalization below.
+set clock_fanout 8
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver "NULL"
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]] } {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if { $driver eq "NULL" || [llength $loads] <= $clock_fanout } {
+    continue
+  }
+  set master [[$driver getInst] getMaster]
+  set loads [lsort -integer -index 0 $loads]
+  set part 0
+  for { set first 0 } { $first < [llength $loads] } { incr first $clock_fanout } {
+    set group [lrange $loads $first [expr {$first + $clock_fanout - 1}]]
+    set name [[$driver getInst] getName]_split_$part
+    set buffer [odb::dbInst_create $block $master $name]
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      set iterm [[lindex $load 1] findITerm [lindex $load 2]]
+      $iterm disconnect
+      $iterm connect $branch
+      lassign [[lindex $load 1] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr part
+  }
+  puts "Clock net [$net getName]: [llength $loads] loads split in groups of $clock_fanout"
+}
+
+estimate_parasitics -placement
+
 # REPAIR
 # Setup is repaired in functional mode. Hold is repaired with the test inputs free as well, and the functional
 # constraints are read back last, since they are the ones written for the later stages.
