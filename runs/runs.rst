@@ -88,3 +88,23 @@ own Liberty views.
      - 0 router markers, 0 antenna nets, DRC deck clean
      - 1.414
      - ``07_first_full_pass.rst``
+   * - 08
+     - ``ad0e1e6`` RTL, ``db3ea8d`` flow
+     - tree and global route (08a to 08c), no detailed route
+     - -1.35 after the tree (08c, func SDC)
+     - -393 after the tree (08c, func SDC)
+     - +0.100 after the tree's repair (flow)
+     - 114 at Metal3 0.35, 47 at 0.25 (08c)
+     - not run
+     - 1.751 with the SRAMs (08c, after the tree)
+     - ``08_repair_constraints.rst``
+   * - 09
+     - ``1ca48d8`` RTL, ``a58e1cc`` flow
+     - GDS and the whole sign-off (``make signoff``)
+     - -0.314 (slow); -0.35 after the tree
+     - -6.74 (slow)
+     - -0.027 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC deck clean
+     - 1.407
+     - ``09_functional_repair.rst``
