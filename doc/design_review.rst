@@ -86,7 +86,9 @@ Findings on the plan
      - The 350 x 350 um loop region held 84% to 99% of its area in loop cells.
      - serious
      - Loop region of about 420 x 420 um, now sized from the loop's own cells
-       at 65% density (522 um after the loop was pipelined).
+       at 65% density (522 um after the loop was pipelined). It holds the
+       loop through placement and is released after detailed placement, so
+       that repair buffers can stay beside the loop (run 08).
      - placement runs 02 and later: region density and loop slack
    * - 11
      - An odd payload put the next frame in bank 1.
@@ -246,3 +248,10 @@ through the same way.
        outer weights have registers like the middle one. The thresholds load
        at the same cycle.
      - bench; run 07
+   * - 7
+     - ``fc_pulse`` was a register that always equals the ``S_CI`` state bit.
+       Synthesis merged it into that bit, and the rtl check of run 07 could
+       not match its two readers in ``ring_sync`` (``apply_q``, ``pending_q``).
+     - minor
+     - ``fc_pulse`` is decoded from the state, the same signal in every cycle.
+     - bench; rtl check passes from run 09

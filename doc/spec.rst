@@ -419,13 +419,33 @@ supply pins; TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
 
 .. code-block:: text
 
-            north: ring_*, clk, rst_n in the gap
-  +-------------------------------------------------------------+
-  | u_dl_bank1 (pins south)    |gap|  u_ct_bank2 | u_ct_bank3   |
-  |                                                             |
-W | ingress  header_wait  ffe multipliers  volterra  lms        | E
-  | carrier_port                  dfe_terms  centroid regs      | sym_*
-  |                               dfe_loop region    egress     |
-  | u_dl_bank0 (pins north)    |gap|  u_ct_bank0 | u_ct_bank1   |
-  +-------------------------------------------------------------+
-            south: test and scan ports in the gap
+              north: ring_*, clk, rst_n in the gap
+    +-------------------------------------------------------------+
+    | u_dl_bank1 (pins south)    |gap|  u_ct_bank2 | u_ct_bank3   |
+    |                                                             |
+  W | ingress  header_wait  ffe multipliers  volterra  lms        | E
+    | carrier_port                  dfe_terms  centroid regs      | sym_*
+    |                               dfe_loop region    egress     |
+    | u_dl_bank0 (pins north)    |gap|  u_ct_bank0 | u_ct_bank1   |
+    +-------------------------------------------------------------+
+              south: test and scan ports in the gap
+
+Placement guides hold three groups of cells through global and detailed
+placement, and are then released, because the detailed placer keeps every
+other cell out of a region and would move later repair and clock buffers of
+the guided nets outside it:
+
+- the decision loop (``dfe_loop`` with the T2 and tap-one write registers of
+  ``dfe_terms``) in a square at the east edge of the band, sized at 65%
+  density from its own cells and at least 420 um on a side;
+- the carrier-port registers within 40 um of the west edge beside the
+  ``cr_*`` pins;
+- the SRAM read-capture registers and the gates on the SRAM pin nets in a
+  strip 10 to 50 um from each macro's pin edge, within the macro's 0.595 ns
+  transition and 64 fF load limits.
+
+``clk`` has one tree with the clock gates in it and repeaters every 200 um.
+The gated and free branches share no path above the gates, so the tree's
+insertion delay (about 3 ns) costs about 0.3 ns of on-chip variation on
+paths between them. After the tree, every clock net over the Liberty's fanout
+of 8 is split by location.

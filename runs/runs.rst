@@ -108,3 +108,13 @@ own Liberty views.
      - 0 router markers, 0 antenna nets, DRC deck clean
      - 1.407
      - ``09_functional_repair.rst``
+   * - 10
+     - ``1ca48d8`` RTL, ``484a6b1`` flow
+     - GDS and the whole sign-off
+     - -0.516 (slow); -0.84 after the tree
+     - -17.98 (slow)
+     - +0.015 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC deck clean
+     - 1.439
+     - ``10_margins.rst``
