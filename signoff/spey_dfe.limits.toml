@@ -79,3 +79,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2.0
+
+# OUTLINE
+# Set at RTL freeze: standard cells of the scan-inserted netlist and the six macros at 53% starting
+# utilization, 1.6:1, with the core margin, gave a die of 3.010 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 3030000
