@@ -365,12 +365,19 @@ Cells and core. The plan counted about 32,000 cells; the first synthesis
 gave 77,533 without buffers and ties at ``FFE_TAPS = 8``, and no tap count
 reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. The planned
 size is the measured one, 81,964 cells after pipelining (run 04 in runs/).
-The core is sized from the scan-inserted netlist: 1,153,396 um2 of standard
-cells and 390,487 um2 of macros (two 702.83 x 136.97 um and four 416.64 x
-118.78 um) make 1,543,883 um2, which at 53% needs 2.913 mm2, so 2159 x 1349 um
-at 1.6:1. The core must also be wider than one delay-line bank, two
-centroid banks and two 40 um channels (702.83 + 2 x 416.64 + 2 x 40 =
-1616 um), which it is.
+The outline was derived once, at RTL freeze, and is fixed since: the SoC top
+reserves it, so it must not move with a netlist change or an ECO. The
+scan-inserted netlist of run 11 held 1,165,654 um2 of standard cells and
+390,487 um2 of macros (two 702.83 x 136.97 um and four 416.64 x 118.78 um),
+1,556,141 um2 in all. At 53% that needs 2.936 mm2, so a core of 2167.20 x
+1353.24 um at 1.6:1, on whole sites (0.48 um) and rows (3.78 um). A 10 um
+margin, rounded up to 10.08 um and 11.34 um, gives a die of 2187.36 x
+1375.92 um (3.010 mm2). The flow's settings hold these figures (``DIE_AREA``
+and ``CORE_AREA``), and the floorplan check measures the starting
+utilization of each run's scan-inserted netlist in that core and fails when
+it leaves 53% by more than 2 points. The core is also wider than one
+delay-line bank, two centroid banks and two 40 um channels (702.83 + 2 x
+416.64 + 2 x 40 = 1616 um).
 
 Decision loop. The loop is one symbol, two cycles, two register stages, and no
 multicycle exception. Stage A subtracts the registered ``T1`` from ``y - T2 -
@@ -416,8 +423,8 @@ held low for at least 4 periods of ``ring_clk`` and 4 of ``clk``, which is
 Floorplan and clocking
 ----------------------
 
-The core is sized from the scan-inserted netlist so that standard cells and
-macros fill 53% of it, with an aspect ratio of 1.6:1. The grid is Metal1
+The core is the fixed outline derived above: standard cells and macros fill
+53% of it at the start, with an aspect ratio of 1.6:1. The grid is Metal1
 followpins, Metal5 straps over the macros and TopMetal1 straps as the block's
 supply pins; TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
 

@@ -33,10 +33,10 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The core is sized again in floorplan.tcl from the scan netlist and the macros.
-export CORE_UTILIZATION = 53
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 10
+# The outline is fixed since RTL freeze. It came from the scan netlist of run 11 (1,556,141 um2 of cells and
+# macros at 53%, 1.6:1) with a 10 um margin rounded to sites and rows; doc/spec.rst derives it.
+export DIE_AREA = 0 0 2187.36 1375.92
+export CORE_AREA = 10.08 11.34 2177.28 1364.58
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl

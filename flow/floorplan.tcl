@@ -3,37 +3,24 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SCAN FLOPS
-# Flops are swapped here because scan_replace fails once the power grid exists, and the core is sized from the swapped netlist.
+# Flops are swapped here because scan_replace fails once the power grid exists.
 source [file join $flow_dir scan_replace.tcl]
 
-# CORE SIZE
+# CORE
+set core [$block getCoreArea]
+set core_lx [expr {double([$core xMin]) / $dbu}]
+set core_ly [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set core_width [expr {$core_ux - $core_lx}]
+
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set height_per_width $::env(CORE_ASPECT_RATIO)
-set core_area [expr {$cell_area / $utilization}]
-
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {round(sqrt($core_area / $height_per_width) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $height_per_width / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-
-set core_lx $margin_x
-set core_ly $margin_y
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-puts [format "Core %.2f x %.2f um for %.0f um2 of cells and macros" $core_width $core_height $cell_area]
-
-initialize_floorplan -site [$site getName] \
-  -die_area [list 0 0 [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $::env(MAKE_TRACKS)
+puts [format "Core %.2f x %.2f um holds %.0f um2 of cells and macros, %.1f%%" $core_width \
+  [expr {$core_uy - $core_ly}] $cell_area [expr {100.0 * $cell_area / ($core_width * ($core_uy - $core_ly))}]]
 
 # MACROS
 set channel 40.0

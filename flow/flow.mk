@@ -18,7 +18,7 @@ floorplan:
 place:
 	$(FLOW_MAKE) place
 
-check-floorplan: place
+check-floorplan:
 	FLOW_CONFIG=$(FLOW_DIR)/config.mk FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) \
 	  openroad -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.tcl
 

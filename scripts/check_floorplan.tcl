@@ -78,7 +78,7 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 
 set missing 0
-foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER MACRO_HALO} {
+foreach key {DIE_AREA CORE_AREA MAX_ROUTING_LAYER MACRO_HALO} {
   if { ![dict exists $settings $key] } {
     report 0 settings "$key is not set in $config_file"
     set missing 1
@@ -87,12 +87,20 @@ foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO MAX_ROUTING_LAYER MACRO_HALO} {
 if { $missing } {
   finish
 }
-set setting_utilization [dict get $settings CORE_UTILIZATION]
-report [expr {abs($setting_utilization - $target_utilization) <= $utilization_tolerance}] \
-  setting_utilization "CORE_UTILIZATION $setting_utilization, target $target_utilization +-$utilization_tolerance"
-set setting_aspect [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
+foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO} {
+  report [expr {![dict exists $settings $key]}] setting_fixed_outline \
+    "$key [expr {[dict exists $settings $key] ? "is set, so the outline would follow the netlist" : "is not set"}]"
+}
+set setting_die [dict get $settings DIE_AREA]
+set setting_core [dict get $settings CORE_AREA]
+if { [llength $setting_die] != 4 || [llength $setting_core] != 4 } {
+  report 0 setting_outline "DIE_AREA {$setting_die} and CORE_AREA {$setting_core} need four figures each"
+  finish
+}
+lassign $setting_core setting_lx setting_ly setting_ux setting_uy
+set setting_aspect [expr {($setting_ux - $setting_lx) / ($setting_uy - $setting_ly)}]
 report [expr {abs($setting_aspect - $target_aspect) <= $aspect_tolerance}] \
-  setting_aspect [format "width over height %.3f from CORE_ASPECT_RATIO, target %.2f +-%.2f" \
+  setting_aspect [format "core width over height %.3f from CORE_AREA, target %.2f +-%.2f" \
   $setting_aspect $target_aspect $aspect_tolerance]
 report [expr {[dict get $settings MAX_ROUTING_LAYER] eq $top_layer}] \
   setting_top_layer "MAX_ROUTING_LAYER [dict get $settings MAX_ROUTING_LAYER], required $top_layer"
@@ -141,6 +149,18 @@ set block [ord::get_db_block]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 set tolerance 0.5
+
+# The outline must be the fixed one, whatever the netlist.
+set die_match 1
+foreach placed [list $die_lx $die_ly $die_ux $die_uy] fixed $setting_die {
+  set die_match [expr {$die_match && abs($placed - $fixed) < 0.001}]
+}
+report $die_match fixed_die [format "die %.2f %.2f %.2f %.2f, DIE_AREA {%s}" $die_lx $die_ly $die_ux $die_uy $setting_die]
+set core_match 1
+foreach placed [list $core_lx $core_ly $core_ux $core_uy] fixed $setting_core {
+  set core_match [expr {$core_match && abs($placed - $fixed) < 0.001}]
+}
+report $core_match fixed_core [format "core %.2f %.2f %.2f %.2f, CORE_AREA {%s}" $core_lx $core_ly $core_ux $core_uy $setting_core]
 
 # MACROS
 set boxes {}

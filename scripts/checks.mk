@@ -17,7 +17,7 @@ PLACED_LIMIT ?= -0.36
 
 .PHONY: checks check-xreset check-scan check-tm2 check-clocks check-ref check-feed feed-points check-placed-timing
 
-checks: check-xreset check-scan check-tm2 check-clocks check-ref check-feed check-placed-timing
+checks: check-floorplan check-xreset check-scan check-tm2 check-clocks check-ref check-feed check-placed-timing
 
 check-xreset:
 	@mkdir -p $(CHECKS_LOG)

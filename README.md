@@ -50,7 +50,7 @@ make place          # ORFS synthesis, floorplan and placement in build/flow
 make final          # clock tree, routing, fill and GDS
 make views          # hand-off views in build/views
 make signoff        # everything from a clean checkout, then signoff and the own checks
-make checks         # own checks: four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP, IR feed points, placed timing
+make checks         # own checks: floorplan, four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP, IR feed points, placed timing
 make feed-points    # write the IR feed points of the final database (build/checks/feed.toml)
 make picture        # render the final GDS to runs/run13_routed.png
 ```
