@@ -255,3 +255,61 @@ through the same way.
      - minor
      - ``fc_pulse`` is decoded from the state, the same signal in every cycle.
      - bench; rtl check passes from run 09
+
+Mutant survivors of run 13
+--------------------------
+
+Seven mutants of the sign-off draw survived the bench of run 13. Four of them
+showed cases that no bench run exercised, and the rows below give the test
+added for each. The last row tightens the adaptation check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - No 32APSK slot was read back after its write-back, so a write-back
+       that wrote zero to one outer-ring entry (point 21, row 5 of bank 1)
+       passed.
+     - moderate
+     - The ring case adds a MODCOD 26 frame and reads its whole slot after
+       the next frame change.
+     - ``+test=ring +seed=3``
+   * - 2
+     - ``b2`` Q stayed between -49 and 67 on the channels of the cases, so
+       the Booth digit of its bits 7 to 5 at 011 never reached the ``T2``
+       products.
+     - serious
+     - The mixed case ends with a QPSK frame whose channel has a second
+       post-cursor of 0.09j, which takes ``b2`` Q up to 180.
+     - ``+test=mixed +seed=1`` and ``+seed=2``
+   * - 3
+     - No odd payload was followed by an idle link. A pad written one word
+       low left the written-word pointer short of the frame's last pair, which
+       then waited for the next frame's context writes (1,481 cycles).
+     - serious
+     - The drain case ends with an odd payload, three samples outside any
+       frame at once after its ``smp_eof``, and a frame whose header stalls
+       for 1,275 cycles.
+     - ``+test=drain``
+   * - 4
+     - No sample outside a frame followed an ``smp_eof`` directly, so a write
+       decision that stored such samples, and so lost the pad of an odd
+       payload, passed.
+     - moderate
+     - As in row 3.
+     - ``+test=drain``
+   * - 5
+     - ``check_adaptation`` bounded the 32APSK symbol error rate at 0.22
+       against the model's 0.133, so adaptation with steps four times smaller
+       (0.173) passed.
+     - moderate
+     - Each bound is the mean plus three standard deviations over seeds 1 to
+       8: 0.16 for MODCOD 26 and 0.03 for MODCOD 20 (specification, centroid
+       tracking and adaptation).
+     - ``check_adaptation``; ``--step-shift -2`` fails it

@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 from channel import Channel, outer_points
-from spey_model import HEADER, SpeyModel
+from spey_model import ADAPT_RESET, ADDRESS_ADAPT, HEADER, SpeyModel
 
 FRAMES = 20
 PAYLOAD = 2000
@@ -14,19 +14,27 @@ SNR_DB = 16.0
 SETTLING = 2                   # frames left out of the error rate
 GAIN_TARGET = 3200
 GAIN_TOLERANCE = 0.10
-SER_LIMIT = {26: 0.22, 20: 0.05}   # 32APSK 5/6 and 16APSK 4/5 at 16 dB
+SER_LIMIT = {26: 0.16, 20: 0.03}   # 32APSK 5/6 and 16APSK 4/5 at 16 dB
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lms-error", choices=("ideal", "centroid"), default="ideal",
                         help="centroid is wrong on purpose, to show that the check fails")
+    parser.add_argument("--step-shift", type=int, default=0,
+                        help="lowers mu_f and mu_b by this much, so every tap step is 2^N times larger; "
+                             "nonzero is wrong on purpose, to show that the check fails")
     parser.add_argument("--seed", type=int, default=7)
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
     channel = Channel(SNR_DB)
     model = SpeyModel(lms_error=args.lms_error)
+    mu_f = (ADAPT_RESET & 0x1F) - args.step_shift
+    mu_b = ((ADAPT_RESET >> 8) & 0x1F) - args.step_shift
+    if not (0 <= mu_f <= 31 and 0 <= mu_b <= 31):
+        parser.error("--step-shift %d takes mu_f or mu_b out of 0 to 31" % args.step_shift)
+    model.register_write(ADDRESS_ADAPT, (ADAPT_RESET & ~0x1F1F) | (mu_b << 8) | mu_f)
     errors = {modcod: [0, 0] for modcod in SER_LIMIT}
     misses = []
 

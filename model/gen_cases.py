@@ -6,12 +6,15 @@ from pathlib import Path
 
 import numpy as np
 
-from channel import Channel, outer_points
+from channel import DEFAULT_ECHOES, Channel, outer_points
 from spey_model import (ADDRESS_ADAPT, ADDRESS_CENTROID, ADDRESS_COUNT, ADDRESS_FRAME, ADDRESS_ID,
                         ADDRESS_VOLT0, ADDRESS_VOLT1, HEADER, IDEAL, SYNC_END, SYNC_START, RingOp,
                         pack_coefficient, pack_pair, parse_link, points, run_case, write_hex)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# A second post-cursor, two symbols after the main path, drives b2 Q past 96 into its upper Booth digits
+SECOND_POSTCURSOR = DEFAULT_ECHOES + (0.09j,)
 
 
 class Case:
@@ -27,16 +30,19 @@ class Case:
         self.ring_ops = []
 
     def frame(self, modcod, length, events=None, gap=0, idle=None, control=None,
-              header_eof=None, cut=None):
+              header_eof=None, cut=None, echoes=None, outside=0):
         """Appends one frame to the link.
 
         events: (delay, MODCOD) pairs, by default one at a random delay of 20 to 300 cycles.
         idle: function of the sample index giving the idle cycles before that sample.
         control: function (n, symbols) -> (hold, freeze) for the frame's output symbols.
         header_eof: header sample that carries smp_eof. cut: payload samples sent before the
-        next frame's smp_sof interrupts this one (no smp_eof)."""
+        next frame's smp_sof interrupts this one (no smp_eof).
+        echoes: echo profile of this frame's channel instead of the case's.
+        outside: samples sent after smp_eof, outside any frame, with no idle cycle between."""
         shape = modcod if 1 <= modcod <= 28 else 1
-        samples, sent = self.channel.frame(self.rng, shape, length)
+        channel = self.channel if echoes is None else Channel(self.channel.snr_db, echoes)
+        samples, sent = channel.frame(self.rng, shape, length)
         if header_eof is not None:
             samples = samples[:header_eof + 1]
         elif cut is not None:
@@ -47,6 +53,9 @@ class Case:
                 wait += idle(k)
             eof = int(k == len(samples) - 1 and cut is None)
             self.samples.append((min(wait, 255), int(k == 0), eof, si, sq))
+        for _ in range(outside):
+            si, sq = (int(v) for v in self.rng.integers(-400, 401, 2))
+            self.samples.append((0, 0, 0, si, sq))
         if events is None:
             events = [(int(self.rng.integers(20, 301)), modcod)]
         if header_eof is not None:
@@ -156,6 +165,7 @@ def case_mixed():
     for k, (modcod, length) in enumerate(plan):
         case.frame(modcod, length, gap=int(rng.integers(0, 200)), idle=idle,
                    control=control() if k >= 1 else None)
+    case.frame(2, 1600, gap=int(rng.integers(0, 200)), idle=idle, echoes=SECOND_POSTCURSOR)
     case.ring(SYNC_START, ADDRESS_ADAPT)
     # Point 28 of 32APSK lies at 270 degrees, so its Q is always negative; a positive value
     # written here makes the sign bit of that working centroid matter in the next frame.
@@ -208,6 +218,10 @@ def case_drain():
     case.frame(18, 600, events=[(60, 18)])
     case.frame(0, 400, events=[(30, 0)], idle=idle_header)
     case.frame(7, 400, events=[(90, 7)], gap=255)
+
+    # odd payload with samples outside frames right after it, then a header that stalls
+    case.frame(20, 401, events=[(40, 20)], outside=3)
+    case.frame(0, 400, events=[(30, 0)], idle=idle_header)
     case.ring(SYNC_END, ADDRESS_COUNT)
     return case
 
@@ -223,7 +237,7 @@ def nudged(modcod, point, di, dq):
 
 def case_ring():
     case = Case("ring", 606)
-    for modcod, length in [(14, 800), (22, 800), (14, 800), (22, 600)]:
+    for modcod, length in [(14, 800), (22, 800), (14, 800), (22, 600), (26, 800), (9, 400)]:
         case.frame(modcod, length)
 
     # settings and status after reset
@@ -258,6 +272,10 @@ def case_ring():
     case.ring(3, ADDRESS_VOLT0, pack_coefficient((64, 0)))
     case.ring(3, ADDRESS_VOLT0)
     case.ring(3, ADDRESS_FRAME)
+
+    # write-back of every row and bank
+    for point in range(32):
+        case.ring(5, centroid(26, point))
 
     case.ring(SYNC_END, ADDRESS_COUNT)
     case.ring(SYNC_END, ADDRESS_FRAME)
