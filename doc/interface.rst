@@ -169,22 +169,22 @@ Registers
 Registers live on ``clk``. The settings are shadow registers: a write takes
 effect at the next frame change, and a read returns the shadow.
 
-=========  ====  ======================================================  ===========
-address    rw    fields                                                  reset
-=========  ====  ======================================================  ===========
-0x0000     r     ID: 31..16 0x5DFE, 15..8 0x01, 7..0 ``FFE_TAPS``          0x5DFE_01NN
-0x0001     rw    ADAPT: 4..0 ``mu_f``, 12..8 ``mu_b``, 18..16 ``mu_c``     0x0005_1211
-0x0002     rw    VOLT0: 11..0 ``v0`` I, 27..16 ``v0`` Q                     0
-0x0003     rw    VOLT1: 11..0 ``v1`` I, 27..16 ``v1`` Q                     0
-0x0004     r     FRAME: 15..0 frame number, 30..16 frame number at which   0
-                 the last written settings were applied, 31 a write is
-                 pending
-0x0005     r     COUNT: 7..0 dropped MODCODs, 15..8 timeout discards,       0
-                 23..16 dummy/reserved discards, 31..24 malformed frames;
-                 each saturates at 255
-0x8000 +   rw    CENTROID of MODCOD ``m``, point ``p``:                    ideal
-``32m+p``        31..16 I, 15..0 Q                                         point
-=========  ====  ======================================================  ===========
+==========  ====  ======================================================  ===========
+address     rw    fields                                                  reset
+==========  ====  ======================================================  ===========
+0x0000      r     ID: 31..16 0x5DFE, 15..8 0x01, 7..0 ``FFE_TAPS``          0x5DFE_01NN
+0x0001      rw    ADAPT: 4..0 ``mu_f``, 12..8 ``mu_b``, 18..16 ``mu_c``     0x0005_1211
+0x0002      rw    VOLT0: 11..0 ``v0`` I, 27..16 ``v0`` Q                     0
+0x0003      rw    VOLT1: 11..0 ``v1`` I, 27..16 ``v1`` Q                     0
+0x0004      r     FRAME: 15..0 frame number, 30..16 frame number at          0
+                  which the last written settings were applied, 31 a
+                  write is pending
+0x0005      r     COUNT: 7..0 dropped MODCODs, 15..8 timeout discards,       0
+                  23..16 dummy/reserved discards, 31..24 malformed
+                  frames; each saturates at 255
+0x8000 +    rw    CENTROID of MODCOD ``m``, point ``p``:                    ideal
+``32m+p``         31..16 I, 15..0 Q                                         point
+==========  ====  ======================================================  ===========
 
 The frame number counts frame-change sequences since ``rst_n``; the first
 frame after reset is frame 1. Unused bits read 0 and ignore writes. An address
@@ -241,7 +241,7 @@ case                      outcome
                           data that were sent, or does not happen; it never writes a
                           partial word or another address.
 both together             both sides cleared as above; the table is initialized.
-first cycle after a reset ``smp_ready`` stays low through initialization; a ring packet
+first cycle after reset   ``smp_ready`` stays low through initialization; a ring packet
                           that starts on the first ``ring_clk`` edge after ``ring_rst_n``
                           rises is received normally.
 ========================  ================================================================

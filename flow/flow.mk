@@ -24,7 +24,10 @@ check-floorplan:
 
 # CLOCK TREE, ROUTING AND FINISHING
 VIEWS ?= $(FLOW_ROOT)/build/views
-VIEW_CORNERS = slow typ fast
+VIEW_MODELS = func:slow func:typ func:fast shift:slow shift:fast
+VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/spey_dfe
+VIEWS_JOBS ?= 2
+VIEW_MAKE = $(FLOW_MAKE) run NUM_CORES=1 RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_DIR=$(VIEWS)
 
 .PHONY: cts route final views
 
@@ -37,18 +40,28 @@ route:
 final:
 	$(FLOW_MAKE) finish
 
-# Timing models are written from the functional SDC without its driving cell.
-views: final
+# The views are written from the final database as it stands. Through 'final', ORFS would rebuild a copied or
+# restarted work folder from synthesis, so a missing database stops here instead.
+views:
+	@test -f $(FLOW_RESULTS)/6_final.odb -a -f $(FLOW_RESULTS)/6_final.gds || \
+	  { echo "views: no 6_final.odb and 6_final.gds in $(FLOW_RESULTS), run make final first"; exit 1; }
+	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell $(FLOW_ROOT)/constraints/spey_dfe_func.sdc > $(VIEWS)/spey_dfe_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/spey_dfe_views.sdc VIEWS_DIR=$(VIEWS) || exit 1; \
+	for mode in func shift; do \
+	  cp $(FLOW_ROOT)/constraints/spey_dfe_$$mode.sdc $(VIEWS)/ || exit 1; \
+	  grep -v set_driving_cell $(FLOW_ROOT)/constraints/spey_dfe_$$mode.sdc > $(VIEWS)/spey_dfe_$${mode}_model.sdc; \
+	done
+	$(VIEW_MAKE) RUN_LOG_NAME_STEM=views_layout VIEW_STEP=layout
+	for view in $(VIEW_MODELS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; \
+	  $(VIEW_MAKE) RUN_LOG_NAME_STEM=views_$${mode}_$$corner VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    VIEW_SDC=$(VIEWS)/spey_dfe_$${mode}_model.sdc || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/spey_dfe.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/spey_dfe.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/spey_dfe.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/spey_dfe.sdc
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_tm2.py $(VIEWS)/spey_dfe.gds | tee $(VIEWS)/check_tm2.log
+	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS) --odb $(FLOW_RESULTS)/6_final.odb \
+	  --config $(FLOW_DIR)/config.mk --signoff $(VIEWS_SIGNOFF) --models "$(VIEW_MODELS)" --jobs $(VIEWS_JOBS) 2>&1 \
+	  | tee $(VIEWS)/check_views.log
 
 # SKY130 REFERENCE
 SKY130_WORK = $(FLOW_ROOT)/build/sky130_ref
@@ -59,5 +72,6 @@ SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/spey_dfe/base/1_2_yosys.v
 sky130-ref:
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/sky130/config.mk WORK_HOME=$(SKY130_WORK) synth
 	NETLIST=$(SKY130_NETLIST) SDC=$(FLOW_DIR)/sky130/spey_dfe_ref.sdc REPORT=$(SKY130_WORK)/report.txt \
-	  sta -no_init -exit $(FLOW_DIR)/sky130/report.tcl > $(SKY130_WORK)/timing.txt
+	  BUFFERED=$(SKY130_WORK)/spey_dfe_buffered.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 2 -no_init -exit $(FLOW_DIR)/sky130/report.tcl > $(SKY130_WORK)/timing.txt
 	cat $(SKY130_WORK)/report.txt

@@ -1,30 +1,105 @@
-# One corner per session, because with several loaded the fast model takes the slow clock-to-output.
-set corner $::env(VIEW_CORNER)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
+set step $::env(VIEW_STEP)
 
 read_db $results/6_final.odb
+
+# LAYOUT VIEWS
+if { $step eq "layout" } {
+  set fill_masters {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if { [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]] } {
+        lappend fill_masters [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $fill_masters $views/spey_dfe.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_masters $views/spey_dfe_pg.v
+
+  # The abstract obstructs every occupied layer, TopMetal1 too, where it would cover the supply pins. Only the
+  # supply straps lie on TopMetal1, so its obstruction is dropped and the pins stand alone.
+  write_abstract_lef -bloat_occupied_layers $views/spey_dfe_abstract.lef
+  set file [open $views/spey_dfe_abstract.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if { [lindex $words 0] eq "OBS" } {
+      set in_obstruction 1
+    } elseif { $in_obstruction && [lindex $words 0] eq "END" } {
+      set in_obstruction 0
+      set dropping 0
+    } elseif { $in_obstruction && [lindex $words 0] eq "LAYER" } {
+      set dropping [expr {[lindex $words 1] ni {Metal1 Metal2 Metal3 Metal4 Metal5}}]
+    }
+    if { !$dropping } {
+      lappend kept $line
+    }
+  }
+  set file [open $views/spey_dfe.lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  file delete $views/spey_dfe_abstract.lef
+
+  # PARASITICS
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $views/spey_dfe_typ.spef
+
+  # Sign-off reads the capacitance 12% high at slow and 12% low at fast, with the same resistance. Each
+  # adjust_rc scales the extracted values, not those of the one before, so the fast factor is 0.88 itself.
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $views/spey_dfe_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $views/spey_dfe_fast.spef
+  exit
+}
+
+# TIMING MODEL
+# One corner per session, because with several loaded the fast model takes the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
-  fast { set libraries $::env(FAST_LIB_FILES) }
   typ { set libraries $::env(LIB_FILES) }
+  fast { set libraries $::env(FAST_LIB_FILES) }
   default { utl::error FLW 951 "Unknown corner $corner." }
 }
 foreach library $libraries {
   read_liberty $library
 }
+read_spef $views/spey_dfe_$corner.spef
 
-# CONSTRAINTS
-# The SDC has no driving cell, which write_timing_model would otherwise count into every arc.
+# The SDC has no driving cell, which write_timing_model would otherwise count into every arc. The SPEF is read
+# again after it, because the port budgets measure the tree and the timer then keeps its first load on each net.
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
-read_spef $results/6_final.spef
 set_propagated_clock [all_clocks]
+read_spef $views/spey_dfe_$corner.spef
 
-# TIMING MODEL
-write_timing_model -library_name spey_dfe_$corner -cell_name spey_dfe $views/spey_dfe_$corner.lib
+set model_file $views/spey_dfe_${mode}_$corner.lib
+write_timing_model -library_name spey_dfe_${mode}_$corner -cell_name spey_dfe $model_file
 
-# ABSTRACT
-if { $corner eq "typ" } {
-  write_abstract_lef -bloat_occupied_layers $views/spey_dfe.lef
+# The model gives VDD and VSS as plain inputs. They become supply pins at the corner's voltage, so the
+# model's signal pins are the LEF's.
+set file [open $model_file]
+set text [read $file]
+close $file
+if { ![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text -> voltage] } {
+  utl::error FLW 952 "No nom_voltage in $model_file."
 }
+regsub {(\n\s*nom_voltage\s*:)} $text "\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\\1" text
+foreach {net type} {VDD primary_power VSS primary_ground} {
+  set pattern "pin\\(\"$net\"\\) \\{\[^\}\]*\\}"
+  set replacement "pg_pin(\"$net\") {\n      voltage_name : $net;\n      pg_type : $type;\n    }"
+  if { [regsub $pattern $text $replacement text] != 1 } {
+    utl::error FLW 953 "No single pin $net in $model_file."
+  }
+}
+set file [open $model_file w]
+puts -nonewline $file $text
+close $file
