@@ -256,6 +256,28 @@ the centre tap, ``N-1`` is ``b1``, ``N`` is ``b2`` and ``N+1`` is ``b3``.
    b_j = sat(b_j + rnd(e(n) conj(g_j(n)), mu_b), 12)
    g_j(n) = c[d(n-j)], or 0 when n < j
 
+The adaptation check (``model/check_adaptation.py``) runs the model with the
+reset ADAPT settings over 20 frames of 2,000 payload samples at 16 dB,
+alternating MODCOD 26 and 20 on the channel of the test cases. Its figure is
+the symbol error rate over frames 2 to 19, the share of decisions that differ
+from the sent points. We ran it for seeds 1 to 8 and set each bound at the
+mean plus three standard deviations, rounded up. The check itself runs seed
+7, which gives 0.1333 and 0.0213.
+
+=============  ======  =========  ===============  =====  ======================
+MODCOD         mean    std. dev.  seeds 1 to 8     bound  ``--step-shift -2``
+=============  ======  =========  ===============  =====  ======================
+26 (32APSK)    0.1374  0.0074     0.1230 - 0.1442  0.16   0.1606 - 0.1854
+20 (16APSK)    0.0215  0.0022     0.0180 - 0.0249  0.03   0.0277 - 0.0333
+=============  ======  =========  ===============  =====  ======================
+
+A degraded step shows in the 32APSK rate first. With ``--step-shift -2``
+(``mu_f`` and ``mu_b`` two higher, so every step is a quarter) the 32APSK
+bound fails for every seed, and seed 7 gives 0.1732. With ``--step-shift 2``
+the outer-ring gain falls to about 1,000 and both rates exceed 0.79. Doubled
+steps (``--step-shift 1``) give 0.1354 to 0.1727, mostly inside the spread of
+the seeds, and seed 7 passes with 0.1453.
+
 Carrier phase error, one per symbol:
 
 .. code-block:: text
@@ -443,23 +465,37 @@ supply pins; TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
 
 Placement guides hold three groups of cells through global and detailed
 placement, and are then released, because the detailed placer keeps every
-other cell out of a region and would move later repair and clock buffers of
-the guided nets outside it:
+cell that is not a member out of a region and would move later repair and
+clock buffers of the guided nets outside it:
 
 - the decision loop (``dfe_loop`` with the T2 and tap-one write registers of
   ``dfe_terms``) in a square at the east edge of the band, sized at 65%
   density from its own cells and at least 420 um on a side;
 - the carrier-port registers within 40 um of the west edge beside the
   ``cr_*`` pins;
-- the SRAM read-capture registers and the gates on the SRAM pin nets in a
-  strip 10 to 50 um from each macro's pin edge, within the macro's 0.595 ns
-  transition and 64 fF load limits.
+- the SRAM read-capture registers, the gates of their enable muxes and the
+  gates on the SRAM pin nets in a strip 10 to 50 um from each macro's pin
+  edge, within the macro's 0.595 ns transition and 64 fF load limits.
+
+The register guides are laid down after global placement. Before
+legalization, every cell that global placement or the placement repair left
+inside a guide joins it. Without that, the detailed placer moved the
+placement repair's buffers out of the loop square, up to 160 um from their
+drivers and loads (run 13).
 
 ``clk`` has one tree with the clock gates in it and repeaters every 200 um.
 The gated and free branches share no path above the gates, so the tree's
 insertion delay (about 3 ns) costs about 0.3 ns of on-chip variation on
 paths between them. After the tree, every clock net over the Liberty's fanout
 of 8 is split by location.
+
+Each synchronized reset (``rst_an`` and ``ring_rst_an``) is distributed by a
+buffer tree rebuilt after the clock tree, ahead of the repairs. The reset pins
+are split by location into groups of at most eight, each driven by a buffer at
+its centre, and the buffers are grouped again in the same way up to a
+``sg13g2_buf_16`` root beside the synchronizer, so every reset pin sits at the
+same depth. The placement repair had buffered ``rst_an`` for fanout alone, with
+reset pins 2 to 11 buffers deep on runs of unit buffers (run 13).
 
 Timing repair
 -------------

@@ -53,6 +53,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/hold_resets.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_post.tcl
 export TEST_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_flow_test.sdc
 # Run 07 kept 0.03 ns of hold margin and missed hold by up to 72 ps on the extracted layout, run 09 kept 0.1 and
 # missed by 27 ps, and run 10 kept 0.15 and met hold, but a delay cell on a shared path cost setup. The repairs

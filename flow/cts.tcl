@@ -142,6 +142,8 @@ foreach net [$block getNets] {
 
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # REPAIR
 # Setup is repaired in functional mode. Hold is repaired with the test inputs free as well, and the functional
 # constraints are read back last, since they are the ones written for the later stages.

@@ -39,9 +39,10 @@ add_guide carrier_port [list $core_lx [expr {$pin_low - $carrier_depth}] \
   [expr {$core_lx + $carrier_depth}] [expr {$pin_high + $carrier_depth}]] [lsort -unique $carrier_registers]
 
 # SRAM CAPTURE REGISTERS AND PIN CELLS
-# Read data reaches its capture register through at most an enable mux, so two gates deep is searched. The
-# gates on the SRAM pins' own nets go in the strip too, because the macro's pins allow 0.595 ns of transition
-# and 64 fF of load (run 07: a read mux 225 um from A_DOUT, and the enable gate 276 um from A_MEN).
+# Read data reaches its capture register through at most an enable mux, so two gates deep is searched, and
+# the mux's gates go in the strip with the registers (run 12: one 335 um west of its macro). The gates on
+# the SRAM pins' own nets go in the strip too, because the macro's pins allow 0.595 ns of transition and
+# 64 fF of load (run 07: a read mux 225 um from A_DOUT, and the enable gate 276 um from A_MEN).
 set capture_reach 50.0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -55,6 +56,7 @@ foreach inst [$block getInsts] {
     }
     if { [$iterm isOutputSignal] } {
       lappend registers {*}[registers_from $net forward 2]
+      lappend registers {*}[gates_to_registers $net 2]
     }
     if { [llength [$net getITerms]] > 8 } {
       continue

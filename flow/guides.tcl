@@ -41,6 +41,43 @@ proc registers_from { net direction depth } {
   return [lsort -unique $found]
 }
 
+# Gates on the paths from the net forward to registers within depth gates. Clock gates are not followed.
+proc gates_to_registers { net depth } {
+  set found {}
+  if { $depth == 0 } {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [is_register $inst] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL" } {
+      continue
+    }
+    set reaches 0
+    foreach other [$inst getITerms] {
+      if { ![$other isOutputSignal] || [$other getNet] eq "NULL" } {
+        continue
+      }
+      set onward [$other getNet]
+      if { [llength [registers_from $onward forward 0]] > 0 } {
+        set reaches 1
+      }
+      set deeper [gates_to_registers $onward [expr {$depth - 1}]]
+      if { [llength $deeper] > 0 } {
+        set reaches 1
+        lappend found {*}$deeper
+      }
+    }
+    if { $reaches } {
+      lappend found $inst
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Confines the instances to the box, and moves placed ones into it. Other cells may still use the box.
 # The box shrinks to whole sites and rows, or the legalizer leaves cells hanging over its edge.
 proc add_guide { name box insts } {
