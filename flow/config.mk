@@ -94,8 +94,10 @@ export ANTENNA_ROUNDS_DRT = 2
 export OR_SEED = 7
 
 # ECO
-# The repair on the extracted wires aims a little above the setup limit, since the changed nets are routed again.
+# The repair on the extracted wires aims a little above the setup and hold limits, since the changed nets are
+# routed again.
 export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.03
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

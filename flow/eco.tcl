@@ -3,10 +3,10 @@
 # sign-off applies, and the last setup misses are repaired by sizing cells and swapping pins. The changed nets
 # are routed again in this session, because the router read saved routes on SRAM pins as non-orthogonal wires
 # when it was restarted on the routed database (DRT-1010, run 09).
-# No buffer is added here, since buffering on the routed database stopped the resizer (RSZ-0074 in a new
-# session, a crash in this one, run 10). Hold is left to the repair after the tree, which reads the fast corner's
-# wires with 0.1 ns of margin. The global router follows the changes, so that the resized and moved cells' nets
-# get new guides, and its routes are what the resizer estimates changed nets from.
+# The resizer's own buffering needs global routes in the session, which a routing session doesn't hold (RSZ-0074,
+# run 10), so setup is repaired by sizing and pin swaps alone. Hold misses left after routing (run 14: two scan
+# hops between clock-gate branches, -0.038 ns at fast) get a delay cell each at the failing pin. The global
+# router follows the changes, so that the changed nets get new guides.
 set eco_stem $::env(RESULTS_DIR)/5_2_route_eco
 set ::clock_tree_built 1
 
@@ -30,15 +30,56 @@ proc report_eco { label } {
   return $setup
 }
 
+proc hold_endpoints { margin } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 500 -endpoint_path_count 1] {
+    lappend pins [get_property $path endpoint]
+  }
+  return $pins
+}
+
 # One round only, since the routed database can't be extracted again in this session. The result is judged by
 # the finishing stage's report and by sign-off.
-if { [report_eco "before"] < 0 } {
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_before [report_eco "before"]
+set hold_pins [hold_endpoints $hold_margin]
+if { $setup_before < 0 || [llength $hold_pins] > 0 } {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
+  if { $setup_before < 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -verbose
+    report_eco "setup repaired, changed nets not yet routed"
+  }
+
+  # HOLD
+  # A delay cell goes in front of each pin that misses hold by less than the margin, where the pin's setup slack
+  # can take the cell's delay at slow.
+  set hold_cell sg13g2_dlygate4sd3_1
+  set hold_setup_floor 1.0
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach pin [hold_endpoints $hold_margin] {
+    if { [catch { get_cells -of_objects $pin } load] || [llength $load] != 1 } {
+      puts "ECO hold: [get_full_name $pin] left, not a cell pin"
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if { [string is double -strict $setup_slack] && $setup_slack < $hold_setup_floor } {
+      puts "ECO hold: [get_full_name $pin] left, setup slack [format %.3f $setup_slack] ns"
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_hold_$inserted \
+      -net_name eco_hold_net_$inserted]
+    set cell [sta::sta_to_db_inst $buffer]
+    $cell setLocation {*}[[sta::sta_to_db_inst $load] getLocation]
+    $cell setPlacementStatus PLACED
+    incr inserted
+  }
+  puts "ECO hold: $inserted delay cells"
   report_eco "repaired, changed nets not yet routed"
 
   detailed_placement
