@@ -259,7 +259,7 @@ through the same way.
 Mutant survivors of run 13
 --------------------------
 
-Seven mutants of the sign-off draw survived the bench of run 13. Four of them
+Seven mutants of the sign-off draw survived the bench of run 13. Five of them
 showed cases that no bench run exercised, and the rows below give the test
 added for each. The last row tightens the adaptation check.
 
@@ -305,6 +305,18 @@ added for each. The last row tightens the adaptation check.
      - As in row 3.
      - ``+test=drain``
    * - 5
+     - No ``rst_n`` fell while the frame table held two frames, so a reset
+       that left the second entry in place passed. That entry then holds the
+       free pointer of the delay line, and ``smp_ready`` was still low
+       20,000 cycles after the reset.
+     - serious
+     - The reset test ends with the ``reset_table`` case, whose first frame
+       has 100 payload samples and its MODCOD 160 cycles after the header.
+       ``rst_n`` falls while that frame waits paired and the second frame's
+       header is on the link, and the case then runs again from its start
+       against the model.
+     - ``+test=reset_clk +seed=5``
+   * - 6
      - ``check_adaptation`` bounded the 32APSK symbol error rate at 0.22
        against the model's 0.133, so adaptation with steps four times smaller
        (0.173) passed.

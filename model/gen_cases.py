@@ -321,6 +321,19 @@ def case_backpressure():
     return case
 
 
+def case_reset_table():
+    case = Case("reset_table", 909)
+
+    # The first payload ends long before its MODCOD, so the second frame's header is on the link while
+    # the first frame waits, paired, for its read. The testbench asserts rst_n in that state.
+    case.frame(22, 100, events=[(160, 22)])
+    case.frame(26, 600, events=[(70, 26)])
+    case.frame(13, 400, events=[(90, 13)])
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -330,6 +343,7 @@ BUILDERS = {
     "ring": case_ring,
     "carrier": case_carrier,
     "backpressure": case_backpressure,
+    "reset_table": case_reset_table,
 }
 
 

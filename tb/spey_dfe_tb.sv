@@ -1142,6 +1142,41 @@ module spey_dfe_tb;
     for (int m = 0; m < 32; m++) check_centroid(32 * m + 7, ideal_mem[32 * m + 7], "after re-initialization");
   endtask
 
+  // rst_n while the frame table holds two frames, the first paired and not yet read and the second in its header.
+  // Random link stalls are off until the reset, because a long one lets the first frame be read out before the
+  // second one's smp_sof.
+  task automatic reset_with_two_frames();
+    int second_sof;
+    bit stalls;
+
+    case_name = "reset_table";
+    load_case();
+    second_sof = -1;
+    for (int i = 1; i < sample_count && second_sof < 0; i++) if (smp_mem[i][21]) second_sof = i;
+    stalls = smp_stalls;
+    smp_stalls = 1'b0;
+    fork
+      run_case();
+    join_none
+    wait (drive_on);
+    wait (mc_queue_head > 0 && cycle > last_mc_cycle && smp_index > second_sof + 20);
+    random_phase_delay();
+    if (sym_count != 0 || smp_index > second_sof + 179)
+      report($sformatf("reset aim missed: %0d symbols out, %0d samples of the second frame", sym_count, smp_index - second_sof));
+    $display("rst_n with frame 0 paired and frame 1 at header sample %0d, %0d symbols out", smp_index - second_sof, sym_count);
+    rst_n = 1'b0;
+    abort_pass();
+    fork
+      traffic_during_reset();
+    join_none
+    #(reset_ns);
+    rst_n = 1'b1;
+    offer_stray_sample();
+    smp_stalls = stalls;
+    wait_stray_taken();
+    run_case();
+  endtask
+
   // The reset is aimed at a frame change, where write-back and copy-in use the table.
   task automatic scenario_reset_clk();
     int frame;
@@ -1161,6 +1196,7 @@ module spey_dfe_tb;
     check_table_initialized(frame);
     run_case();
     clk_reset_sweep();
+    reset_with_two_frames();
   endtask
 
   task automatic scenario_reset_both();
