@@ -148,3 +148,23 @@ own Liberty views.
      - 0 router markers, 0 antenna nets, DRC deck clean
      - 1.414
      - ``13_sram_clock_advance.rst``
+   * - 14
+     - ``1994706`` (clean checkout, ``make signoff``)
+     - GDS and the whole sign-off: FAIL on slack
+     - -0.026 (slow, 3 loop endpoints); -0.803 after the tree (corner wires)
+     - -0.04 (slow)
+     - -0.038 (fast, 2 scan hops)
+     - 0
+     - 0 router markers, 0 antenna nets, DRC deck clean
+     - 1.417
+     - ``14_clean_baseline.rst``
+   * - 15
+     - ``c264e28`` (clean checkout, ``make signoff``)
+     - GDS and the whole sign-off: FAIL on hold
+     - +0.096 (slow); -0.273 after the tree (corner wires)
+     - 0
+     - -0.050 (fast, 2 scan hops)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 1.415
+     - ``15_guides_and_reset_tree.rst``
