@@ -23,6 +23,7 @@ bench:
 
 include flow/flow.mk
 include scripts/checks.mk
+include tests/formal/formal.mk
 
 # SIGN-OFF
 early: place

@@ -261,7 +261,11 @@ Mutant survivors of run 13
 
 Seven mutants of the sign-off draw survived the bench of run 13. Five of them
 showed cases that no bench run exercised, and the rows below give the test
-added for each. The last row tightens the adaptation check.
+added for each. The other two, both in ``step_control``'s frame-change
+sequence, change nothing that a port can show, and rows 7 and 8 give the proof
+of each (``make prove-mutants``, SymbiYosys k-induction on a miter of the
+module and its mutated copy from a reset start, under any inputs). Row 6
+tightens the adaptation check.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +329,26 @@ added for each. The last row tightens the adaptation check.
        8: 0.16 for MODCOD 26 and 0.03 for MODCOD 20 (specification, centroid
        tracking and adaptation).
      - ``check_adaptation``; ``--step-shift -2`` fails it
+   * - 7
+     - Mutant 102 loads ``next_modcod`` from ``rel_modcod`` in every idle
+       cycle, not only on a release.
+     - none
+     - Proved harmless: every output of ``step_control`` equals the
+       original's in every cycle, because ``next_modcod`` is read only in
+       ``S_SET``, which is reached only through a release that loads it in
+       both.
+     - ``make prove-mutants`` (``miter_102``, k-induction depth 4)
+   * - 8
+     - Mutant 101 loads ``frame_kind`` in every state but ``S_SET``, so the
+       new frame's kind shows in ``S_WB_WAIT`` and ``S_SET``, one or two
+       cycles early.
+     - none
+     - Proved: every other output equals the original's, and wherever the
+       kinds differ (and one cycle after) the step enables, the symbol tokens
+       of stages 0 to 8 and the threshold sampling are off. That
+       ``dfe_loop`` and ``centroid_store`` use the kind only under those
+       enables rests on reading the RTL. With ``scan_en`` high the step clock
+       runs and the loop's registers would load such a decision, which is
+       scan, not operation.
+     - ``make prove-mutants`` (``miter_101``, k-induction depth 4);
+       ``BAD=1`` makes both proofs fail
