@@ -168,3 +168,23 @@ own Liberty views.
      - 0 router markers, DRC deck clean
      - 1.415
      - ``15_guides_and_reset_tree.rst``
+   * - 16
+     - ``636ea20`` (clean checkout, ``make signoff``)
+     - GDS; sign-off stopped before DRC (memory), every group that ended passed
+     - +0.045 (slow)
+     - 0
+     - +0.015 (fast)
+     - 0
+     - not run
+     - \-
+     - ``17_clean_pass.rst``
+   * - 17
+     - ``636ea20`` (clean checkout, ``make signoff``)
+     - GDS and the whole sign-off
+     - +0.049 (slow); -0.310 after the tree (corner wires)
+     - 0
+     - +0.040 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC deck running at this commit
+     - 1.413
+     - ``17_clean_pass.rst``
