@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 17 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: not yet signed off at this commit; the clean run is in its last sign-off group.** Run 17, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `636ea20` with `build/` linked to an empty folder, has passed every sign-off group that has ended (slack, LVS, antennas, routing, IR drop, power, electrical, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them) and every own check; its DRC is still running. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns. `make views` built the hand-off views, and its check failed on one port (below). The release run follows. The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). Two rows stand in `signoff/pending`: the cell count, whose locked limit misstates the requirement, and the views check's one port.
+**Status: not yet signed off at this commit; the clean run is in its last sign-off group.** Run 17, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit `636ea20` with `build/` linked to an empty folder, has passed every sign-off group that has ended (slack, LVS, antennas, routing, IR drop, power, electrical, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them) and every own check; its DRC is still running. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns. `make views` built the hand-off views, and its check failed on one port (below). A first `signoff run --release` on the same database failed only on its record group, because `runs/signoff.csv` still held run 13's figures (`runs/release_1.0.rst`); the release run is repeated once the `--record` run has renewed them. The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). Two rows stand in `signoff/pending`: the cell count, whose locked limit misstates the requirement, and the views check's one port.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
