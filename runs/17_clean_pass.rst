@@ -6,8 +6,8 @@ clones of ``636ea20``, each with ``build/`` linked to an empty folder, 6 flow
 threads each, side by side. We ran two because the flow is not
 bit-reproducible (run 15's record): both start from the same synthesis and
 floorplan, and they differ from detailed placement on. Both met setup and hold
-at every corner. Run 17 passed every sign-off group that has ended and every
-own check, and it is the run of record.
+at every corner. Run 17 gave SIGNOFF PASS with every own check passing, and it
+is the run of record.
 
 Run 17's own ``signoff run --record`` of ``make signoff`` was killed by the
 kernel's out-of-memory handler during DRC, while three sign-off runs shared
@@ -24,7 +24,17 @@ Result
    PASS  slack        42 of 42 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          11 of 11 items passed
-   (DRC of the --record run still running at this commit)
+   PASS  drc          3 of 3 items passed, 9624 s
+           note: density was not checked
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_symbol=2 synth_cells=85987 die_area_um2=3.0096e+06
+     core_area_um2=2.9327e+06 cell_area_um2=1.4126e+06 wire_length_um=4.4435e+06
+     power_mw=92.334 period_ns=7.14 setup_slack_ns=0.049348 hold_slack_ns=0.039777
+     timed_endpoints=42056 exceptions=19 excepted_endpoints=12874 max_delays_ns=47.14
+   SIGNOFF PASS spey_dfe: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+DRC took 2.7 hours: two of the kit's extra rule decks run flat on one thread,
+and ``extra0`` alone took 7,719 s (0 errors).
 
 Every own check passed:
 

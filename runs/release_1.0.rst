@@ -4,8 +4,9 @@ Release 1.0: first release run
 Release 1.0 is to be the database of run 17, built from commit ``636ea20``
 in a fresh clone with ``build/`` linked to an empty folder
 (``runs/17_clean_pass.rst``). It is not released yet: the release run below
-failed on its record group, and the run that renews ``runs/signoff.csv`` had
-not ended when this record was written.
+failed on its record group. The ``--record`` run that followed gave SIGNOFF
+PASS and renewed ``runs/signoff.csv``, and the release run started again after
+it had no verdict when this record was written.
 
 In the clone of run 17 we ran:
 
@@ -15,9 +16,9 @@ In the clone of run 17 we ran:
 - ``signoff run signoff/spey_dfe.toml --release -j 3`` on the same database, in
   its own output folder, while ``runs/signoff.csv`` still held run 13's
   figures.
-- ``signoff run signoff/spey_dfe.toml -j 6 --record`` again, alone. Every group
-  but DRC passed; its DRC's extra rule decks were still running after two
-  hours, where run 15's whole DRC group took 45 minutes.
+- ``signoff run signoff/spey_dfe.toml -j 6 --record`` again, alone:
+  SIGNOFF PASS. Its DRC took 9,624 s, since two extra rule decks run flat on
+  one thread.
 - ``make views``, whose check failed on one port (below).
 
 Verdict of the release run

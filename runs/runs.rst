@@ -180,11 +180,11 @@ own Liberty views.
      - ``17_clean_pass.rst``
    * - 17
      - ``636ea20`` (clean checkout, ``make signoff``)
-     - GDS and the whole sign-off
+     - GDS and the whole sign-off: SIGNOFF PASS
      - +0.049 (slow); -0.310 after the tree (corner wires)
      - 0
      - +0.040 (fast)
      - 0
-     - 0 router markers, 0 antenna nets; DRC deck running at this commit
+     - 0 router markers, 0 antenna nets; DRC deck clean
      - 1.413
      - ``17_clean_pass.rst``
