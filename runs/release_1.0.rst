@@ -1,12 +1,31 @@
-Release 1.0: first release run
-==============================
+Release 1.0
+===========
 
-Release 1.0 is to be the database of run 17, built from commit ``636ea20``
-in a fresh clone with ``build/`` linked to an empty folder
-(``runs/17_clean_pass.rst``). It is not released yet: the release run below
-failed on its record group. The ``--record`` run that followed gave SIGNOFF
-PASS and renewed ``runs/signoff.csv``, and the release run started again after
-it had no verdict when this record was written.
+Release 1.0 is the database of run 17, built from commit ``636ea20`` in a
+fresh clone with ``build/`` linked to an empty folder
+(``runs/17_clean_pass.rst``). Its second ``signoff run --release``, run after
+the ``--record`` run had renewed ``runs/signoff.csv``, gave SIGNOFF PASS::
+
+   PASS  slack        42 of 42 items passed, 376 s
+   PASS  lvs          11 of 11 items passed, 1292 s
+   PASS  mutants      2 of 2 items passed, 1403 s
+   PASS  rtl          7 of 7 items passed, 1449 s
+   PASS  drc          3 of 3 items passed, 1527 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_cycles_per_symbol=2 synth_cells=85987 die_area_um2=3.0096e+06
+     core_area_um2=2.9327e+06 cell_area_um2=1.4126e+06 wire_length_um=4.4435e+06
+     power_mw=92.334 period_ns=7.14 setup_slack_ns=0.049348
+     hold_slack_ns=0.039777 timed_endpoints=42056 exceptions=19
+     excepted_endpoints=12874 max_delays_ns=47.14
+   SIGNOFF PASS spey_dfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It ran alone at 8 jobs in 31 minutes, with ``signoff/pending`` holding the two
+rows that the README lists. Every group that applies passed, 29 in all. The
+first release run, below, failed on its record group alone.
+
+First release run
+-----------------
 
 In the clone of run 17 we ran:
 
@@ -22,7 +41,7 @@ In the clone of run 17 we ran:
 - ``make views``, whose check failed on one port (below).
 
 Verdict of the release run
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

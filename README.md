@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 17 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: SIGNOFF PASS on run 17, a clean `make signoff` of commit `636ea20`; release 1.0 not yet recorded.** Run 17 is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of `636ea20` with `build/` linked to an empty folder. Its sign-off, run again alone after the first was killed for lack of memory, gave SIGNOFF PASS: 28 groups pass, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them, and lock, frozen, rebuilt, levels and faults do not apply. Every own check passed. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns, and `runs/signoff.csv` holds its figures. `make views` built the hand-off views, and its check failed on one port (below). A first `signoff run --release` on the same database failed only on its record group, because `runs/signoff.csv` still held run 13's figures (`runs/release_1.0.rst`); the release run was started again after the `--record` run and has no verdict at this commit. The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). Two rows stand in `signoff/pending`: the cell count, whose locked limit misstates the requirement, and the views check's one port.
+**Status: release 1.0, signed off.** Release 1.0 is the database of run 17, built from commit `636ea20`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with `build/` linked to an empty folder. Its sign-off, run again alone after the first was killed for lack of memory, gave SIGNOFF PASS (28 groups pass in the `--record` run and 29 in the release run, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels and faults do not apply), and every own check passed. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns. `make views` built the hand-off views, whose check failed on one port (below), and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/release_1.0.rst`). The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). Two rows stand in `signoff/pending`: the cell count, whose locked limit misstates the requirement, and the views check's one port.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
@@ -83,7 +83,7 @@ make views          # after make signoff: build/views
 
 Closed:
 
-- Sign-off: SIGNOFF PASS from a clean `make signoff` (run 17), with every own check of `make signoff` passing.
+- Sign-off: SIGNOFF PASS from a clean `make signoff` (run 17), with every own check of `make signoff` passing, and the release run (`runs/release_1.0.rst`).
 - The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13 and 17.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
@@ -91,7 +91,6 @@ Closed:
 
 Open:
 
-- Release 1.0: the `--release` run against the renewed `runs/signoff.csv`.
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure.
 - `views_model_ports` (signoff/pending): the `shift` Liberty model at slow reads the setup slack of `test_mode` 0.668 ns better than the flat block (26.176 against 25.507 ns), outside the views check's bound of +0.40 ns. `test_mode` reaches every flop's reset through the reset tree that is rebuilt after the clock tree, and the models carry none of the block's 5% OCV derate; how the difference splits between the two was not measured. The integration notes tell the top to time `test_mode` flat or take 0.7 ns off the model's figure.
 
