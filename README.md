@@ -47,13 +47,13 @@ There is one level, so flat timing across a hierarchy does not apply.
 bash .ci/run
 ```
 
-`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about 20 minutes on 15 cores.
+`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about 20 minutes on 15 cores.
 
 ## Tools the project needs
 
 - `signoff` (version 1.6d), the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
 - OpenROAD-flow-scripts with the ihp-sg13g2 platform (and sky130hd for the reference netlist), OpenROAD and Yosys with `read_slang`.
-- Verilator 5 and Icarus Verilog for the own checks' simulations, KLayout with its Python module for the picture and the TopMetal2 check.
+- Verilator 5 and Icarus Verilog for the own checks' simulations, SymbiYosys with Yices for the mutant proofs, KLayout with its Python module for the picture and the TopMetal2 check.
 - Python 3 with numpy and pytest for the model and its tests.
 
 `build/` may be a link to a cache folder; `make` rebuilds every result from committed files.
@@ -68,6 +68,7 @@ make final          # clock tree, routing, ECO, fill and GDS
 make signoff        # make final, then the whole signoff run and the own checks
 make checks         # own checks: floorplan, four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP, IR feed points, placed timing
 make sky130-ref     # the sky130hd reference netlist and its timing
+make prove-mutants  # proofs of the two surviving control mutants (SymbiYosys)
 make picture        # render the final GDS to a PNG
 ```
 
