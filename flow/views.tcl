@@ -74,6 +74,25 @@ foreach library $libraries {
 }
 read_spef $views/spey_dfe_$corner.spef
 
+# Each port's clock is recorded as the SDC sets its delay, for the crossing arcs below.
+set ::port_clock [dict create]
+proc record_port_clock { arguments } {
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  foreach port [lindex $arguments end] {
+    dict set ::port_clock [get_full_name $port] $clock
+  }
+}
+rename set_input_delay sdc_set_input_delay
+proc set_input_delay { args } {
+  record_port_clock $args
+  sdc_set_input_delay {*}$args
+}
+rename set_output_delay sdc_set_output_delay
+proc set_output_delay { args } {
+  record_port_clock $args
+  sdc_set_output_delay {*}$args
+}
+
 # The SDC has no driving cell, which write_timing_model would otherwise count into every arc. The SPEF is read
 # again after it, because the port budgets measure the tree and the timer then keeps its first load on each net.
 set ::clock_tree_built 1
@@ -83,6 +102,95 @@ read_spef $views/spey_dfe_$corner.spef
 
 set model_file $views/spey_dfe_${mode}_$corner.lib
 write_timing_model -library_name spey_dfe_${mode}_$corner -cell_name spey_dfe $model_file
+
+# CROSSING ARCS
+# A path from a port of one clock to a register of the other is bounded by set_max_delay -ignore_clock_latency.
+# The model folds the capture register's tree latency into every setup arc, which such a bound must not see, so
+# those arcs are taken from a second model with the capturing clock ideal.
+proc group_end { text start } {
+  set depth 0
+  set length [string length $text]
+  for { set index [string first "\{" $text $start] } { $index < $length } { incr index } {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        incr depth -1
+        if { $depth == 0 } {
+          return $index
+        }
+      }
+    }
+  }
+  utl::error FLW 954 "Unbalanced group at $start in a timing model."
+}
+
+proc timing_groups { text pin } {
+  set groups [dict create]
+  set start [string first "pin(\"$pin\")" $text]
+  if { $start < 0 } {
+    return $groups
+  }
+  set end [group_end $text $start]
+  set index $start
+  while { [set index [string first "timing()" $text $index]] >= 0 && $index < $end } {
+    set last [group_end $text $index]
+    set group [string range $text $index $last]
+    if { [regexp {related_pin\s*:\s*"([^"]+)"} $group -> related] && [regexp {timing_type\s*:\s*(\w+)} $group -> type] } {
+      dict set groups $related,$type [list $index $last]
+    }
+    set index $last
+  }
+  return $groups
+}
+
+set file [open $model_file]
+set text [read $file]
+close $file
+set replaced 0
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set clock_pin [get_full_name [lindex [get_property $clock sources] 0]]
+  set crossing_ports {}
+  dict for {port port_clock_name} $::port_clock {
+    if { $port_clock_name ne $clock_name && [get_property [get_ports $port] direction] eq "input" } {
+      lappend crossing_ports $port
+    }
+  }
+  if { ![llength $crossing_ports] } {
+    continue
+  }
+  unset_propagated_clock $clock
+  set ideal_file $views/spey_dfe_${mode}_${corner}_${clock_name}_ideal.lib
+  write_timing_model -library_name ideal -cell_name spey_dfe $ideal_file
+  set_propagated_clock $clock
+  set file [open $ideal_file]
+  set ideal_text [read $file]
+  close $file
+  file delete $ideal_file
+
+  foreach port $crossing_ports {
+    set ideal_groups [timing_groups $ideal_text $port]
+    foreach type {setup_rising setup_falling recovery_rising recovery_falling} {
+      set key $clock_pin,$type
+      set groups [timing_groups $text $port]
+      if { ![dict exists $groups $key] } {
+        continue
+      }
+      if { ![dict exists $ideal_groups $key] } {
+        utl::error FLW 955 "The ideal $clock_name model has no $type arc of $port."
+      }
+      lassign [dict get $groups $key] first last
+      lassign [dict get $ideal_groups $key] ideal_first ideal_last
+      set text [string replace $text $first $last [string range $ideal_text $ideal_first $ideal_last]]
+      utl::report "Crossing arc $port $type $clock_name taken with $clock_name ideal."
+      incr replaced
+    }
+  }
+}
+utl::report "$replaced crossing arcs taken from ideal-clock models."
+set file [open $model_file w]
+puts -nonewline $file $text
+close $file
 
 # The model gives VDD and VSS as plain inputs. They become supply pins at the corner's voltage, so the
 # model's signal pins are the LEF's.

@@ -127,3 +127,12 @@ What failed or went unchecked
 - DRC treats the SRAMs as the kit's black boxes and does not check density.
 - The rtl check rests on 20,000 random cycles for one compare point.
 - Mutant 101 is proved harmless only in part (``doc/design_review.rst``).
+
+Views after the release
+-----------------------
+
+The views check's one failing port was a crossing arc that the model wrote
+with the capturing clock's tree delay. ``make views`` now writes such arcs
+with that clock ideal, and the views of run 17 rebuilt that way pass the check
+at every mode and corner (``runs/17_views_crossing.rst``). The release run's
+verdict above did not depend on the views.

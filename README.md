@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 17 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: release 1.0, signed off.** Release 1.0 is the database of run 17, built from commit `636ea20`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with `build/` linked to an empty folder. Its sign-off, run again alone after the first was killed for lack of memory, gave SIGNOFF PASS (28 groups pass in the `--record` run and 29 in the release run, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels and faults do not apply), and every own check passed. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns. `make views` built the hand-off views, whose check failed on one port (below), and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/release_1.0.rst`). The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). Two rows stand in `signoff/pending`: the cell count, whose locked limit misstates the requirement, and the views check's one port.
+**Status: release 1.0, signed off.** Release 1.0 is the database of run 17, built from commit `636ea20`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with `build/` linked to an empty folder. Its sign-off, run again alone after the first was killed for lack of memory, gave SIGNOFF PASS (28 groups pass in the `--record` run and 29 in the release run, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels and faults do not apply), and every own check passed. Setup meets the slow corner by 0.049 ns and hold the fast corner by 0.040 ns. `make views` built the hand-off views, and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/release_1.0.rst`). The views check failed on one crossing arc of the first views; rebuilt with that arc taken with the capturing clock ideal, the views of run 17 pass it (`runs/17_views_crossing.rst`). The figures in this README come from run 17 unless a row names another run (`runs/17_clean_pass.rst`). One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
@@ -34,7 +34,7 @@ Figures come from the runs named; their records are in `runs/`. Run 17 is commit
 | power | on the workload | 92.3 mW at 7.14 ns, typical corner | 17 |
 | static IR drop | 3% per rail | VDD 0.19% (2.25 mV), VSS 0.10% (1.25 mV), fed at 774 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) | 17 |
 | electrical | Liberty and SDC limits | pass, every mode and corner | 17 |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check passes but for one port: the `shift` model at slow reads `test_mode` 0.668 ns better than the flat block, outside its +0.40 ns bound (pending row `views_model_ports`) | 17 |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check passes at every mode and corner, model minus flat setup slack +0.007 to +0.175 ns and hold -0.090 to +0.251 ns (`runs/17_views_crossing.rst`) | 17 |
 | sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 17 |
 | sky130 reference | synthesized at 90 MHz | 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs; setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square) | `make sky130-ref` (RTL `1ca48d8`) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
@@ -88,12 +88,11 @@ Closed:
 - The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13 and 17.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
-- Hand-off views and the integration notes.
+- Hand-off views and the integration notes. The views check passes once each setup arc across the two clocks is written with the capturing clock ideal, as the SDC's `set_max_delay -ignore_clock_latency` times it.
 
 Open:
 
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure.
-- `views_model_ports` (signoff/pending): the `shift` Liberty model at slow reads the setup slack of `test_mode` 0.668 ns better than the flat block (26.176 against 25.507 ns), outside the views check's bound of +0.40 ns. `test_mode` reaches every flop's reset through the reset tree that is rebuilt after the clock tree, and the models carry none of the block's 5% OCV derate; how the difference splits between the two was not measured. The integration notes tell the top to time `test_mode` flat or take 0.7 ns off the model's figure.
 
 ## Layout of the repository
 
