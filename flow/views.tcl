@@ -20,12 +20,55 @@ if { $step eq "layout" } {
   # The abstract obstructs every occupied layer, TopMetal1 too, where it would cover the supply pins. Only the
   # supply straps lie on TopMetal1, so its obstruction is dropped and the pins stand alone.
   write_abstract_lef -bloat_occupied_layers $views/spey_dfe_abstract.lef
+
+  # PIN ANTENNA AREAS
+  # The abstract states no antenna area, so the top's router could not judge a long wire into one of our inputs.
+  # Each signal pin gets the gate and diffusion area of the cell pins on its net, from the cells' LEFs.
+  set pin_areas [dict create]
+  foreach lef_file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    set file [open $lef_file]
+    foreach line [split [read $file] \n] {
+      set words [regexp -all -inline {[^\s;]+} $line]
+      switch -- [lindex $words 0] {
+        MACRO { set master [lindex $words 1] }
+        PIN { set pin [lindex $words 1] }
+        ANTENNAGATEAREA - ANTENNADIFFAREA {
+          set key $master,$pin,[lindex $words 0]
+          set area [lindex $words 1]
+          if { ![dict exists $pin_areas $key] || [dict get $pin_areas $key] < $area } {
+            dict set pin_areas $key $area
+          }
+        }
+      }
+    }
+    close $file
+  }
+  set block [ord::get_db_block]
+  set port_antenna [dict create]
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set gate_area 0.0
+    set diff_area 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[[$iterm getInst] getMaster] getName],[[$iterm getMTerm] getName]
+      if { [dict exists $pin_areas $key,ANTENNAGATEAREA] } {
+        set gate_area [expr {$gate_area + [dict get $pin_areas $key,ANTENNAGATEAREA]}]
+      }
+      if { [dict exists $pin_areas $key,ANTENNADIFFAREA] } {
+        set diff_area [expr {$diff_area + [dict get $pin_areas $key,ANTENNADIFFAREA]}]
+      }
+    }
+    dict set port_antenna [$bterm getName] [list $gate_area $diff_area]
+  }
   set file [open $views/spey_dfe_abstract.lef]
   set lines [split [read $file] \n]
   close $file
   set kept {}
   set in_obstruction 0
   set dropping 0
+  set pin ""
   foreach line $lines {
     set words [regexp -all -inline {\S+} $line]
     if { [lindex $words 0] eq "OBS" } {
@@ -38,6 +81,18 @@ if { $step eq "layout" } {
     }
     if { !$dropping } {
       lappend kept $line
+    }
+    if { !$in_obstruction && [lindex $words 0] eq "PIN" } {
+      set pin [lindex $words 1]
+    }
+    if { !$in_obstruction && [lindex $words 0] eq "USE" && [dict exists $port_antenna $pin] } {
+      lassign [dict get $port_antenna $pin] gate_area diff_area
+      if { $gate_area > 0 } {
+        lappend kept [format "    ANTENNAGATEAREA %.4f ;" $gate_area]
+      }
+      if { $diff_area > 0 } {
+        lappend kept [format "    ANTENNADIFFAREA %.4f ;" $diff_area]
+      }
     }
   }
   set file [open $views/spey_dfe.lef w]

@@ -1,11 +1,12 @@
-Run 17 views: crossing arcs
-===========================
+Run 17 views: crossing arcs and pin antennas
+============================================
 
 The views check failed on one port of run 17's first views: the ``shift``
 model at slow read ``test_mode`` 0.668 ns better than the flat block, outside
 the check's setup bound of +0.40 ns. We rebuilt the views of the same database
 (commit ``636ea20``, sign-off folder of the release run) with the change below,
-and the check passed at every mode and corner.
+and the check passed at every mode and corner. The same rebuild added the pins'
+antenna areas to the LEF.
 
 Diagnosis
 ---------
@@ -73,9 +74,29 @@ compared ports. ``test_mode`` now reads 25.608 ns in the slow model against
 25.507 ns flat. The ``func`` models have no crossing arc, because
 ``test_mode`` is held by case analysis there, and the log reports none taken.
 
+Pin antenna areas
+-----------------
+
+The abstract from ``write_abstract_lef`` had no antenna area on any pin, so a
+top's router could not judge the wire into one of the block's inputs.
+``flow/views.tcl`` now writes each signal pin's ``ANTENNAGATEAREA`` (inputs)
+or ``ANTENNADIFFAREA`` (outputs), summed from the cells' LEFs over the cell
+pins on the pin's net, and the views check requires one on every signal pin.
+On the first views of run 17 the check failed on that item::
+
+   check-views: FAIL: signal pins without ANTENNAGATEAREA or ANTENNADIFFAREA: 133, first ['clk', 'cr_freeze', 'cr_hold', 'cr_phase_err[0]', 'cr_phase_err[10]']
+
+On the rebuilt views it passed::
+
+   check-views: LEF: 56 input pins with ANTENNAGATEAREA 0.1092 to 2.9016 um2
+   check-views: LEF: 77 output pins with ANTENNADIFFAREA 0.7068 to 1.4136 um2
+
+OpenROAD reads the rebuilt LEF with the kit's technology LEF without a warning.
+
 What was not checked
 --------------------
 
 The rebuilt views come from run 17's database with the committed
-``flow/views.tcl`` copied into that run's clone. A top-level run on the views
-was not made.
+``flow/views.tcl`` and ``scripts/check_views.py`` copied into that run's
+clone. A top-level run on the views was not made, so no top's antenna check has
+read the pin areas.

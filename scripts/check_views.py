@@ -106,6 +106,9 @@ def read_lef(path):
             if key == "USE":
                 pin["use"] = words[1]
                 continue
+            if key in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and len(words) == 2:
+                pin[key] = float(words[1])
+                continue
             if key in ("PORT", "SHAPE"):
                 continue
             if key == "LAYER":
@@ -173,6 +176,17 @@ def check_lef(lef, ports, supply_ports, die):
     if not any(pin["shapes"] for pin in signal.values()):
         fail("no signal pin has a shape")
     note(f"LEF: {len(signal)} signal pins equal the netlist's {len(ports)} ports in name and direction, all on the die's edge")
+
+    # Antenna areas, so that the top's router can judge the wire into each pin
+    areas = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}
+    missing = [name for name, pin in signal.items() if pin.get(areas.get(pin["direction"], ""), 0.0) <= 0.0]
+    if missing:
+        fail(f"signal pins without {' or '.join(areas.values())}: {len(missing)}, first {sorted(missing)[:5]}")
+    else:
+        for direction, key in areas.items():
+            values = [pin[key] for pin in signal.values() if pin["direction"] == direction]
+            if values:
+                note(f"LEF: {len(values)} {direction.lower()} pins with {key} {min(values):.4f} to {max(values):.4f} um2")
 
     expected = {name: SUPPLIES[name] for name in supply_ports if name in SUPPLIES}
     found = {name: pin["use"] for name, pin in supply.items()}

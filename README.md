@@ -78,7 +78,7 @@ make picture        # render the final GDS to a PNG
 make views          # after make signoff: build/views
 ```
 
-`make views` writes, from the final database: the GDS (`spey_dfe.gds`, checked to hold no TopMetal2 shape), the netlist with and without supply pins, SPEF for the slow, typical and fast corners, the SDC of `func` and `shift` as the top reads them, a LEF abstract, and Liberty timing models for `func` at slow, typical and fast and `shift` at slow and fast, each written in an OpenROAD session with only its own corner loaded. `scripts/check_views.py` then checks that the LEF's pins equal the netlist's ports, that the LEF's size equals the die, and that the port slacks of each model under the block's own port budgets match sign-off's within the tolerance in `doc/integration.rst`. The integration notes (`doc/integration.rst`) give the outline, pins, clock insertion delays, straps and feed points, what the top must provide, scan, power and the sky130 reference.
+`make views` writes, from the final database: the GDS (`spey_dfe.gds`, checked to hold no TopMetal2 shape), the netlist with and without supply pins, SPEF for the slow, typical and fast corners, the SDC of `func` and `shift` as the top reads them, a LEF abstract with each pin's antenna area, and Liberty timing models for `func` at slow, typical and fast and `shift` at slow and fast, each written in an OpenROAD session with only its own corner loaded. `scripts/check_views.py` then checks that the LEF's pins equal the netlist's ports and carry their antenna areas, that the LEF's size equals the die, and that the port slacks of each model under the block's own port budgets match sign-off's within the tolerance in `doc/integration.rst`. The integration notes (`doc/integration.rst`) give the outline, pins, clock insertion delays, straps and feed points, what the top must provide, scan, power and the sky130 reference.
 
 ## Closed and open
 
