@@ -99,4 +99,6 @@ What was not checked
 The rebuilt views come from run 17's database with the committed
 ``flow/views.tcl`` and ``scripts/check_views.py`` copied into that run's
 clone. A top-level run on the views was not made, so no top's antenna check has
-read the pin areas.
+read the pin areas. A copy of the kit's ``antenna.drc`` that credits a net's
+protection only to a diode on the net gave 0 markers on run 17's GDS in
+29 minutes; it was not run on a layout known to break the rule.
