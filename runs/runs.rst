@@ -188,3 +188,23 @@ own Liberty views.
      - 0 router markers, 0 antenna nets; DRC deck clean
      - 1.413
      - ``17_clean_pass.rst``
+   * - 18
+     - ``34d7d97`` (clean checkout, ``make signoff``)
+     - GDS, the whole sign-off and the own checks in one command: SIGNOFF PASS
+     - +0.017 (slow); -0.206 after the tree (corner wires)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC deck clean
+     - 1.416
+     - ``18_clean_signoff.rst``
+   * - 19
+     - ``34d7d97`` (clean checkout, ``make signoff``)
+     - GDS; sign-off FAIL on slack (hold), stopped during DRC
+     - +0.054 (slow)
+     - 0
+     - -0.006 (fast, ``scan_in[1]``)
+     - 0
+     - not finished
+     - \-
+     - ``18_clean_signoff.rst``
