@@ -195,9 +195,11 @@ database in its own output folder, after the ``--record`` run had renewed
 ``runs/signoff.csv``. It passed 22 groups (design, size, structure, bench,
 crossings, antenna, placement, equiv, parasitics, electrical, slack, corners,
 grid, coverage, clocks, constrained, sdc, exceptions, macros, power, routing
-and gatesim) in 1,049 s. We stopped it there, because its DRC would take
-about three more hours, as in the ``--record`` run, so no release of run 18
-is made. Release 1.0 (run 17) stands.
+and gatesim) in 1,049 s. We stopped it there, on the estimate that its DRC
+would take about three more hours, as in the ``--record`` run. The estimate
+was wrong: the release bars leave the kit's extra rule decks out for a block of
+over 10,000 cells, and a second release run of the same database passed every
+group in 25 minutes. That run made release 1.1 (``runs/release_1.1.rst``).
 
 What went unchecked
 -------------------
@@ -208,5 +210,5 @@ What went unchecked
   point (``square_q[19]`` of the centroid store), as in earlier runs.
 - Glitch power is left out, since the activity comes from a zero-delay run.
 - Run 19's DRC, LVS, rtl, mutants and own checks.
-- The release run of run 18 (DRC, LVS, rtl, mutants, IR drop, goals and
-  record did not end).
+- The first release run of run 18 (DRC, LVS, rtl, mutants, IR drop, goals
+  and record did not end); the second one passed (``runs/release_1.1.rst``).

@@ -6,7 +6,9 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 18 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: signed off.** Run 18 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of commit `34d7d97` from a fresh clone with `build/` linked to an empty folder: synthesis to GDS at the pinned 6 threads, the whole sign-off run, which gave SIGNOFF PASS (28 groups pass, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), and every own check, all passing, with exit status 0. Setup meets the slow corner by 0.017 ns and hold the fast corner by 0.031 ns. Run 19, the same command side by side, missed hold by 0.006 ns on one scan input path and is recorded as a failed sample (`runs/18_clean_signoff.rst`). `make views` on run 18's database wrote every view and passed its check. A `signoff run --release` on that database was started after it and stopped after 22 groups had passed, because its DRC alone would have taken about three hours more, so no release of run 18 is made yet. The commits after `34d7d97` change only the views script and its check, the documents and the records, none of them an input of `make signoff`. Release 1.0, the database of run 17 (`636ea20`), stays recorded in `runs/release_1.0.rst`. The figures in this README come from run 18 unless a row names another run. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
+**Status: signed off.** Run 18 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of commit `34d7d97` from a fresh clone with `build/` linked to an empty folder: synthesis to GDS at the pinned 6 threads, the whole sign-off run, which gave SIGNOFF PASS (28 groups pass, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), and every own check, all passing, with exit status 0. Setup meets the slow corner by 0.017 ns and hold the fast corner by 0.031 ns. Run 19, the same command side by side, missed hold by 0.006 ns on one scan input path and is recorded as a failed sample (`runs/18_clean_signoff.rst`). `make views` on run 18's database wrote every view and passed its check.
+
+**Release 1.1** is run 18's database, built from commit `34d7d97`: `signoff run signoff/spey_dfe.toml --release` on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.1.rst`); its views come from the views script of `296e90e`. Release 1.0, the database of run 17 (`636ea20`), stays recorded in `runs/release_1.0.rst`. The commits from `34d7d97` to the release change only the views script and its check, the documents and the records, none of them an input of `make signoff`. The figures in this README come from run 18 unless a row names another run. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
@@ -84,7 +86,7 @@ make views          # after make signoff: build/views
 
 Closed:
 
-- Sign-off: SIGNOFF PASS from one uninterrupted clean `make signoff` (run 18), with every own check passing. Run 17 passed too, with its sign-off rerun alone after a memory stop, and gave release 1.0.
+- Sign-off: SIGNOFF PASS from one uninterrupted clean `make signoff` (run 18), with every own check passing, and its release run (release 1.1). Run 17 passed too, with its sign-off rerun alone after a memory stop, and gave release 1.0.
 - The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13, 17 and 18.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
@@ -92,7 +94,6 @@ Closed:
 
 Open:
 
-- A release run of run 18's database: `signoff run --release` passed 22 groups and was stopped before its DRC, LVS, rtl, mutants and record groups ended (DRC takes about three hours here, `runs/18_clean_signoff.rst`).
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure.
 
 ## Layout of the repository
