@@ -27,6 +27,7 @@ RTL_LIST = $(PROJECT_ROOT)/rtl/files.f
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell awk '!/^\#/ && NF {print $$1}' $(RTL_LIST)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/spey_dfe_flow.sdc
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/spey_dfe_shift.sdc
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = FFE_TAPS 6
 export SYNTH_HIERARCHICAL = 1

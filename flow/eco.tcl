@@ -38,11 +38,70 @@ proc hold_endpoints { margin } {
   return $pins
 }
 
+# HOLD AS SIGN-OFF READS IT
+# This session times the ports against the reference registers that write_sdc saved after the clock tree. Sign-off
+# picks them again on the extracted layout, one corner at a time, and run 19 missed hold there by 0.006 ns at a
+# scan input that this session read as met. eco_hold.tcl reads hold that way, in one process for each mode and
+# corner, and its pins join this session's own list. A process that writes no list stops the ECO.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_runs {}
+set hold_script [file join [file dirname [info script]] eco_hold.tcl]
+set hold_command {}
+foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+  foreach corner {slow fast} {
+    set list_file $::env(RESULTS_DIR)/5_2_route_eco_hold_${mode}_$corner.txt
+    set log_file $::env(LOG_DIR)/5_2_route_eco_hold_${mode}_$corner.log
+    file delete -force $list_file
+    lappend hold_runs $mode $corner $list_file $log_file
+    append hold_command "ECO_HOLD_CORNER=$corner ECO_HOLD_SDC='$sdc' ECO_HOLD_OUT='$list_file' " \
+      "'$::env(OPENROAD_EXE)' -no_init -no_splash -threads 1 -exit '$hold_script' > '$log_file' 2>&1 &\n"
+  }
+}
+append hold_command "wait\n"
+exec sh -c $hold_command
+set signoff_hold {}
+foreach {mode corner list_file log_file} $hold_runs {
+  if { ![file exists $list_file] } {
+    error "ECO hold list for $mode at $corner was not written, see $log_file"
+  }
+  set file [open $list_file]
+  foreach line [split [read $file] \n] {
+    if { [llength $line] != 2 } {
+      if { [string trim $line] ne "" } { error "ECO hold list $list_file: unparsed line '$line'" }
+      continue
+    }
+    lassign $line name slack
+    if { ![dict exists $signoff_hold $name] || [dict get $signoff_hold $name] > $slack } {
+      dict set signoff_hold $name $slack
+    }
+  }
+  close $file
+}
+puts "ECO hold as sign-off reads it: [dict size $signoff_hold] pins under $hold_margin ns"
+dict for {name slack} $signoff_hold { puts "ECO hold as sign-off reads it: $name $slack ns" }
+
+# The session's own pins and sign-off's, each once.
+proc eco_hold_pins { margin signoff_hold } {
+  set pins {}
+  set names {}
+  foreach pin [hold_endpoints $margin] {
+    lappend pins $pin
+    lappend names [get_full_name $pin]
+  }
+  foreach name [dict keys $signoff_hold] {
+    if { $name in $names } { continue }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" } { error "ECO hold: no pin $name in the session" }
+    lappend pins $pin
+    lappend names $name
+  }
+  return $pins
+}
+
 # One round only, since the routed database can't be extracted again in this session. The result is judged by
 # the finishing stage's report and by sign-off.
-set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_before [report_eco "before"]
-set hold_pins [hold_endpoints $hold_margin]
+set hold_pins [eco_hold_pins $hold_margin $signoff_hold]
 if { $setup_before < 0 || [llength $hold_pins] > 0 } {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
@@ -62,7 +121,7 @@ if { $setup_before < 0 || [llength $hold_pins] > 0 } {
   set hold_setup_floor 1.0
   set block [ord::get_db_block]
   set inserted 0
-  foreach pin [hold_endpoints $hold_margin] {
+  foreach pin [eco_hold_pins $hold_margin $signoff_hold] {
     if { [catch { get_cells -of_objects $pin } load] || [llength $load] != 1 } {
       puts "ECO hold: [get_full_name $pin] left, not a cell pin"
       continue

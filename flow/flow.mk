@@ -29,7 +29,20 @@ VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/spey_dfe
 VIEWS_JOBS ?= 2
 VIEW_MAKE = $(FLOW_MAKE) run NUM_CORES=1 RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_DIR=$(VIEWS)
 
-.PHONY: cts route final views
+.PHONY: cts route final views eco
+
+# ECO RERUN
+# Runs the ECO again on the saved routed database (5_2_route_pre_eco.odb) after a change in eco.tcl or
+# eco_hold.tcl, then the finishing stages and the GDS, without routing the block again.
+eco:
+	@test -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb || \
+	  { echo "eco: no 5_2_route_pre_eco.odb in $(FLOW_RESULTS), run make route first"; exit 1; }
+	rm -f $(FLOW_RESULTS)/5_2_route_eco_rerun.done
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco_rerun
+	@test -f $(FLOW_RESULTS)/5_2_route_eco_rerun.done || \
+	  { echo "eco: the rerun wrote no 5_2_route.odb, see 5_2_route_eco_rerun.log"; exit 1; }
+	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
+	  do-gds elapsed
 
 cts:
 	$(FLOW_MAKE) cts
