@@ -1,6 +1,8 @@
 # TIMING ECO
 # The repairs up to here read estimated wires. The routed wires are extracted now, with the corner factors that
-# sign-off applies, and the last setup misses are repaired by sizing cells and swapping pins. The changed nets
+# sign-off applies, and setup paths under ECO_SETUP_MARGIN are repaired by sizing cells and swapping pins. The
+# repair ran only on a miss until run 18, which met setup by 0.017 ns here and at sign-off alike, while run 19's
+# repair took -0.020 to +0.055 ns and sign-off read +0.054 ns; so it now runs under the margin. The changed nets
 # are routed again in this session, because the router read saved routes on SRAM pins as non-orthogonal wires
 # when it was restarted on the routed database (DRT-1010, run 09).
 # The resizer's own buffering needs global routes in the session, which a routing session doesn't hold (RSZ-0074,
@@ -100,16 +102,17 @@ proc eco_hold_pins { margin signoff_hold } {
 
 # One round only, since the routed database can't be extracted again in this session. The result is judged by
 # the finishing stage's report and by sign-off.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_before [report_eco "before"]
 set hold_pins [eco_hold_pins $hold_margin $signoff_hold]
-if { $setup_before < 0 || [llength $hold_pins] > 0 } {
+if { $setup_before < $setup_margin || [llength $hold_pins] > 0 } {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
   remove_fillers
   global_route -start_incremental
-  if { $setup_before < 0 } {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  if { $setup_before < $setup_margin } {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal -verbose
     report_eco "setup repaired, changed nets not yet routed"
   }
