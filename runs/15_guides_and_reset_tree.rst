@@ -40,16 +40,16 @@ levels for the 6,146 pins of ``rst_an``, every pin at the same depth.
 The 100 worst setup endpoints at slow, by unit (``scripts/worst_by_unit.py``
 on sign-off's ``sta.tsv``):
 
-==================  ========================  ========================
-unit                run 13: count, worst ns   run 15: count, worst ns
-==================  ========================  ========================
-``u_dfe_loop``      9, +0.020                 0 (all above +0.368)
-``u_dfe_terms``     19, +0.022                7, +0.212
-``u_volterra``      11, +0.036                7, +0.231
-``u_centroid_store`` 51, +0.121               84, +0.096
-``u_ffe``           10, +0.208                2, +0.218
-100th endpoint      +0.331                    +0.368
-==================  ========================  ========================
+====================  ========================  ========================
+unit                  run 13: count, worst ns   run 15: count, worst ns
+====================  ========================  ========================
+``u_dfe_loop``        9, +0.020                 0 (all above +0.368)
+``u_dfe_terms``       19, +0.022                7, +0.212
+``u_volterra``        11, +0.036                7, +0.231
+``u_centroid_store``  51, +0.121                84, +0.096
+``u_ffe``             10, +0.208                2, +0.218
+100th endpoint        +0.331                    +0.368
+====================  ========================  ========================
 
 The loop left the list. Its worst endpoint in run 15 is above +0.368 ns, and
 the worst path overall is now the centroid update from the loop's ``z`` to the

@@ -208,3 +208,33 @@ own Liberty views.
      - not finished
      - \-
      - ``18_clean_signoff.rst``
+   * - 20
+     - ``21bbeed`` (``make eco`` on run 19's routed database)
+     - GDS; sign-off groups but DRC and the RTL-only ones, all passing but goals (bench not run)
+     - +0.055 (slow)
+     - 0
+     - +0.036 (fast)
+     - 0
+     - 0 antenna nets; DRC deck not run
+     - 1.417
+     - ``20_eco_signoff_hold.rst``
+   * - 21
+     - ``9685997`` (clean checkout, ``make signoff``)
+     - GDS; every sign-off group that ended by landing passed (26); DRC still running
+     - +0.121 (slow)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC deck not finished
+     - 1.419
+     - ``20_eco_signoff_hold.rst``
+   * - 22
+     - ``9685997`` (``make eco`` on run 18's routed database)
+     - GDS, the whole sign-off and the own checks: SIGNOFF PASS; release 1.2
+     - +0.114 (slow)
+     - 0
+     - +0.031 (fast)
+     - 0
+     - 0 router markers, 0 antenna nets; DRC deck clean
+     - 1.416
+     - ``20_eco_signoff_hold.rst``

@@ -4,40 +4,40 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 <img src="runs/run18_routed.png" alt="routed block" width="480">
 
-The picture is the GDS of run 18 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
+The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: signed off.** Run 18 is one uninterrupted `make signoff SIGNOFF_FLAGS=--record` of commit `34d7d97` from a fresh clone with `build/` linked to an empty folder: synthesis to GDS at the pinned 6 threads, the whole sign-off run, which gave SIGNOFF PASS (28 groups pass, DRC, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), and every own check, all passing, with exit status 0. Setup meets the slow corner by 0.017 ns and hold the fast corner by 0.031 ns. Run 19, the same command side by side, missed hold by 0.006 ns on one scan input path and is recorded as a failed sample (`runs/18_clean_signoff.rst`). `make views` on run 18's database wrote every view and passed its check.
+**Status: signed off; release 1.2.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, reached the GDS, and every sign-off group that had ended by landing passed (26 of them; setup +0.121 ns, hold +0.033 ns), as did its own checks; its DRC with the extra decks was still running, so run 21 is not signed off.
 
-**Release 1.1** is run 18's database, built from commit `34d7d97`: `signoff run signoff/spey_dfe.toml --release` on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.1.rst`); its views come from the views script of `296e90e`. Release 1.0, the database of run 17 (`636ea20`), stays recorded in `runs/release_1.0.rst`. The commits from `34d7d97` to the release change only the views script and its check, the documents and the records, none of them an input of `make signoff`. The figures in this README come from run 18 unless a row names another run. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
+**Release 1.2** is run 22's database: `signoff run signoff/spey_dfe.toml --release` on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views come from `make views` of `9685997`. The commits after `9685997` change only the documents and the records, none of them an input of `make signoff`. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
 ## Targets and results
 
-Figures come from the runs named; their records are in `runs/`. Run 18 is commit `34d7d97`, run 17 commit `636ea20`, both with RTL `1ca48d8`.
+Figures come from the runs named; their records are in `runs/`. Run 22 is commit `9685997` (`make eco` on run 18's routed database), run 18 commit `34d7d97`, all with RTL `1ca48d8`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); goal `bench_cycles_per_symbol` met | 18 |
-| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items, on the RTL; gatesim passes on the synthesized and final netlists from three random starts and all ones | 18 |
-| coverage | 90% of lines and branches | 97.3% of lines, 94.0% of branches | 18 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20; the two survivors are proved harmless by `make prove-mutants` (101 in part, see below) | 18 |
-| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.017 ns at slow (centroid store threshold select); +1.112 ns at typical, +1.526 ns at fast; `shift` met | 18 |
-| hold | at every corner | worst +0.031 ns at fast (scan input of chain 6); recovery +3.475 ns at slow, removal +0.463 ns at fast | 18 |
+| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); goal `bench_cycles_per_symbol` met | 22 |
+| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items, on the RTL; gatesim passes on the synthesized and final netlists from three random starts and all ones | 22 |
+| coverage | 90% of lines and branches | 97.3% of lines, 94.0% of branches | 22 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20; the two survivors are proved harmless by `make prove-mutants` (101 in part, see below) | 22 |
+| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.114 ns at slow (run 18: +0.017 ns) (centroid store threshold select); +1.112 ns at typical, +1.526 ns at fast; `shift` met | 22 |
+| hold | at every corner | worst +0.031 ns at fast (scan input of chain 6); recovery +3.475 ns at slow, removal +0.463 ns at fast | 22 |
 | placed timing | WNS no worse than -0.36 ns at slow | -0.206 ns (TNS -4.56 ns) after the tree with the slow corner's wires, `make check-placed-timing` | 18 |
-| register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes | 18 |
-| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.306 ns at slow (at most 0.5) | 18 |
-| clock tree | within the kit's fanout of 8, propagated | clocks passes; insertion 2.667 ns at slow; `make check-clocks` passes | 18 |
+| register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes | 22 |
+| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.306 ns at slow (at most 0.5) | 22 |
+| clock tree | within the kit's fanout of 8, propagated | clocks passes; insertion 2.667 ns at slow; `make check-clocks` passes | 22 |
 | cells | about 32,000 | 81,327 without buffers and ties at `FFE_TAPS` = 6, the same synthesis in runs 17 and 18 (pending row `planned_cells`; the locked limit of 64,000 misstates the requirement, sign-off's bar is 96,000) | 18 |
 | floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.1% at 1.601:1 from the scan netlist in the fixed core; die 3.0096 mm2 (goal at most 3.03 mm2 met); 61.6% used after finishing | 18 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router markers, 4.44 m of wire, no global-route overflow; `make check-tm2` passes | 18 |
-| antennas | none | 0 (11 nets mended with 12 diodes in one round after detailed routing) | 18 |
-| DRC, LVS | clean | both pass, DRC with the extra rule decks in 11,117 s (SRAMs as the kit's black boxes; density not checked) | 18 |
-| power | on the workload | 92.9 mW at 7.14 ns, typical corner | 18 |
-| static IR drop | 3% per rail | VDD 0.14% (1.63 mV), VSS 0.12% (1.48 mV), fed at 774 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) | 18 |
-| electrical | Liberty and SDC limits | pass, every mode and corner | 18 |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check passes at every mode and corner, model minus flat setup slack +0.005 to +0.173 ns and hold -0.094 to +0.257 ns, every LEF pin with its antenna area | 18 |
-| sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 18 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router markers, 4.44 m of wire, no global-route overflow; `make check-tm2` passes | 22 |
+| antennas | none | 0 (11 nets mended with 12 diodes in one round after detailed routing, run 18; none after run 22's ECO) | 18, 22 |
+| DRC, LVS | clean | both pass, DRC with the extra rule decks in 9,838 s (SRAMs as the kit's black boxes; density not checked) | 22 |
+| power | on the workload | 92.9 mW at 7.14 ns, typical corner | 22 |
+| static IR drop | 3% per rail | VDD 0.14% (1.63 mV), VSS 0.12% (1.48 mV), fed at 774 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) | 22 |
+| electrical | Liberty and SDC limits | pass, every mode and corner | 22 |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check passes at every mode and corner, model minus flat setup slack +0.005 to +0.173 ns and hold -0.094 to +0.257 ns, every LEF pin with its antenna area | 22 |
+| sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 22 |
 | sky130 reference | synthesized at 90 MHz | 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs; setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square) | `make sky130-ref` (RTL `1ca48d8`) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
 
@@ -67,6 +67,7 @@ make cases          # regenerate the test cases from the model (committed)
 make bench          # signoff: lock, design and the testbench runs
 make place          # ORFS synthesis, floorplan and placement in build/flow
 make final          # clock tree, routing, ECO, fill and GDS
+make eco            # after a change to the ECO: rerun it on the saved routed database, then fill and GDS
 make signoff        # make final, then the whole signoff run and the own checks
 make checks         # own checks: floorplan, four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP, IR feed points, placed timing
 make sky130-ref     # the sky130hd reference netlist and its timing
@@ -86,14 +87,16 @@ make views          # after make signoff: build/views
 
 Closed:
 
-- Sign-off: SIGNOFF PASS from one uninterrupted clean `make signoff` (run 18), with every own check passing, and its release run (release 1.1). Run 17 passed too, with its sign-off rerun alone after a memory stop, and gave release 1.0.
-- The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13, 17 and 18.
+- Sign-off: SIGNOFF PASS on run 22, main's ECO on run 18's routed database, with every own check passing and its release run (release 1.2); run 18, one uninterrupted clean `make signoff`, passed too and gave release 1.1, and run 17 release 1.0.
+- The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13, 17, 18 and 22.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
+- The ECO reads hold as sign-off does, one corner a session with the SDC sourced on the extracted layout, so that the port budgets count from the same reference register; it found run 19's miss on run 19's database, and `make eco` on that database then passed every timing group (run 20).
 - Hand-off views and the integration notes. The views check passes once each setup arc across the two clocks is written with the capturing clock ideal, as the SDC's `set_max_delay -ignore_clock_latency` times it.
 
 Open:
 
+- Run 21, the clean `make signoff` of `9685997`: its DRC with the extra decks had not ended at landing (about three hours here), so it is not signed off; every group that had ended (26) and every own check passed.
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure.
 
 ## Layout of the repository
@@ -115,8 +118,8 @@ Open:
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
-- The flow is not bit-reproducible: two clean runs of the same commit part at global placement. Runs 16 to 19 met setup by 0.045, 0.049, 0.017 and 0.054 ns and hold by 0.015, 0.040, 0.031 and -0.006 ns, so a rebuild can land a few tens of picoseconds either side, and run 19 missed hold (`runs/17_clean_pass.rst`, `runs/18_clean_signoff.rst`).
-- Hold at the scan inputs depends on how late the first flop of a chain is clocked against the register that the port budgets count from. The ECO's session loads both corners and read run 19's failing path as met; the cause of that difference was not confirmed.
-- Setup and hold margins at sign-off are under 0.035 ns on run 18, so a change to the centroid store, the loop or the flow can reopen them.
+- The flow is not bit-reproducible: two clean runs of the same commit part at global placement. Runs 16 to 19 met setup by 0.045, 0.049, 0.017 and 0.054 ns and hold by 0.015, 0.040, 0.031 and -0.006 ns, so a rebuild can land a few tens of picoseconds either side, and run 19 missed hold (`runs/17_clean_pass.rst`, `runs/18_clean_signoff.rst`). With the ECO of `9685997`, which repairs setup under 0.05 ns and reads hold as sign-off does, run 21 met setup by 0.121 ns and hold by 0.033 ns in every sign-off group that had ended by landing (`runs/20_eco_signoff_hold.rst`); one clean run of that commit is not yet a sample of its spread.
+- Hold at the scan inputs depends on how late the first flop of a chain is clocked against the register that the port budgets count from. The flow's stages after the tree keep the reference register that was picked on the tree's estimated wires, while sign-off picks it again on the final layout; run 19's ECO read its failing path 0.052 ns better than sign-off for that reason. The ECO now also lists hold misses in sessions that read as sign-off does (`flow/eco_hold.tcl`, `runs/20_eco_signoff_hold.rst`). The stages before the ECO still time the ports against the saved register.
+- Hold at sign-off has 0.031 ns of margin on run 22 (setup 0.114 ns), so a change to the centroid store, the loop or the flow can reopen it.
 - Running three sign-off runs side by side on this 48 GB machine ran it out of memory (run 17); one at a time, or two, fit.
 - The flow's `do-finish` step, used when a run restarts from a saved stage, writes no GDS; `make final` does (run 12).
