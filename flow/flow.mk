@@ -27,6 +27,8 @@ VIEWS ?= $(FLOW_ROOT)/build/views
 VIEW_MODELS = func:slow func:typ func:fast shift:slow shift:fast
 VIEWS_SIGNOFF ?= $(FLOW_ROOT)/build/signoff/spey_dfe
 VIEWS_JOBS ?= 2
+# Each model session is single-threaded and takes about 4 GB.
+VIEW_MODEL_JOBS ?= 5
 VIEW_MAKE = $(FLOW_MAKE) run NUM_CORES=1 RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_DIR=$(VIEWS)
 
 .PHONY: cts route final views eco
@@ -65,11 +67,9 @@ views:
 	  grep -v set_driving_cell $(FLOW_ROOT)/constraints/spey_dfe_$$mode.sdc > $(VIEWS)/spey_dfe_$${mode}_model.sdc; \
 	done
 	$(VIEW_MAKE) RUN_LOG_NAME_STEM=views_layout VIEW_STEP=layout
-	for view in $(VIEW_MODELS); do \
-	  mode=$${view%:*}; corner=$${view#*:}; \
+	echo $(VIEW_MODELS) | tr ' ' '\n' | xargs -P $(VIEW_MODEL_JOBS) -I VIEW sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	  $(VIEW_MAKE) RUN_LOG_NAME_STEM=views_$${mode}_$$corner VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	    VIEW_SDC=$(VIEWS)/spey_dfe_$${mode}_model.sdc || exit 1; \
-	done
+	    VIEW_SDC=$(VIEWS)/spey_dfe_$${mode}_model.sdc' sh VIEW
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/spey_dfe.gds
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_tm2.py $(VIEWS)/spey_dfe.gds | tee $(VIEWS)/check_tm2.log
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS) --odb $(FLOW_RESULTS)/6_final.odb \

@@ -16,6 +16,9 @@ OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
+# The timer computes in single precision, so two sessions can differ by a few fs at a 25 ns slack.
+RESOLUTION = 0.00001
+
 failures = []
 
 
@@ -247,20 +250,30 @@ def tree_delay(pins, clock, kind):
     return min(values) if kind.startswith("min") else max(values)
 
 
+def clock_to_output(pins, name):
+    values = []
+    for arc in re.finditer(r"timing_type\s*:\s*rising_edge\s*;(.*?)\n\s*\}\s*\n\s*\}", pins[name]["body"], re.S):
+        for table in re.finditer(r"cell_(?:rise|fall)\s*\([^)]*\)\s*\{(.*?)\}", arc.group(1), re.S):
+            values += [float(value) for value in re.search(r'values\("([^"]+)"\)', table.group(1)).group(1).split(",")]
+    return values
+
+
 def check_liberty(models, ports):
     delays = {}
-    for (mode, corner), pins in models.items():
+    for (mode, corner, side), pins in models.items():
         if pins is None:
             continue
         signal = {name: pin for name, pin in pins.items() if pin["kind"] == "pin"}
         supply = {name for name, pin in pins.items() if pin["kind"] == "pg_pin"}
         if set(signal) != set(ports):
-            fail(f"model {mode} {corner}: pins differ from the netlist: {sorted(set(signal) ^ set(ports))[:10]}")
+            fail(f"model {mode} {corner} {side}: pins differ from the netlist: {sorted(set(signal) ^ set(ports))[:10]}")
         wrong = [name for name, pin in signal.items() if name in ports and pin["direction"] != ports[name]]
         if wrong:
-            fail(f"model {mode} {corner}: directions differ from the netlist: {wrong[:10]}")
+            fail(f"model {mode} {corner} {side}: directions differ from the netlist: {wrong[:10]}")
         if supply != set(SUPPLIES):
-            fail(f"model {mode} {corner}: supply pins {sorted(supply)}, expected {sorted(SUPPLIES)}")
+            fail(f"model {mode} {corner} {side}: supply pins {sorted(supply)}, expected {sorted(SUPPLIES)}")
+        if side != "max":
+            continue
         for clock in ("clk", "ring_clk"):
             latest = tree_delay(pins, clock, "max_clock_tree_path")
             earliest = tree_delay(pins, clock, "min_clock_tree_path")
@@ -268,6 +281,22 @@ def check_liberty(models, ports):
                 fail(f"model {mode} {corner}: no clock tree path on {clock}, so the tree's latency is not in the model")
             delays[mode, corner, clock] = (earliest, latest)
     note(f"models: {len(models)} read, pins equal the netlist's ports, VDD and VSS as supply pins")
+
+    # The min library's clock-to-output lies at or below the max library's, load for load.
+    for (mode, corner, side), pins in models.items():
+        other = models.get((mode, corner, "min"))
+        if side != "max" or pins is None or other is None:
+            continue
+        outputs = [name for name, pin in pins.items() if pin["kind"] == "pin" and pin["direction"] == "output"]
+        above = []
+        for name in outputs:
+            late, early = clock_to_output(pins, name), clock_to_output(other, name)
+            if not late or len(late) != len(early):
+                fail(f"model {mode} {corner}: {name} has {len(late)} late and {len(early)} early clock-to-output values")
+            elif any(low > high for low, high in zip(early, late)):
+                above.append(name)
+        if above:
+            fail(f"model {mode} {corner}: the early clock-to-output exceeds the late one at {above[:5]}")
 
     # With several corners loaded in one session, every view gets the slow corner's delays.
     for mode in ("func", "shift"):
@@ -338,7 +367,8 @@ def session_pair(mode, corner, args, srams, wrapper, out):
         return stem, f"flat session failed ({code}), log {out / f'flat_{stem}.log'}"
     model = {
         "TIMING_KIND": "model", "TIMING_SDC": str(sdc), "TIMING_OUT": str(model_out),
-        "TIMING_LIB": str(Path(args.views) / f"spey_dfe_{stem}.lib"), "TIMING_WRAPPER": str(wrapper),
+        "TIMING_LIB_MAX": str(Path(args.views) / f"spey_dfe_{stem}_max.lib"),
+        "TIMING_LIB_MIN": str(Path(args.views) / f"spey_dfe_{stem}_min.lib"), "TIMING_WRAPPER": str(wrapper),
         "TIMING_REFERENCE": str(flat_out),
         "TIMING_LIBS": " ".join(libraries(corner, srams, args.platform, args.sram_dir, with_srams=False)),
     }
@@ -407,7 +437,7 @@ def compare(mode, corner, args, out, tolerance, excluded):
             result["high"][side] = max(result["high"][side], (difference, port))
             if a < result["worst"][side][0]:
                 result["worst"][side] = (a, b, port)
-            if not tolerance[side][0] <= difference <= tolerance[side][1]:
+            if not tolerance[side][0] - RESOLUTION <= difference <= tolerance[side][1] + RESOLUTION:
                 outside[side].append((abs(difference), f"{port} {b:.3f} in the model, {a:.3f} flat ({difference:+.3f})"))
     for side, ports in outside.items():
         if ports:
@@ -429,9 +459,11 @@ def main():
     parser.add_argument("--out", help="default: VIEWS/check")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--models", default=" ".join(f"{mode}:{corner}" for mode, corner in MODELS))
-    # The model has none of the block's own 5% OCV, so it reads most inputs better than flat timing does.
-    parser.add_argument("--setup", default="-0.10,0.40", help="model minus flat setup slack allowed, ns")
-    parser.add_argument("--hold", default="-0.10,0.30", help="model minus flat hold slack allowed, ns")
+    # A model may read a port worse than the flat block, never better, and only by a little worse: the
+    # arcs are measured at the SDC's driver and load, and a systematic error such as a driver delay
+    # counted twice (0.017 ns on clk at slow) must show.
+    parser.add_argument("--setup", default="-0.01,0.0", help="model minus flat setup slack allowed, ns")
+    parser.add_argument("--hold", default="-0.01,0.0", help="model minus flat hold slack allowed, ns")
     parser.add_argument("--exclude", default="rst_n ring_rst_n", help="ports bounded by set_max_delay alone")
     args = parser.parse_args()
     args.platform = f"{os.environ.get('FLOW_HOME', '')}/platforms/ihp-sg13g2"
@@ -447,7 +479,7 @@ def main():
     # FILES
     required = ["spey_dfe.gds", "spey_dfe.v", "spey_dfe_pg.v", "spey_dfe.lef", "spey_dfe_func.sdc", "spey_dfe_shift.sdc"]
     required += [f"spey_dfe_{corner}.spef" for corner in CORNERS]
-    required += [f"spey_dfe_{mode}_{corner}.lib" for mode, corner in models]
+    required += [f"spey_dfe_{mode}_{corner}_{side}.lib" for mode, corner in models for side in ("max", "min")]
     missing = [name for name in required if not (views / name).is_file() or (views / name).stat().st_size == 0]
     if missing:
         fail(f"missing or empty in {views}: {missing}")
@@ -473,7 +505,8 @@ def main():
     if lef is None:
         stop()
     check_lef(lef, ports, supply_ports, die)
-    libraries_read = {(mode, corner): read_liberty(views / f"spey_dfe_{mode}_{corner}.lib") for mode, corner in models}
+    libraries_read = {(mode, corner, side): read_liberty(views / f"spey_dfe_{mode}_{corner}_{side}.lib")
+                      for mode, corner in models for side in ("max", "min")}
     delays = check_liberty(libraries_read, ports)
 
     # PORT SLACKS
@@ -511,7 +544,7 @@ def main():
              f"{'hold flat':>9s} {'model':>7s} {'setup diff':>15s} {'hold diff':>15s}"]
     for (mode, corner), result in results.items():
         setup, hold = result["worst"]["max"], result["worst"]["min"]
-        spans = [f"{result['low'][side][0]:+.3f}..{result['high'][side][0]:+.3f}" for side in ("max", "min")]
+        spans = [f"{result['low'][side][0]:+.4f}..{result['high'][side][0]:+.4f}" for side in ("max", "min")]
         table.append(f"{mode:6s} {corner:6s} {result['compared']:5d} {result['agreement']:8.4f} {setup[0]:10.3f} "
                      f"{setup[1]:7.3f} {hold[0]:9.3f} {hold[1]:7.3f} {spans[0]:>15s} {spans[1]:>15s}")
     table.append("")

@@ -68,14 +68,16 @@ if { $kind eq "flat" } {
 # count from the register nearest the mean arrival, which lies inside the model, so each delay is moved by that
 # register's arrivals from the flat session.
 if { $kind eq "model" } {
-  foreach path [concat $::env(TIMING_LIBS) [list $::env(TIMING_LIB) $::env(TIMING_WRAPPER) $::env(TIMING_REFERENCE) $sdc_file]] {
+  foreach path [concat $::env(TIMING_LIBS) [list $::env(TIMING_LIB_MAX) $::env(TIMING_LIB_MIN) $::env(TIMING_WRAPPER) \
+                   $::env(TIMING_REFERENCE) $sdc_file]] {
     require $path
   }
   # The cells' Liberty gives the port driver.
   foreach library $::env(TIMING_LIBS) {
     read_liberty $library
   }
-  read_liberty $::env(TIMING_LIB)
+  read_liberty -max $::env(TIMING_LIB_MAX)
+  read_liberty -min $::env(TIMING_LIB_MIN)
   read_verilog $::env(TIMING_WRAPPER)
   link_design spey_dfe_top
 
@@ -134,6 +136,11 @@ if { $kind eq "model" } {
   }
   regsub -line {^\s*source\s+\S*sdc\.tcl\s*$} $text "" text
   eval $text
+  # The models carry the block's own derates, so the SDC's derates stay off the block's arcs.
+  foreach delay_kind {-cell_delay -cell_check} {
+    set_timing_derate -early $delay_kind 1.0 [get_cells u_block]
+    set_timing_derate -late $delay_kind 1.0 [get_cells u_block]
+  }
   set_propagated_clock [all_clocks]
   sta::set_analysis_type_cmd on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
