@@ -67,9 +67,9 @@ views:
 	  grep -v set_driving_cell $(FLOW_ROOT)/constraints/spey_dfe_$$mode.sdc > $(VIEWS)/spey_dfe_$${mode}_model.sdc; \
 	done
 	$(VIEW_MAKE) RUN_LOG_NAME_STEM=views_layout VIEW_STEP=layout
-	echo $(VIEW_MODELS) | tr ' ' '\n' | xargs -P $(VIEW_MODEL_JOBS) -I VIEW sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
+	echo $(VIEW_MODELS) | tr ' ' '\n' | xargs -P $(VIEW_MODEL_JOBS) -I {} sh -c 'mode=$${1%:*}; corner=$${1#*:}; \
 	  $(VIEW_MAKE) RUN_LOG_NAME_STEM=views_$${mode}_$$corner VIEW_STEP=model VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	    VIEW_SDC=$(VIEWS)/spey_dfe_$${mode}_model.sdc' sh VIEW
+	    VIEW_SDC=$(VIEWS)/spey_dfe_$${mode}_model.sdc' sh {}
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/spey_dfe.gds
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_tm2.py $(VIEWS)/spey_dfe.gds | tee $(VIEWS)/check_tm2.log
 	set -o pipefail; $(PYTHON_EXE) $(FLOW_ROOT)/scripts/check_views.py --views $(VIEWS) --odb $(FLOW_RESULTS)/6_final.odb \
