@@ -6,9 +6,11 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: signed off; release 1.2.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, reached the GDS, and every sign-off group that had ended by landing passed (26 of them; setup +0.121 ns, hold +0.033 ns), as did its own checks; its DRC with the extra decks was still running, so run 21 is not signed off.
+**Status: signed off; release 1.3.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, reached the GDS, and every sign-off group that had ended by landing passed (26 of them; setup +0.121 ns, hold +0.033 ns), as did its own checks; its DRC with the extra decks was still running, so run 21 is not signed off.
 
-**Release 1.2** is run 22's database: `signoff run signoff/spey_dfe.toml --release` on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views come from `make views` of `9685997`. The commits after `9685997` change only the documents and the records, none of them an input of `make signoff`. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
+**Release 1.3** is release 1.2's layout with new timing models: `make views` of commit `2ccde0d` on run 22's database wrote Liberty models that carry the block's OCV, one max and one min library per mode and corner, and its check, which now fails wherever a model reads a port better than the flat block, passed; `signoff run signoff/spey_dfe.toml --release` on the same database then gave SIGNOFF PASS (29 groups passing, record among them, in 28 minutes, `runs/release_1.3.rst`). The layout and every sign-off figure are release 1.2's. **Release 1.2** is run 22's database: the `--release` run on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views came from `make views` of `9685997`, and their models read ports up to 0.291 ns better than the flat block. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
+
+**The released database** is run 22's, not a rebuild: run 18's routed database (a clean `make signoff` of `34d7d97`) after `make eco` of `9685997`. A clean `make signoff` of the release commit builds its own database, and clean runs of the same flow have not given the same one: runs 18 and 19 parted at global placement, and runs 18, 19 and 21 met setup by 0.017, 0.054 and 0.121 ns and hold by 0.031, -0.006 and 0.033 ns. A clean rebuild of `84440af` from a fresh clone, run outside these records, gave SIGNOFF PASS with setup +0.021 ns and hold +0.018 ns. A rebuild therefore passes or misses by a few tens of picoseconds and does not reproduce the released figures to the picosecond.
 
 **RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
 
@@ -36,7 +38,7 @@ Figures come from the runs named; their records are in `runs/`. Run 22 is commit
 | power | on the workload | 92.9 mW at 7.14 ns, typical corner | 22 |
 | static IR drop | 3% per rail | VDD 0.14% (1.63 mV), VSS 0.12% (1.48 mV), fed at 774 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) | 22 |
 | electrical | Liberty and SDC limits | pass, every mode and corner | 22 |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check passes at every mode and corner, model minus flat setup slack +0.005 to +0.173 ns and hold -0.094 to +0.257 ns, every LEF pin with its antenna area | 22 |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; the timing models carry the block's OCV and read no port better than the flat block at any mode and corner (model minus flat -0.016 to +0.008 ps, the timer's rounding), every LEF pin with its antenna area | 22, `2ccde0d` |
 | sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 22 |
 | sky130 reference | synthesized at 90 MHz | 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs; setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square) | `make sky130-ref` (RTL `1ca48d8`) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
@@ -81,7 +83,7 @@ make picture        # render the final GDS to a PNG
 make views          # after make signoff: build/views
 ```
 
-`make views` writes, from the final database: the GDS (`spey_dfe.gds`, checked to hold no TopMetal2 shape), the netlist with and without supply pins, SPEF for the slow, typical and fast corners, the SDC of `func` and `shift` as the top reads them, a LEF abstract with each pin's antenna area, and Liberty timing models for `func` at slow, typical and fast and `shift` at slow and fast, each written in an OpenROAD session with only its own corner loaded. `scripts/check_views.py` then checks that the LEF's pins equal the netlist's ports and carry their antenna areas, that the LEF's size equals the die, and that the port slacks of each model under the block's own port budgets match sign-off's within the tolerance in `doc/integration.rst`. The integration notes (`doc/integration.rst`) give the outline, pins, clock insertion delays, straps and feed points, what the top must provide, scan, power and the sky130 reference.
+`make views` writes, from the final database: the GDS (`spey_dfe.gds`, checked to hold no TopMetal2 shape), the netlist with and without supply pins, SPEF for the slow, typical and fast corners, the SDC of `func` and `shift` as the top reads them, a LEF abstract with each pin's antenna area, and Liberty timing models for `func` at slow, typical and fast and `shift` at slow and fast, each written in an OpenROAD session with only its own corner loaded. `write_timing_model` gives the arcs; `flow/views.tcl` then measures each one again with the SDC's derates and port driver and writes a max and a min library, which the top reads with `read_liberty -max` and `-min`. `scripts/check_views.py` then checks that the LEF's pins equal the netlist's ports and carry their antenna areas, that the LEF's size equals the die, and that no model reads any port better than the flat block under the block's own port budgets, and by no more than 0.01 ns worse (`doc/integration.rst`). The integration notes (`doc/integration.rst`) give the outline, pins, clock insertion delays, straps and feed points, what the top must provide, scan, power and the sky130 reference.
 
 ## Closed and open
 
@@ -92,7 +94,7 @@ Closed:
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
 - The ECO reads hold as sign-off does, one corner a session with the SDC sourced on the extracted layout, so that the port budgets count from the same reference register; it found run 19's miss on run 19's database, and `make eco` on that database then passed every timing group (run 20).
-- Hand-off views and the integration notes. The views check passes once each setup arc across the two clocks is written with the capturing clock ideal, as the SDC's `set_max_delay -ignore_clock_latency` times it.
+- Hand-off views and the integration notes. The timing models carry the block's OCV, driver and load as the flat block sees them, and the views check fails wherever a model reads a port better than the flat block; release 1.2's models failed it (`runs/release_1.3.rst`).
 
 Open:
 
