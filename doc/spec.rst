@@ -401,6 +401,61 @@ it leaves 53% by more than 2 points. The core is also wider than one
 delay-line bank, two centroid banks and two 40 um channels (702.83 + 2 x
 416.64 + 2 x 40 = 1616 um).
 
+Cells by unit. ``make area`` counts cells without buffers and ties,
+flip-flops and area by unit from the synthesized netlists
+(``scripts/area_by_unit.py``). On the synthesis of RTL ``1ca48d8`` (runs 17,
+18 and 22) it gives:
+
+==================  ===========  ==========  ==============  ==============
+unit                IHP cells    IHP flops   IHP logic um2   sky130 cells
+==================  ===========  ==========  ==============  ==============
+``dfe_terms``       16,214       689         181,624         11,900
+``volterra``        15,331       630         169,787         8,304
+``ffe``             12,490       489         134,836         6,038
+``dfe_loop``        10,984       1,565       160,310         8,921
+``centroid_store``  9,924        1,840       162,885         9,314
+``lms``             6,651        778         91,879          4,546
+``carrier_port``    3,063        125         33,635          1,823
+other units         6,670        1,230       107,018         6,063
+``spey_dfe``        81,327       7,346       1,041,975       56,909
+==================  ===========  ==========  ==============  ==============
+
+The datapath needs 50 real products per symbol: 20 in the FFE (five adaptive
+complex taps of 12 x 10 bits, the centre tap being a shift), 12 in the Volterra
+section (two 12-bit squares, two 16 x 16 cubes, eight 12 x 16 coefficient
+products), 8 for ``T2`` and ``T3`` and 4 for the tap-one refresh (12 x 16), 4
+in the LMS update and 2 for the phase error. At two cycles a step that is 27
+multipliers, not 25, because ``T2`` and ``T3`` get their centroid only at the
+start of the step that must produce them. The state to hold is the working
+centroids and the tap-one table (1,024 bits each), the taps (192), the FFE
+window (120) and some 180 bits of settings, thresholds and Volterra history.
+Each is held once. Set against that, the RTL builds:
+
+- ``volterra``: 12 product trees where 6 would serve, since every tree works
+  in one cycle of the step and idles in the other, and the squares as general
+  multipliers.
+- ``dfe_terms``: 12 trees, all in cycle A, where 8 would serve (the refresh
+  can use the ``T3`` trees in cycle B), and a second 32:1 select of the
+  centroids for ``T2`` beside the one in ``centroid_store``.
+- ``ffe``: shared over both cycles already, but the sample's five Booth digits
+  split 3 and 2, so one row in three idles in cycle B, and the sum is 26 bits
+  where 25 hold it.
+- ``centroid_store``: the thresholds (3,509 cells) and the write-back selects
+  (1,449) run only in the frame change.
+- ``lms`` and ``carrier_port``: two final adders and tap steps, and two phase
+  products, each used in one cycle.
+- ``dfe_loop``: two slicers and nine ``T1`` candidates, which the loop's
+  timing needs and which stay.
+
+Stand-alone syntheses of unit copies with these changes (estimates, not kept in
+the repository) save about 15,500 cells, which leaves about 65,800. The
+library has no full-adder or majority cell, so a full adder costs about 12
+cells on SG13G2 where sky130hd maps it to one. That is why the arithmetic units
+are 1.5 to 2.1 times their sky130 size and ``centroid_store`` only 7% larger.
+The 27 multipliers alone come to about 28,000 cells here, and we put the floor
+of this function on SG13G2 near 50,000 cells (estimate). About 32,000 would
+take a smaller function, not a leaner build of this one.
+
 Decision loop. The loop is one symbol, two cycles, two register stages, and no
 multicycle exception. Stage A subtracts the registered ``T1`` from ``y - T2 -
 T3`` and starts ``mag`` on the top 10 bits of ``z``. Stage B finishes ``mag``,

@@ -79,8 +79,10 @@ views:
 # SKY130 REFERENCE
 SKY130_WORK = $(FLOW_ROOT)/build/sky130_ref
 SKY130_NETLIST = $(SKY130_WORK)/results/sky130hd/spey_dfe/base/1_2_yosys.v
+SKY130_TIMED_WORK = $(FLOW_ROOT)/build/sky130_ref_timed
+SKY130_TIMED_NETLIST = $(SKY130_TIMED_WORK)/results/sky130hd/spey_dfe/base/1_2_yosys.v
 
-.PHONY: sky130-ref
+.PHONY: sky130-ref sky130-ref-timed
 
 sky130-ref:
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/sky130/config.mk WORK_HOME=$(SKY130_WORK) synth
@@ -88,3 +90,10 @@ sky130-ref:
 	  BUFFERED=$(SKY130_WORK)/spey_dfe_buffered.v FLOW_HOME=$(FLOW_HOME) \
 	  openroad -threads 2 -no_init -exit $(FLOW_DIR)/sky130/report.tcl > $(SKY130_WORK)/timing.txt
 	cat $(SKY130_WORK)/report.txt
+
+sky130-ref-timed:
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/sky130/config_timed.mk WORK_HOME=$(SKY130_TIMED_WORK) synth
+	NETLIST=$(SKY130_TIMED_NETLIST) SDC=$(FLOW_DIR)/sky130/spey_dfe_ref.sdc REPORT=$(SKY130_TIMED_WORK)/report.txt \
+	  BUFFERED=$(SKY130_TIMED_WORK)/spey_dfe_buffered.v FLOW_HOME=$(FLOW_HOME) \
+	  openroad -threads 2 -no_init -exit $(FLOW_DIR)/sky130/report.tcl > $(SKY130_TIMED_WORK)/timing.txt
+	cat $(SKY130_TIMED_WORK)/report.txt

@@ -40,7 +40,7 @@ Figures come from the runs named; their records are in `runs/`. Run 22 is commit
 | electrical | Liberty and SDC limits | pass, every mode and corner | 22 |
 | hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; the timing models carry the block's OCV and read no port better than the flat block at any mode and corner (model minus flat -0.016 to +0.008 ps, the timer's rounding), every LEF pin with its antenna area | 22, `2ccde0d` |
 | sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 22 |
-| sky130 reference | synthesized at 90 MHz | 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs; setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square) | `make sky130-ref` (RTL `1ca48d8`) |
+| sky130 reference | synthesized at 90 MHz | mapped for area: 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs, setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square); with the mapper given the period and the adders left to it: 51,053 cells, 531,002 um2, -1.80 ns (`doc/integration.rst`) | `make sky130-ref`, `make sky130-ref-timed` (RTL `1ca48d8`) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -73,6 +73,8 @@ make eco            # after a change to the ECO: rerun it on the saved routed da
 make signoff        # make final, then the whole signoff run and the own checks
 make checks         # own checks: floorplan, four-state reset, scan shift, TopMetal2, clocks, sky130 against IHP, IR feed points, placed timing
 make sky130-ref     # the sky130hd reference netlist and its timing
+make sky130-ref-timed  # the same with the mapper given the 11.11 ns period
+make area           # cells, flip-flops and area by unit from the synthesized netlists
 make prove-mutants  # proofs of the two surviving control mutants (SymbiYosys)
 make picture        # render the final GDS to a PNG
 ```
