@@ -266,10 +266,10 @@ utl::report "[dict size $crossing] crossing arcs taken from ideal-clock models."
 # write_timing_model also sets the derates aside, so its arcs hold nominal delays and read the ports better than
 # the flat block does. Every arc is therefore measured again on its own paths, with the derates and the SDC's
 # port driver in place: a setup or hold arc as the model defines it (data arrival less capture latency plus the
-# check, the worst over its endpoints), a clock-to-output arc as the port's arrival at each load of its table.
+# check, the worst over its endpoints), a clock-to-output arc as the port's arrival at the SDC's load.
 # The driver's own delay is taken off at the data port and at the clock port, since the top adds its own.
 # The max library takes the late clock-to-output and the min library the early one, as read_liberty -max and
-# -min expect. A crossing arc is measured with its capturing clock ideal, as it was written.
+# -min expect. A crossing arc is measured without the capturing clock's latency, as the SDC bounds it.
 set clock_of_pin [dict create]
 set clock_ports [dict create]
 foreach clock [all_clocks] {

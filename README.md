@@ -100,8 +100,9 @@ Closed:
 
 Open:
 
-- Run 21, the clean `make signoff` of `9685997`: its DRC with the extra decks had not ended at landing (about three hours here), so it is not signed off; every group that had ended (26) and every own check passed.
-- `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure.
+- Run 21, the clean `make signoff` of `9685997`: its DRC with the extra decks had not ended at the last landing (about three hours here), so it is not signed off; every group that had ended (26) and every own check passed. Its sign-off is running again on the kept database.
+- `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure. `make area` puts two thirds of the cells in the product trees (`doc/spec.rst`, Cells by unit), and SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one. Sharing trees over the two cycles of a step, trimming widths and serial frame-change arithmetic are estimated from stand-alone syntheses to save about 15,500 cells; none of these changes is built yet, and the area work for release 2.0 (three attempts, a new outline, sign-off again) is open.
+- Repeatable closure: clean runs of the same flow part at global placement, so a rebuild of a release commit does not give the released database (see the release paragraph above and Known weaknesses).
 
 ## Layout of the repository
 
@@ -127,3 +128,4 @@ Open:
 - Hold at sign-off has 0.031 ns of margin on run 22 (setup 0.114 ns), so a change to the centroid store, the loop or the flow can reopen it.
 - Running three sign-off runs side by side on this 48 GB machine ran it out of memory (run 17); one at a time, or two, fit.
 - The flow's `do-finish` step, used when a run restarts from a saved stage, writes no GDS; `make final` does (run 12).
+- The timing models' clock-to-output tables are measured at the SDC's 15 fF only and follow the nominal table's derated slope at other loads, which the views check does not test; their scalar setup and hold arcs hold for input edges as the SDC's driver gives them (`runs/release_1.3.rst`).
