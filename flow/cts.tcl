@@ -39,7 +39,7 @@ foreach macro [$block getInsts] {
     }
   }
   set arrivals {}
-  foreach register [lsort -unique $registers] {
+  foreach register [unique_insts $registers] {
     set arrival [clock_arrival [$register findITerm CLK]]
     if { $arrival ne "" } {
       lappend arrivals $arrival

@@ -36,7 +36,7 @@ foreach bterm [$block getBTerms] {
   lappend carrier_registers {*}[registers_from [$bterm getNet] $direction 1]
 }
 add_guide carrier_port [list $core_lx [expr {$pin_low - $carrier_depth}] \
-  [expr {$core_lx + $carrier_depth}] [expr {$pin_high + $carrier_depth}]] [lsort -unique $carrier_registers]
+  [expr {$core_lx + $carrier_depth}] [expr {$pin_high + $carrier_depth}]] [unique_insts $carrier_registers]
 
 # SRAM CAPTURE REGISTERS AND PIN CELLS
 # Read data reaches its capture register through at most an enable mux, so two gates deep is searched, and
@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
     set strip [list $x1 [expr {$y1 - $capture_reach}] $x2 [expr {$y1 - $halo}]]
   }
   regexp {u_(dl|ct)_bank[0-9]+} [$inst getName] unit
-  add_guide capture_$unit $strip [lsort -unique $registers]
+  add_guide capture_$unit $strip [unique_insts $registers]
 }
 
 # SCAN CHAINS

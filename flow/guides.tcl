@@ -9,6 +9,16 @@ proc box_um { box } {
     [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
+# Each instance once, in id order. Sorting the handles themselves orders them by memory address, which changes
+# from run to run, and detailed placement follows the order of a guide's members.
+proc unique_insts { insts } {
+  set by_id {}
+  foreach inst $insts {
+    dict set by_id [$inst getId] $inst
+  }
+  return [lmap id [lsort -integer [dict keys $by_id]] { dict get $by_id $id }]
+}
+
 # Registers reached from the net through at most depth gates, forward to loads or back to drivers.
 proc registers_from { net direction depth } {
   set found {}
@@ -38,7 +48,7 @@ proc registers_from { net direction depth } {
     }
     set nets [lsort -unique $next]
   }
-  return [lsort -unique $found]
+  return [unique_insts $found]
 }
 
 # Gates on the paths from the net forward to registers within depth gates. Clock gates are not followed.
@@ -75,7 +85,7 @@ proc gates_to_registers { net depth } {
       lappend found $inst
     }
   }
-  return [lsort -unique $found]
+  return [unique_insts $found]
 }
 
 # Confines the instances to the box, and moves placed ones into it. Other cells may still use the box.
