@@ -238,3 +238,13 @@ own Liberty views.
      - 0 router markers, 0 antenna nets; DRC deck clean
      - 1.416
      - ``20_eco_signoff_hold.rst``
+   * - 23
+     - ``45ca171`` (two clean checkouts, ``make cts``)
+     - clock tree; both databases identical at every stage
+     - -0.299 (after the tree, placement wires)
+     - -8.49
+     - -0.071 (after the tree, placement wires)
+     - \-
+     - not run
+     - \-
+     - ``23_repeatable_placement.rst``

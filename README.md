@@ -102,7 +102,7 @@ Open:
 
 - Run 21, the clean `make signoff` of `9685997`: its DRC with the extra decks had not ended at the last landing (about three hours here), so it is not signed off; every group that had ended (26) and every own check passed. Its sign-off is running again on the kept database.
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure. `make area` puts two thirds of the cells in the product trees (`doc/spec.rst`, Cells by unit), and SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one. Sharing trees over the two cycles of a step, trimming widths and serial frame-change arithmetic are estimated from stand-alone syntheses to save about 15,500 cells; none of these changes is built yet, and the area work for release 2.0 (three attempts, a new outline, sign-off again) is open.
-- Repeatable closure: clean runs of the same flow part at global placement, so a rebuild of a release commit does not give the released database (see the release paragraph above and Known weaknesses).
+- Repeatable closure: the cause of the runs' parting is fixed (`45ca171`, run 23), but no clean run of the fixed flow has reached sign-off, so release 1.3 rests on run 22's database, and a rebuild of its commit does not give that database.
 
 ## Layout of the repository
 
@@ -123,7 +123,7 @@ Open:
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
-- The flow is not bit-reproducible: two clean runs of the same commit part at global placement. Runs 16 to 19 met setup by 0.045, 0.049, 0.017 and 0.054 ns and hold by 0.015, 0.040, 0.031 and -0.006 ns, so a rebuild can land a few tens of picoseconds either side, and run 19 missed hold (`runs/17_clean_pass.rst`, `runs/18_clean_signoff.rst`). With the ECO of `9685997`, which repairs setup under 0.05 ns and reads hold as sign-off does, run 21 met setup by 0.121 ns and hold by 0.033 ns in every sign-off group that had ended by landing (`runs/20_eco_signoff_hold.rst`); one clean run of that commit is not yet a sample of its spread.
+- Clean runs up to `1a25758` are not bit-reproducible: they part at detailed placement, because the hooks ordered guide members by their handles' memory addresses. Runs 16 to 19 met setup by 0.045, 0.049, 0.017 and 0.054 ns and hold by 0.015, 0.040, 0.031 and -0.006 ns, and run 21 setup by 0.121 ns and hold by 0.033 ns, so a rebuild of a release commit lands a few tens of picoseconds either side of the released figures. From `45ca171` the members are in instance-id order, and two clean runs gave identical databases from synthesis through the clock tree (`runs/23_repeatable_placement.rst`); no run of that flow has reached the GDS, and its placement sits at the weaker end (-0.299 ns after the tree, run 18 -0.206 ns).
 - Hold at the scan inputs depends on how late the first flop of a chain is clocked against the register that the port budgets count from. The flow's stages after the tree keep the reference register that was picked on the tree's estimated wires, while sign-off picks it again on the final layout; run 19's ECO read its failing path 0.052 ns better than sign-off for that reason. The ECO now also lists hold misses in sessions that read as sign-off does (`flow/eco_hold.tcl`, `runs/20_eco_signoff_hold.rst`). The stages before the ECO still time the ports against the saved register.
 - Hold at sign-off has 0.031 ns of margin on run 22 (setup 0.114 ns), so a change to the centroid store, the loop or the flow can reopen it.
 - Running three sign-off runs side by side on this 48 GB machine ran it out of memory (run 17); one at a time, or two, fit.
