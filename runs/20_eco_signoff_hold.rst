@@ -191,5 +191,18 @@ gatesim, power, lvs, mutants, rtl, ir). Setup is met by +0.121 ns at slow
 (``u_centroid_store/coarse_q[1]``) and hold by +0.033 ns at fast
 (``u_centroid_store/rd_i[15]`` scan input). DRC with the kit's extra decks
 takes close to three hours here, so it had not ended when these records were
-written; run 21 is not signed off, and its own checks were started beside it
-on the same database.
+first written. Its own checks, started beside it on the same database, all
+passed.
+
+A whole ``signoff run signoff/spey_dfe.toml -j 5`` on run 21's kept database
+(no ``--record``) then ran from 21:46 to 00:38 on 2026-12-26 and 27 and gave::
+
+   PASS  slack        42 of 42 items passed, 539 s
+   PASS  lvs          11 of 11 items passed, 1359 s
+   PASS  drc          3 of 3 items passed, 10108 s
+   figures: ... cell_area_um2=1.4185e+06 wire_length_um=4.4742e+06 power_mw=93.044
+     period_ns=7.14 setup_slack_ns=0.12106 hold_slack_ns=0.03325 ...
+   SIGNOFF PASS spey_dfe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Run 21 is thus one clean ``make signoff`` of ``9685997`` that signs off, with
+the DRC of the kit's extra decks run apart from its flow.

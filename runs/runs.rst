@@ -220,12 +220,12 @@ own Liberty views.
      - ``20_eco_signoff_hold.rst``
    * - 21
      - ``9685997`` (clean checkout, ``make signoff``)
-     - GDS; every sign-off group that ended by landing passed (26); DRC still running
+     - GDS, own checks; sign-off rerun on the kept database: SIGNOFF PASS
      - +0.121 (slow)
      - 0
      - +0.033 (fast)
      - 0
-     - 0 router markers, 0 antenna nets; DRC deck not finished
+     - 0 router markers, 0 antenna nets; DRC deck clean
      - 1.419
      - ``20_eco_signoff_hold.rst``
    * - 22

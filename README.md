@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: signed off; release 1.3.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, reached the GDS, and every sign-off group that had ended by landing passed (26 of them; setup +0.121 ns, hold +0.033 ns), as did its own checks; its DRC with the extra decks was still running, so run 21 is not signed off.
+**Status: signed off; release 1.3.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, passed its own checks, and a whole `signoff run` on its kept database, DRC with the extra decks included, gave SIGNOFF PASS (29 groups; setup +0.121 ns, hold +0.033 ns), so run 21 is signed off too.
 
 **Release 1.3** is release 1.2's layout with new timing models: `make views` of commit `2ccde0d` on run 22's database wrote Liberty models that carry the block's OCV, one max and one min library per mode and corner, and its check, which now fails wherever a model reads a port better than the flat block, passed; `signoff run signoff/spey_dfe.toml --release` on the same database then gave SIGNOFF PASS (29 groups passing, record among them, in 28 minutes, `runs/release_1.3.rst`). The layout and every sign-off figure are release 1.2's. **Release 1.2** is run 22's database: the `--release` run on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views came from `make views` of `9685997`, and their models read ports up to 0.291 ns better than the flat block. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
 
@@ -91,7 +91,7 @@ make views          # after make signoff: build/views
 
 Closed:
 
-- Sign-off: SIGNOFF PASS on run 22, main's ECO on run 18's routed database, with every own check passing and its release run (release 1.2); run 18, one uninterrupted clean `make signoff`, passed too and gave release 1.1, and run 17 release 1.0.
+- Sign-off: SIGNOFF PASS on run 22, main's ECO on run 18's routed database, with every own check passing and its release runs (releases 1.2 and 1.3); run 21, a clean `make signoff` of `9685997`, passed too once its DRC with the extra decks had run on the kept database; run 18, one uninterrupted clean `make signoff`, passed too and gave release 1.1, and run 17 release 1.0.
 - The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13, 17, 18 and 22.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
@@ -100,7 +100,6 @@ Closed:
 
 Open:
 
-- Run 21, the clean `make signoff` of `9685997`: its DRC with the extra decks had not ended at the last landing (about three hours here), so it is not signed off; every group that had ended (26) and every own check passed. Its sign-off is running again on the kept database.
 - `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure. `make area` puts two thirds of the cells in the product trees (`doc/spec.rst`, Cells by unit), and SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one. Sharing trees over the two cycles of a step, trimming widths and serial frame-change arithmetic are estimated from stand-alone syntheses to save about 15,500 cells; none of these changes is built yet, and the area work for release 2.0 (three attempts, a new outline, sign-off again) is open.
 - Repeatable closure: the cause of the runs' parting is fixed (`45ca171`, run 23), but no clean run of the fixed flow has reached sign-off, so release 1.3 rests on run 22's database, and a rebuild of its commit does not give that database.
 
