@@ -7,7 +7,7 @@ FLOORPLAN_ODB = $(FLOW_RESULTS)/2_1_floorplan.odb
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 
 # IHP FLOW
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan outline
 
 synth:
 	$(FLOW_MAKE) synth
@@ -17,6 +17,13 @@ floorplan:
 
 place:
 	$(FLOW_MAKE) place
+
+# OUTLINE
+# Prints the DIE_AREA and CORE_AREA that the scan-inserted netlist asks for; config.mk holds them by hand, since
+# the outline is fixed at RTL freeze.
+outline:
+	FLOORPLAN_ODB=$(FLOORPLAN_ODB) OUTLINE_FILE=$(FLOW_WORK)/outline.txt \
+	  openroad -no_init -exit $(FLOW_ROOT)/scripts/derive_outline.tcl
 
 check-floorplan:
 	FLOW_CONFIG=$(FLOW_DIR)/config.mk FLOORPLAN_ODB=$(FLOORPLAN_ODB) PLACED_ODB=$(PLACED_ODB) \
