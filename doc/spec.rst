@@ -385,40 +385,57 @@ frames at full rate never lose a symbol.
 
 Cells and core. The plan counted about 32,000 cells; the first synthesis
 gave 77,533 without buffers and ties at ``FFE_TAPS = 8``, and no tap count
-reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. The planned
-size is the measured one, 81,964 cells after pipelining (run 04 in runs/).
-The outline was derived once, at RTL freeze, and is fixed since: the SoC top
-reserves it, so it must not move with a netlist change or an ECO. The
-scan-inserted netlist of run 11 held 1,165,654 um2 of standard cells and
-390,487 um2 of macros (two 702.83 x 136.97 um and four 416.64 x 118.78 um),
-1,556,141 um2 in all. At 53% that needs 2.936 mm2, so a core of 2167.20 x
-1353.24 um at 1.6:1, on whole sites (0.48 um) and rows (3.78 um). A 10 um
-margin, rounded up to 10.08 um and 11.34 um, gives a die of 2187.36 x
-1375.92 um (3.010 mm2). The flow's settings hold these figures (``DIE_AREA``
-and ``CORE_AREA``), and the floorplan check measures the starting
-utilization of each run's scan-inserted netlist in that core and fails when
-it leaves 53% by more than 2 points. The core is also wider than one
-delay-line bank, two centroid banks and two 40 um channels (702.83 + 2 x
-416.64 + 2 x 40 = 1616 um).
+reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. Release 1.2
+had 81,327 cells. The shared arithmetic below brings that to 65,260 (run 24),
+which is the planned size from this RTL freeze on.
+
+The outline is derived at RTL freeze and is then fixed, since the SoC top
+reserves it and it must not move with a netlist change or an ECO.
+``make outline`` (``scripts/derive_outline.tcl``) reads the scan-inserted
+netlist and the macros from the floorplan database and puts them at 53% of a
+1.6:1 core on whole sites (0.48 um) and rows (3.78 um). A 10 um margin,
+rounded up to 10.08 um and 11.34 um, gives the die. The flow's settings hold
+the result (``DIE_AREA`` and ``CORE_AREA``), and the floorplan check measures
+the starting utilization of each run's scan-inserted netlist in that core and
+fails when it leaves 53% by more than 2 points.
+
+================================  ======================  ======================
+item                              release 1.2 (run 11)    release 2.0 (run 24)
+================================  ======================  ======================
+standard cells, scan-inserted     1,165,654 um2           978,588 um2
+macros                            390,487 um2             390,487 um2
+core at 53%, 1.6:1                2167.20 x 1353.24 um    2032.80 x 1270.08 um
+die                               2187.36 x 1375.92 um    2052.96 x 1292.76 um
+die area                          3.010 mm2               2.654 mm2
+================================  ======================  ======================
+
+The macros are two 702.83 x 136.97 um delay-line banks and four 416.64 x
+118.78 um centroid banks. The core must be wider than one delay-line bank, two
+centroid banks and two 40 um channels (702.83 + 2 x 416.64 + 2 x 40 = 1616
+um), which both outlines are.
 
 Cells by unit. ``make area`` counts cells without buffers and ties,
 flip-flops and area by unit from the synthesized netlists
-(``scripts/area_by_unit.py``). On the synthesis of RTL ``1ca48d8`` (runs 17,
-18 and 22) it gives:
+(``scripts/area_by_unit.py``). Release 1.2 is the synthesis of RTL
+``1ca48d8`` (runs 17, 18 and 22), and the present RTL is that of run 24.
 
-==================  ===========  ==========  ==============  ==============
-unit                IHP cells    IHP flops   IHP logic um2   sky130 cells
-==================  ===========  ==========  ==============  ==============
-``dfe_terms``       16,214       689         181,624         11,900
-``volterra``        15,331       630         169,787         8,304
-``ffe``             12,490       489         134,836         6,038
-``dfe_loop``        10,984       1,565       160,310         8,921
-``centroid_store``  9,924        1,840       162,885         9,314
-``lms``             6,651        778         91,879          4,546
-``carrier_port``    3,063        125         33,635          1,823
-other units         6,670        1,230       107,018         6,063
-``spey_dfe``        81,327       7,346       1,041,975       56,909
-==================  ===========  ==========  ==============  ==============
+==================  ==========  ==========  ==========  ==========  ===========  ===========
+unit                cells 1.2   cells now   flops 1.2   flops now   um2 1.2      um2 now
+==================  ==========  ==========  ==========  ==========  ===========  ===========
+``dfe_terms``       16,214      11,249      689         425         181,624      123,050
+``volterra``        15,331      10,188      630         617         169,787      120,806
+``ffe``             12,490      10,084      489         362         134,836      105,580
+``dfe_loop``        10,984      11,121      1,565       1,565       160,310      160,615
+``centroid_store``  9,924       7,973       1,840       1,714       162,885      138,330
+``lms``             6,651       5,782       778         679         91,879       80,457
+``carrier_port``    3,063       2,208       125         196         33,635       28,366
+other units         6,670       6,655       1,230       1,230       107,018      106,977
+``spey_dfe``        81,327      65,260      7,346       6,788       1,041,975    864,182
+==================  ==========  ==========  ==========  ==========  ===========  ===========
+
+The area columns are logic area without buffers and ties. ``dfe_loop`` and the
+other units were not changed, and their counts move by up to 137 cells with
+the mapper's choices around them.
 
 The datapath needs 50 real products per symbol: 20 in the FFE (five adaptive
 complex taps of 12 x 10 bits, the centre tap being a shift), 12 in the Volterra
@@ -429,32 +446,83 @@ multipliers, not 25, because ``T2`` and ``T3`` get their centroid only at the
 start of the step that must produce them. The state to hold is the working
 centroids and the tap-one table (1,024 bits each), the taps (192), the FFE
 window (120) and some 180 bits of settings, thresholds and Volterra history.
-Each is held once. Set against that, the RTL builds:
+Each is held once. Release 1.2 built more than that:
 
-- ``volterra``: 12 product trees where 6 would serve, since every tree works
-  in one cycle of the step and idles in the other, and the squares as general
+- ``volterra``: 12 product trees where 6 would serve, since every tree worked
+  in one cycle of the step and idled in the other, and the squares as general
   multipliers.
-- ``dfe_terms``: 12 trees, all in cycle A, where 8 would serve (the refresh
-  can use the ``T3`` trees in cycle B), and a second 32:1 select of the
-  centroids for ``T2`` beside the one in ``centroid_store``.
-- ``ffe``: shared over both cycles already, but the sample's five Booth digits
-  split 3 and 2, so one row in three idles in cycle B, and the sum is 26 bits
-  where 25 hold it.
-- ``centroid_store``: the thresholds (3,509 cells) and the write-back selects
-  (1,449) run only in the frame change.
+- ``dfe_terms``: 12 trees, all in cycle A, where 8 would serve.
+- ``ffe``: the sample's five Booth digits split 3 and 2 over the cycles, so
+  one row in three idled in cycle B, and the sum was 26 bits where 25 hold it.
+- ``centroid_store``: two squarers and constant products for the thresholds
+  (3,509 cells), which run only in the frame change.
 - ``lms`` and ``carrier_port``: two final adders and tap steps, and two phase
   products, each used in one cycle.
-- ``dfe_loop``: two slicers and nine ``T1`` candidates, which the loop's
-  timing needs and which stay.
 
-Stand-alone syntheses of unit copies with these changes (estimates, not kept in
-the repository) save about 15,500 cells, which leaves about 65,800. The
-library has no full-adder or majority cell, so a full adder costs about 12
+Product schedule. Every unit keeps the lags of the versions table, and every
+product tree that can serve both cycles of a step now does. The table gives
+what each tree forms in each cycle. A step is cycle A followed by cycle B, and
+"next A" is cycle A of the following step.
+
+==================  =====================  ==============================  ==============================
+unit                trees                  cycle A                         cycle B
+==================  =====================  ==============================  ==============================
+``ffe``             two of 42 rows, one    taps' Booth digits 0 to 2       digits 3 to 5 at weight 64,
+                    per part               times the ten samples, with     with the cycle A result added
+                                           the centre tap and rounding
+``volterra``        one folded squarer     ``|rsh(x, 4)|2`` for ``m``      addition of ``m``
+                    pair of 14 rows
+``volterra``        two cube trees         ``x m``, both parts             addition
+``volterra``        one coefficient tree   Q part of ``v0 u + v1 u(n-1)``  I part of the next symbol's
+                    of four terms          for the symbol whose I part     sum, and the addition and
+                                           took cycle B, and the I part's  saturation of the Q part
+                                           addition
+``dfe_terms``       four ``T2`` products   ``b2 c[d(n-2)]``                rounding and saturation
+``dfe_terms``       two two-term trees     ``b3 c[d(n-3)]`` from ``cu``    refresh ``b1 c[d(n)]`` from
+                                                                           ``cu``, rounded and written to
+                                                                           ``P`` in next A
+``lms``             one two-term tree,     real part of ``e conj(r)``,     imaginary part, real part
+                    one final addition     imaginary part added and        added
+                    and tap step           real part stepped
+``carrier_port``    one tree of one        ``-zi aq`` with the rows of     ``zq ai``, and the addition,
+                    product and two        ``zq ai`` as addends            rounding and saturation of
+                    addend rows                                            the previous symbol
+``centroid_store``  one folded 10-bit      I part of entry ``p``, then     Q part, in the frame change
+                    squarer                ``S1 G(12)`` by six shift and
+                                           add steps
+==================  =====================  ==============================  ==============================
+
+In the frame change the ``T3`` trees take ``b1`` times each entry read from
+``rd`` in both cycles, two cycles an entry, so the full refresh still takes 64
+cycles. The thresholds are ready at the same cycle as before, 20 cycles ahead
+of the first decision that reads them. The changes need the same inputs at the
+same edges, with two exceptions: ``dfe_terms`` relies on ``cu`` and ``b1``
+being written only at the end of cycle B, and the ``ffe`` and ``lms`` on the
+taps being written only there. The unit miters drive that timing, and the bench
+and gate-level simulation check the whole.
+
+What stays above the need:
+
+- ``dfe_loop`` keeps two slicers and nine ``T1`` candidates, which the loop's
+  timing needs (about 3,000 cells, estimate).
+- ``volterra`` keeps two cube trees, each used in cycle A only (about 1,100
+  cells could go, estimate, at the price of a 32-bit addition and the clamp in
+  one cycle).
+- ``dfe_terms`` keeps its own 32:1 select of the centroids for ``T2``. The
+  select in ``centroid_store`` reads the same entry in cycle A, but the path
+  from ``point`` through that select and across to the ``T2`` trees measured
+  3.61 ns without wires in a stand-alone netlist, against 3.52 ns for the
+  select in place.
+- ``centroid_store`` writes back through four row selects (1,449 cells). One
+  word per cycle would cut them but stretch the frame change by 24 cycles and
+  the delay-line margin from 68 to about 44 words.
+
+The library has no full-adder or majority cell, so a full adder costs about 12
 cells on SG13G2 where sky130hd maps it to one. That is why the arithmetic units
-are 1.5 to 2.1 times their sky130 size and ``centroid_store`` only 7% larger.
-The 27 multipliers alone come to about 28,000 cells here, and we put the floor
-of this function on SG13G2 near 50,000 cells (estimate). About 32,000 would
-take a smaller function, not a leaner build of this one.
+are 1.5 to 2.1 times their sky130 size. The 27 multipliers alone come to about
+28,000 cells here, and we put the floor of this function on SG13G2 near 50,000
+cells (estimate). About 32,000 would take a smaller function, not a leaner
+build of this one.
 
 Decision loop. The loop is one symbol, two cycles, two register stages, and no
 multicycle exception. Stage A subtracts the registered ``T1`` from ``y - T2 -
