@@ -43,6 +43,54 @@ module volterra
 
   // MAGNITUDE
   // m = |rsh(x, 4)|2 >> 8, tree in cycle A and addition in cycle B of the step after x.
+  // Each part is squared on its one's-complement magnitude m with sign s, as
+  // (m + s)^2 = m^2 + s (2m + 1). Every column keeps its bits in its lowest rows, so each
+  // adder of the first level takes three bits where a column has them.
+  localparam int SQUARE_ROWS = 14;
+  localparam int SQUARE_LEVELS = 6;
+
+  function automatic logic [SQUARE_ROWS-1:0][23:0] square_rows(input logic [1:0][11:0] parts);
+    logic [SQUARE_ROWS-1:0][23:0] rows;
+    int          height [24];
+    logic [10:0] m;
+    logic        s;
+    rows = '0;
+    for (int c = 0; c < 24; c++) begin
+      height[c] = 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      s = parts[p][11];
+      m = parts[p][10:0] ^ {11{s}};
+      for (int j = 0; j < 11; j++) begin
+        rows[height[2*j]][2*j] = m[j];
+        height[2*j]++;
+        for (int k = j + 1; k < 11; k++) begin
+          rows[height[j + k + 1]][j + k + 1] = m[j] & m[k];
+          height[j + k + 1]++;
+        end
+        rows[height[j + 1]][j + 1] = s & m[j];
+        height[j + 1]++;
+      end
+      rows[height[0]][0] = s;
+      height[0]++;
+    end
+    return rows;
+  endfunction
+
+  function automatic logic [1:0][23:0] add_rows(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  function automatic int rows_after(input int rows, input int level);
+    int left;
+    left = rows;
+    for (int l = 0; l < level; l++) begin
+      left = (left / 3) * 2 + left % 3;
+    end
+    return left;
+  endfunction
+
+  logic [SQUARE_LEVELS:0][SQUARE_ROWS-1:0][23:0] square_tree;
   logic [23:0] square_sum;
   logic [23:0] square_carry;
   logic [23:0] square_sum_q;
@@ -50,21 +98,20 @@ module volterra
   logic [23:0] square;
   logic [15:0] mag;
 
-  carry_save_macc #(
-    .TERMS   (2),
-    .A_WIDTH (12),
-    .B_WIDTH (12),
-    .WIDTH   (24)
-  ) u_square (
-    .multiplicand   ({x_i[15:4], x_q[15:4]}),
-    .multiplier     ({x_i[15:4], x_q[15:4]}),
-    .multiplier_low ('0),
-    .digits         ('0),
-    .negate         ('0),
-    .addend         ('0),
-    .sum            (square_sum),
-    .carry          (square_carry)
-  );
+  always_comb begin
+    square_tree = '0;
+    square_tree[0] = square_rows({x_i[15:4], x_q[15:4]});
+    for (int level = 0; level < SQUARE_LEVELS; level++) begin
+      for (int g = 0; g < rows_after(SQUARE_ROWS, level) / 3; g++) begin
+        square_tree[level + 1][2*g +: 2] = add_rows(square_tree[level][3*g], square_tree[level][3*g + 1], square_tree[level][3*g + 2]);
+      end
+      for (int r = 0; r < rows_after(SQUARE_ROWS, level) % 3; r++) begin
+        square_tree[level + 1][(rows_after(SQUARE_ROWS, level) / 3) * 2 + r] = square_tree[level][(rows_after(SQUARE_ROWS, level) / 3) * 3 + r];
+      end
+    end
+    square_sum = square_tree[SQUARE_LEVELS][0];
+    square_carry = square_tree[SQUARE_LEVELS][1];
+  end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
