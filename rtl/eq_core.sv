@@ -201,6 +201,9 @@ module eq_core #(
   volterra u_volterra (
     .clk       (clk),
     .rst_an    (rst_an),
+    .scan_en   (scan_en),
+    .adv_a     (adv_a),
+    .adv_b     (adv_b),
     .gclk_step (gclk_step),
     .x_i       (x_i),
     .x_q       (x_q),

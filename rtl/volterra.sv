@@ -4,6 +4,9 @@ module volterra
 (
   input  logic        clk,
   input  logic        rst_an,
+  input  logic        scan_en,
+  input  logic        adv_a,
+  input  logic        adv_b,
   input  logic        gclk_step,
 
   input  logic [15:0] x_i,             // x(n) in the step after the filter sum
@@ -18,8 +21,9 @@ module volterra
   output logic [15:0] y_q
 );
 
-  // Symbol n spends four steps here: the magnitude, the cube, u(n) with the Volterra tree,
-  // and the final addition with the saturation, so y(n) holds through the step of T2 and T3.
+  // Symbol n spends four steps here: the magnitude, the cube, u(n) with the I part of the
+  // Volterra tree, and the Q part with the final additions and saturations, so y(n) holds
+  // through the step of T2 and T3.
 
   // FILTER OUTPUT DELAY
   logic [15:0] x1_i;
@@ -208,36 +212,72 @@ module volterra
     end
   end
 
-  logic [15:0] u_i;
-  logic [15:0] u_q;
-  logic [15:0] uh_i;
-  logic [15:0] uh_q;
+  // VOLTERRA SUM
+  // x 2^11 + v0 u(n) + v1 u(n-1) + 1024, then y = sat(sum >> 11, 16), both parts on one tree.
+  // The I part takes the tree in cycle B of the u step and its addition in cycle A of the
+  // next step. The Q part takes the tree in that cycle A, and its addition and saturation in
+  // cycle B, so both parts of y(n) are registered at the same edge.
+  logic cycle_b;
+  logic load_clk;
+  logic digit_clk;
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      u_i <= '0;
-      u_q <= '0;
+      cycle_b <= 1'b0;
     end else begin
-      u_i <= saturate16(40'($signed(scaled_i)));
-      u_q <= saturate16(40'($signed(scaled_q)));
+      cycle_b <= adv_a;
     end
   end
 
-  // u(n-1) is zero for the first symbol of a frame because the step before it held no symbol.
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (adv_a || adv_b),
+    .test_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  clock_gate u_digit_gate (
+    .clk     (clk),
+    .en      (adv_a),
+    .test_en (scan_en),
+    .gclk    (digit_clk)
+  );
+
+  // The multiplicands load u(n) and u(n-1) at the end of cycle A and swap their parts at the
+  // end of cycle B, which holds them for the Q part through any stall before the next cycle A.
+  // u(n-1) is taken from the swapped u(n) of the step before. It is zero for the first symbol
+  // of a frame because the step before held no symbol.
+  logic [3:0][15:0] operand;           // multiplicands of v0_i, v0_q, v1_i and v1_q
+  logic [15:0]      addend_x;
+  logic             have_previous;     // u(n-1) belongs to a symbol
+
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      uh_i <= '0;
-      uh_q <= '0;
+      have_previous <= 1'b0;
     end else begin
-      uh_i <= have_u ? u_i : 16'd0;
-      uh_q <= have_u ? u_q : 16'd0;
+      have_previous <= have_u;
     end
   end
 
-  // VOLTERRA SUM
-  // x 2^11 + v0 u(n) + v1 u(n-1) + 1024 in cycle B, then y = sat(sum >> 11, 16).
+  always_ff @(posedge load_clk or negedge rst_an) begin
+    if (!rst_an) begin
+      operand <= '0;
+      addend_x <= '0;
+    end else if (cycle_b) begin
+      operand <= {operand[2], operand[3], operand[0], operand[1]};
+      addend_x <= x2_q;
+    end else begin
+      operand[3] <= saturate16(40'($signed(scaled_i)));
+      operand[2] <= saturate16(40'($signed(scaled_q)));
+      operand[1] <= have_previous ? operand[2] : 16'd0;
+      operand[0] <= have_previous ? operand[3] : 16'd0;
+      addend_x <= x2_i;
+    end
+  end
+
   // The coefficients change only in the frame change, so their Booth digits are registered
-  // and the trees start from flops.
+  // and the tree starts from flops. They load in cycle A only, so the Q part sees the same
+  // coefficients as the I part.
   logic [3:0][5:0][2:0] coef_digits;
 
   function automatic logic [5:0][2:0] encode(input logic [11:0] value);
@@ -250,7 +290,7 @@ module volterra
     return result;
   endfunction
 
-  always_ff @(posedge clk or negedge rst_an) begin
+  always_ff @(posedge digit_clk or negedge rst_an) begin
     if (!rst_an) begin
       coef_digits <= '0;
     end else begin
@@ -258,19 +298,17 @@ module volterra
     end
   end
 
-  logic [29:0] volt_sum_i;
-  logic [29:0] volt_sum_q;
-  logic [29:0] volt_carry_i;
-  logic [29:0] volt_carry_q;
+  logic [29:0] volt_sum;
+  logic [29:0] volt_carry;
   logic [29:0] volt_sum_i_q;
-  logic [29:0] volt_sum_q_q;
   logic [29:0] volt_carry_i_q;
+  logic [29:0] volt_sum_q_q;
   logic [29:0] volt_carry_q_q;
   logic [29:0] total_i;
   logic [29:0] total_q;
   logic [18:0] shifted_i;
-  logic [18:0] shifted_q;
 
+  // I part v0_i u_i - v0_q u_q + v1_i uh_i - v1_q uh_q, Q part the same terms swapped and added
   carry_save_macc #(
     .TERMS   (4),
     .A_WIDTH (16),
@@ -279,47 +317,34 @@ module volterra
     .WIDTH   (30),
     .OFFSET  (1024),
     .ENCODED (1'b1)
-  ) u_volt_i (
-    .multiplicand   ({u_i, u_q, uh_i, uh_q}),
+  ) u_volt (
+    .multiplicand   (operand),
     .multiplier     ('0),
     .multiplier_low ('0),
     .digits         (coef_digits),
-    .negate         (4'b0101),
-    .addend         ({30'd0, 30'($signed({x2_i, 11'd0}))}),
-    .sum            (volt_sum_i),
-    .carry          (volt_carry_i)
-  );
-
-  carry_save_macc #(
-    .TERMS   (4),
-    .A_WIDTH (16),
-    .B_WIDTH (12),
-    .ADDENDS (1),
-    .WIDTH   (30),
-    .OFFSET  (1024),
-    .ENCODED (1'b1)
-  ) u_volt_q (
-    .multiplicand   ({u_q, u_i, uh_q, uh_i}),
-    .multiplier     ('0),
-    .multiplier_low ('0),
-    .digits         (coef_digits),
-    .negate         (4'b0000),
-    .addend         ({30'd0, 30'($signed({x2_q, 11'd0}))}),
-    .sum            (volt_sum_q),
-    .carry          (volt_carry_q)
+    .negate         ({1'b0, cycle_b, 1'b0, cycle_b}),
+    .addend         ({30'd0, 30'($signed({addend_x, 11'd0}))}),
+    .sum            (volt_sum),
+    .carry          (volt_carry)
   );
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       volt_sum_i_q <= '0;
-      volt_sum_q_q <= '0;
       volt_carry_i_q <= '0;
+    end else begin
+      volt_sum_i_q <= volt_sum;
+      volt_carry_i_q <= volt_carry;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      volt_sum_q_q <= '0;
       volt_carry_q_q <= '0;
     end else begin
-      volt_sum_i_q <= volt_sum_i;
-      volt_sum_q_q <= volt_sum_q;
-      volt_carry_i_q <= volt_carry_i;
-      volt_carry_q_q <= volt_carry_q;
+      volt_sum_q_q <= volt_sum;
+      volt_carry_q_q <= volt_carry;
     end
   end
 
@@ -330,10 +355,8 @@ module volterra
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       shifted_i <= '0;
-      shifted_q <= '0;
     end else begin
       shifted_i <= total_i[29:11];
-      shifted_q <= total_q[29:11];
     end
   end
 
@@ -343,7 +366,7 @@ module volterra
       y_q <= '0;
     end else begin
       y_i <= saturate16(40'($signed(shifted_i)));
-      y_q <= saturate16(40'($signed(shifted_q)));
+      y_q <= saturate16(40'($signed(total_q[29:11])));
     end
   end
 

@@ -24,6 +24,6 @@ check-squares:
 	  cp rtl/volterra.sv $(SQUARE_DIR)/volterra.sv; \
 	fi
 	verilator --binary -j 3 -O3 -Wno-fatal -Wno-lint -Wno-style --top-module square_check \
-	  --Mdir $(SQUARE_DIR)/obj rtl/spey_dfe_pkg.sv rtl/carry_save_macc.sv $(SQUARE_DIR)/volterra.sv \
+	  --Mdir $(SQUARE_DIR)/obj rtl/spey_dfe_pkg.sv rtl/carry_save_macc.sv tests/formal/clock_gate.sv $(SQUARE_DIR)/volterra.sv \
 	  tests/formal/square_check.sv > $(SQUARE_DIR)/build.log
 	$(SQUARE_DIR)/obj/Vsquare_check

@@ -14,6 +14,9 @@ module square_check;
   volterra dut (
     .clk       (clk),
     .rst_an    (rst_an),
+    .scan_en   (1'b0),
+    .adv_a     (1'b0),
+    .adv_b     (1'b0),
     .gclk_step (clk),
     .x_i       (x_i),
     .x_q       (x_q),
