@@ -105,9 +105,7 @@ module dfe_terms
     return total[27:11];
   endfunction
 
-  function automatic logic [16:0] reduce_term(input logic [15:0] y, input logic [3:0][28:0] rows);
-    logic [17:0] rounded;
-    rounded = round_tap_product(merge_pairs(rows));
+  function automatic logic [16:0] reduce_term(input logic [15:0] y, input logic [17:0] rounded, input logic [3:0][28:0] rows);
     if (!rounded[17] && rounded[16:15] != 2'b00) begin
       return 17'($signed(y)) - 17'sd32767;
     end else if (rounded[17] && rounded[16:15] != 2'b11) begin
@@ -116,14 +114,26 @@ module dfe_terms
     return subtract_term(y, rows);
   endfunction
 
-  // TAP THREE
-  // b3 c[d(n-3)] takes cycles A and B. The four products are left apart in carry-save
-  // form in the first.
+  // TAP THREE AND TAP-ONE REFRESH
+  // The trees form b3 c[d(n-3)] in cycle A and the refresh b1 c[d(n)] in cycle B, both
+  // from cu, and b1 c[full_point] from rd in every cycle of the frame change. The four
+  // products are left apart in carry-save form.
+  logic [15:0]           far_cen_i;
+  logic [15:0]           far_cen_q;
+  logic [11:0]           far_tap_i;
+  logic [11:0]           far_tap_q;
   logic [3:0][28:0]      far_sum;
   logic [3:0][28:0]      far_carry;
   logic [3:0][1:0][28:0] far_rows;
+  logic [17:0]           far_round_i;
+  logic [17:0]           far_round_q;
 
-  // b3i ci, b3q cq, b3i cq and b3q ci, the second one negated
+  assign far_cen_i = full_mode ? rd_i : cu_i;
+  assign far_cen_q = full_mode ? rd_q : cu_q;
+  assign far_tap_i = adv_b || full_mode ? b1_i : b3_i;
+  assign far_tap_q = adv_b || full_mode ? b1_q : b3_q;
+
+  // bi ci, bq cq, bi cq and bq ci, the second one negated
   for (genvar t = 0; t < 4; t++) begin : g_far
     carry_save_macc #(
       .TERMS   (1),
@@ -132,8 +142,8 @@ module dfe_terms
       .WIDTH   (29),
       .OFFSET  (t % 2 == 0 ? 1024 : 0)
     ) u_product (
-      .multiplicand   (t == 0 || t == 3 ? cu_i : cu_q),
-      .multiplier     (t == 0 || t == 2 ? b3_i : b3_q),
+      .multiplicand   (t == 0 || t == 3 ? far_cen_i : far_cen_q),
+      .multiplier     (t == 0 || t == 2 ? far_tap_i : far_tap_q),
       .multiplier_low ('0),
       .digits         ('0),
       .negate         (t == 1),
@@ -152,6 +162,10 @@ module dfe_terms
       end
     end
   end
+
+  // The rounding serves T3 in cycle B and the table write in the cycle after.
+  assign far_round_i = round_tap_product(merge_pairs({far_rows[1], far_rows[0]}));
+  assign far_round_q = round_tap_product(merge_pairs({far_rows[3], far_rows[2]}));
 
   // TAP TWO
   // c[d(n-2)] is picked from the working entries in cycle A, before the update of n-2
@@ -246,85 +260,29 @@ module dfe_terms
     end else begin
       t2_i <= have_d2 ? saturate_term(round_tap_product(near_i_q)) : 16'd0;
       t2_q <= have_d2 ? saturate_term(round_tap_product(near_q_q)) : 16'd0;
-      yt_i <= have_d3 ? reduce_term(y_i, {far_rows[1], far_rows[0]}) : 17'($signed(y_i));
-      yt_q <= have_d3 ? reduce_term(y_q, {far_rows[3], far_rows[2]}) : 17'($signed(y_q));
+      yt_i <= have_d3 ? reduce_term(y_i, far_round_i, {far_rows[1], far_rows[0]}) : 17'($signed(y_i));
+      yt_q <= have_d3 ? reduce_term(y_q, far_round_q, {far_rows[3], far_rows[2]}) : 17'($signed(y_q));
       point_late <= point;
     end
   end
 
-  // TAP-ONE REFRESH
-  // b1 c[d(n)] in the step of n+2, or b1 c[full_point] in the frame change, over two cycles.
-  logic [15:0]      ref_cen_i;
-  logic [15:0]      ref_cen_q;
-  logic [28:0]      ref_sum_i;
-  logic [28:0]      ref_carry_i;
-  logic [28:0]      ref_sum_q;
-  logic [28:0]      ref_carry_q;
-  logic [1:0][28:0] ref_i_q;
-  logic [1:0][28:0] ref_q_q;
-
-  assign ref_cen_i = full_mode ? rd_i : cu_i;
-  assign ref_cen_q = full_mode ? rd_q : cu_q;
-
-  carry_save_macc #(
-    .TERMS   (2),
-    .A_WIDTH (16),
-    .B_WIDTH (12),
-    .WIDTH   (29),
-    .OFFSET  (1024)
-  ) u_ref_real (
-    .multiplicand   ({ref_cen_q, ref_cen_i}),
-    .multiplier     ({b1_q, b1_i}),
-    .multiplier_low ('0),
-    .digits         ('0),
-    .negate         (2'b10),
-    .addend         ('0),
-    .sum            (ref_sum_i),
-    .carry          (ref_carry_i)
-  );
-
-  carry_save_macc #(
-    .TERMS   (2),
-    .A_WIDTH (16),
-    .B_WIDTH (12),
-    .WIDTH   (29),
-    .OFFSET  (1024)
-  ) u_ref_imag (
-    .multiplicand   ({ref_cen_i, ref_cen_q}),
-    .multiplier     ({b1_q, b1_i}),
-    .multiplier_low ('0),
-    .digits         ('0),
-    .negate         (2'b00),
-    .addend         ('0),
-    .sum            (ref_sum_q),
-    .carry          (ref_carry_q)
-  );
-
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      ref_i_q <= '0;
-      ref_q_q <= '0;
-    end else begin
-      ref_i_q <= {ref_carry_i, ref_sum_i};
-      ref_q_q <= {ref_carry_q, ref_sum_q};
-    end
-  end
-
-  // The write is registered and lands one cycle after the refresh stage. The table is read
-  // only in cycle B, and a step lasts two cycles at least, so the entry is read in the same
-  // step as it would be when written at the end of the refresh stage.
+  // TAP-ONE TABLE WRITE
+  // The rows of the refresh are registered at the end of cycle B, and the entry is rounded
+  // and written to the table at the end of the next cycle. The table is read only in cycle
+  // B, and a step lasts two cycles at least, so the entry is read in the same step as it
+  // would be when written at the end of the refresh stage. In the frame change rd holds each
+  // entry for two cycles, and the rows of the second are written in the cycle after.
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       pw_en <= 1'b0;
       pw_point <= '0;
-      pw_i <= '0;
-      pw_q <= '0;
     end else begin
       pw_en <= full_mode ? full_write : adv_b && refresh;
       pw_point <= full_mode ? full_point_write : point_late;
-      pw_i <= saturate_term(round_tap_product(ref_i_q));
-      pw_q <= saturate_term(round_tap_product(ref_q_q));
     end
   end
+
+  assign pw_i = saturate_term(far_round_i);
+  assign pw_q = saturate_term(far_round_q);
 
 endmodule
