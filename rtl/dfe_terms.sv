@@ -63,6 +63,15 @@ module dfe_terms
     return half ^ {generate_bits[27:0], carry_in};
   endfunction
 
+  // Booth digits of a 12-bit tap.
+  function automatic logic [5:0][2:0] tap_digits(input logic [11:0] tap);
+    logic [12:0] bits;
+    bits = {tap, 1'b0};
+    for (int j = 0; j < 6; j++) begin
+      tap_digits[j] = booth_digit(bits[2*j +: 3]);
+    end
+  endfunction
+
   // Rounded tap product from its carry-save form, which already holds the rounding offset.
   function automatic logic [17:0] round_tap_product(input logic [1:0][28:0] value);
     logic [28:0] total;
@@ -82,90 +91,98 @@ module dfe_terms
     return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
-  // Two carry-save pairs down to one.
-  function automatic logic [1:0][28:0] merge_pairs(input logic [3:0][28:0] rows);
-    logic [1:0][28:0] level;
-    level = add_rows(rows[0], rows[1], rows[2]);
-    return add_rows(level[0], level[1], rows[3]);
-  endfunction
-
-  // y - floor(v / 2048) from v in four carry-save rows, as (2048 y + 2051 - v) >> 11 with
-  // -v = ~r0 + ~r1 + ~r2 + ~r3 + 4. The saturated cases are picked apart.
-  function automatic logic [16:0] subtract_term(input logic [15:0] y, input logic [3:0][28:0] rows);
+  // y - floor(v / 2048) from v in two carry-save rows, as (2048 y + 2047 - v) >> 11 with
+  // -v = ~r0 + ~r1 + 2. The saturated cases are picked apart.
+  function automatic logic [16:0] reduce_term(input logic [15:0] y, input logic [17:0] rounded, input logic [1:0][28:0] rows);
     logic [28:0]      first;
-    logic [1:0][28:0] level_one;
-    logic [1:0][28:0] level_two;
-    logic [1:0][28:0] level_three;
+    logic [1:0][28:0] level;
     logic [28:0]      total;
-    first = 29'($signed({y, 11'd0})) + 29'd2051;
-    level_one = add_rows(first, ~rows[0], ~rows[1]);
-    level_two = add_rows(~rows[2], ~rows[3], level_one[0]);
-    level_three = add_rows(level_two[0], level_two[1], level_one[1]);
-    total = add_prefix(level_three[0], level_three[1], 1'b0);
-    return total[27:11];
-  endfunction
-
-  function automatic logic [16:0] reduce_term(input logic [15:0] y, input logic [17:0] rounded, input logic [3:0][28:0] rows);
     if (!rounded[17] && rounded[16:15] != 2'b00) begin
       return 17'($signed(y)) - 17'sd32767;
     end else if (rounded[17] && rounded[16:15] != 2'b11) begin
       return 17'($signed(y)) + 17'sd32768;
     end
-    return subtract_term(y, rows);
+    first = 29'($signed({y, 11'd0})) + 29'd2049;
+    level = add_rows(first, ~rows[0], ~rows[1]);
+    total = add_prefix(level[0], level[1], 1'b0);
+    return total[27:11];
   endfunction
 
   // TAP THREE AND TAP-ONE REFRESH
   // The trees form b3 c[d(n-3)] in cycle A and the refresh b1 c[d(n)] in cycle B, both
-  // from cu, and b1 c[full_point] from rd in every cycle of the frame change. The four
-  // products are left apart in carry-save form.
-  logic [15:0]           far_cen_i;
-  logic [15:0]           far_cen_q;
-  logic [11:0]           far_tap_i;
-  logic [11:0]           far_tap_q;
-  logic [3:0][28:0]      far_sum;
-  logic [3:0][28:0]      far_carry;
-  logic [3:0][1:0][28:0] far_rows;
-  logic [17:0]           far_round_i;
-  logic [17:0]           far_round_q;
+  // from cu, and b1 c[full_point] from rd in every cycle of the frame change. Each part
+  // is left in carry-save form.
+  logic [15:0]      far_cen_i;
+  logic [15:0]      far_cen_q;
+  logic [5:0][2:0]  far_digits_i;
+  logic [5:0][2:0]  far_digits_q;
+  logic [28:0]      far_sum_i;
+  logic [28:0]      far_carry_i;
+  logic [28:0]      far_sum_q;
+  logic [28:0]      far_carry_q;
+  logic [1:0][28:0] far_i_q;
+  logic [1:0][28:0] far_q_q;
+  logic [17:0]      far_round_i;
+  logic [17:0]      far_round_q;
 
   assign far_cen_i = full_mode ? rd_i : cu_i;
   assign far_cen_q = full_mode ? rd_q : cu_q;
-  assign far_tap_i = adv_b || full_mode ? b1_i : b3_i;
-  assign far_tap_q = adv_b || full_mode ? b1_q : b3_q;
+  // The taps are recoded ahead of their select, which keeps the recoding off the path from
+  // adv_b through the two-term trees.
+  assign far_digits_i = adv_b || full_mode ? tap_digits(b1_i) : tap_digits(b3_i);
+  assign far_digits_q = adv_b || full_mode ? tap_digits(b1_q) : tap_digits(b3_q);
 
-  // bi ci, bq cq, bi cq and bq ci, the second one negated
-  for (genvar t = 0; t < 4; t++) begin : g_far
-    carry_save_macc #(
-      .TERMS   (1),
-      .A_WIDTH (16),
-      .B_WIDTH (12),
-      .WIDTH   (29),
-      .OFFSET  (t % 2 == 0 ? 1024 : 0)
-    ) u_product (
-      .multiplicand   (t == 0 || t == 3 ? far_cen_i : far_cen_q),
-      .multiplier     (t == 0 || t == 2 ? far_tap_i : far_tap_q),
-      .multiplier_low ('0),
-      .digits         ('0),
-      .negate         (t == 1),
-      .addend         ('0),
-      .sum            (far_sum[t]),
-      .carry          (far_carry[t])
-    );
-  end
+  // bi ci - bq cq
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .WIDTH   (29),
+    .OFFSET  (1024),
+    .ENCODED (1'b1)
+  ) u_far_real (
+    .multiplicand   ({far_cen_q, far_cen_i}),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         ({far_digits_q, far_digits_i}),
+    .negate         (2'b10),
+    .addend         ('0),
+    .sum            (far_sum_i),
+    .carry          (far_carry_i)
+  );
+
+  // bi cq + bq ci
+  carry_save_macc #(
+    .TERMS   (2),
+    .A_WIDTH (16),
+    .B_WIDTH (12),
+    .WIDTH   (29),
+    .OFFSET  (1024),
+    .ENCODED (1'b1)
+  ) u_far_imag (
+    .multiplicand   ({far_cen_i, far_cen_q}),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         ({far_digits_q, far_digits_i}),
+    .negate         (2'b00),
+    .addend         ('0),
+    .sum            (far_sum_q),
+    .carry          (far_carry_q)
+  );
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      far_rows <= '0;
+      far_i_q <= '0;
+      far_q_q <= '0;
     end else begin
-      for (int t = 0; t < 4; t++) begin
-        far_rows[t] <= {far_carry[t], far_sum[t]};
-      end
+      far_i_q <= {far_carry_i, far_sum_i};
+      far_q_q <= {far_carry_q, far_sum_q};
     end
   end
 
   // The rounding serves T3 in cycle B and the table write in the cycle after.
-  assign far_round_i = round_tap_product(merge_pairs({far_rows[1], far_rows[0]}));
-  assign far_round_q = round_tap_product(merge_pairs({far_rows[3], far_rows[2]}));
+  assign far_round_i = round_tap_product(far_i_q);
+  assign far_round_q = round_tap_product(far_q_q);
 
   // TAP TWO
   // c[d(n-2)] is picked from the working entries in cycle A, before the update of n-2
@@ -260,8 +277,8 @@ module dfe_terms
     end else begin
       t2_i <= have_d2 ? saturate_term(round_tap_product(near_i_q)) : 16'd0;
       t2_q <= have_d2 ? saturate_term(round_tap_product(near_q_q)) : 16'd0;
-      yt_i <= have_d3 ? reduce_term(y_i, far_round_i, {far_rows[1], far_rows[0]}) : 17'($signed(y_i));
-      yt_q <= have_d3 ? reduce_term(y_q, far_round_q, {far_rows[3], far_rows[2]}) : 17'($signed(y_q));
+      yt_i <= have_d3 ? reduce_term(y_i, far_round_i, far_i_q) : 17'($signed(y_i));
+      yt_q <= have_d3 ? reduce_term(y_q, far_round_q, far_q_q) : 17'($signed(y_q));
       point_late <= point;
     end
   end
@@ -282,6 +299,7 @@ module dfe_terms
     end
   end
 
+  // pw_i and pw_q follow the rows in every cycle and hold the entry only while pw_en is high.
   assign pw_i = saturate_term(far_round_i);
   assign pw_q = saturate_term(far_round_q);
 
