@@ -79,9 +79,10 @@ module ffe
   // The taps are Booth coded, digits 0 to 2 in cycle A and digits 3 to 5 at weight 64 in
   // cycle B with the upper part of the cycle A result, and the samples are the
   // multiplicands. The LMS writes a tap at the edge that ends a step, so the digits are
-  // recoded from the tap registers in each cycle rather than loaded ahead. The addends of
-  // the coming cycle are loaded at the edge before it, through a gated clock and picked by
-  // a local copy of the step phase, so no step enable reaches the trees.
+  // recoded from the tap registers in each cycle rather than loaded ahead. A local copy of
+  // the step phase picks the digits and addends, so no step enable reaches the trees.
+  logic [1:0][HIGH-1:0]          upper_i;
+  logic [1:0][HIGH-1:0]          upper_q;
   logic [1:0][WIDTH-1:0]         addend_i;
   logic [1:0][WIDTH-1:0]         addend_q;
   logic [WIDTH-1:0]              tree_sum_i;
@@ -109,26 +110,35 @@ module ffe
 
   clock_gate u_load_gate (
     .clk     (clk),
-    .en      (adv_a || adv_b),
+    .en      (adv_a),
     .test_en (scan_en),
     .gclk    (load_clk)
   );
 
-  // The rounding half of rnd(., 7) and the centre tap enter in cycle A.
   always_ff @(posedge load_clk or negedge rst_an) begin
     if (!rst_an) begin
-      addend_i <= {WIDTH'(0), WIDTH'(64)};
-      addend_q <= {WIDTH'(0), WIDTH'(64)};
-    end else if (cycle_b) begin
-      addend_i[0] <= WIDTH'(64);
-      addend_i[1] <= centre_term(next_i[CENTRE + OFFSET]);
-      addend_q[0] <= WIDTH'(64);
-      addend_q[1] <= centre_term(next_q[CENTRE + OFFSET]);
+      upper_i <= '0;
+      upper_q <= '0;
     end else begin
-      addend_i[0] <= WIDTH'(tree_sum_i[WIDTH-1:6]);
-      addend_i[1] <= WIDTH'(tree_carry_i[WIDTH-1:6]);
-      addend_q[0] <= WIDTH'(tree_sum_q[WIDTH-1:6]);
-      addend_q[1] <= WIDTH'(tree_carry_q[WIDTH-1:6]);
+      upper_i[0] <= tree_sum_i[WIDTH-1:6];
+      upper_i[1] <= tree_carry_i[WIDTH-1:6];
+      upper_q[0] <= tree_sum_q[WIDTH-1:6];
+      upper_q[1] <= tree_carry_q[WIDTH-1:6];
+    end
+  end
+
+  // The rounding half of rnd(., 7) and the centre tap enter in cycle A.
+  always_comb begin
+    if (cycle_b) begin
+      addend_i[0] = WIDTH'(upper_i[0]);
+      addend_i[1] = WIDTH'(upper_i[1]);
+      addend_q[0] = WIDTH'(upper_q[0]);
+      addend_q[1] = WIDTH'(upper_q[1]);
+    end else begin
+      addend_i[0] = WIDTH'(64);
+      addend_i[1] = centre_term(hist_i[CENTRE + OFFSET]);
+      addend_q[0] = WIDTH'(64);
+      addend_q[1] = centre_term(hist_q[CENTRE + OFFSET]);
     end
   end
 
