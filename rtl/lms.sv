@@ -168,7 +168,7 @@ module lms
   logic       feedback;
   logic       feedback_late;
   logic [4:0] shift;
-  logic [4:0] shift_late;
+  logic [2:0] shift_late;     // fine part only
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
@@ -180,7 +180,7 @@ module lms
       feedback <= index_next >= 4'(N - 1);
       shift <= (index_next >= 4'(N - 1)) ? mu_b : mu_f;
       feedback_late <= feedback;
-      shift_late <= shift;
+      shift_late <= shift[2:0];
     end
   end
 
@@ -194,12 +194,6 @@ module lms
   logic [1:0][32:0]   half;
   logic [32:0]        tree_sum;
   logic [32:0]        tree_carry;
-  logic [32:0]        real_sum;
-  logic [32:0]        real_carry;
-  logic [32:0]        imag_sum;
-  logic [32:0]        imag_carry;
-  logic [32:0]        real_coarse;
-  logic [32:0]        imag_coarse;
 
   logic cycle_b;
   logic load_clk;
@@ -252,6 +246,16 @@ module lms
     .carry          (tree_carry)
   );
 
+  // FINAL ADDITION AND COARSE SHIFT
+  // One chain serves both parts. The rows taken at the end of cycle A hold the real part,
+  // added in cycle B. The rows taken at the end of cycle B hold the imaginary part of the
+  // same symbol, added in the next cycle A. The coarse amount is taken with the rows, so it
+  // belongs to the symbol whose rows are added.
+  logic [32:0] rows_sum;
+  logic [32:0] rows_carry;
+  logic [1:0]  coarse_amount;
+  logic [32:0] coarse_sum;
+
   // Three parts of 11 bits, the upper two formed for both carries.
   function automatic logic [32:0] wide_add(input logic [32:0] a, input logic [32:0] b);
     logic [11:0] low;
@@ -263,50 +267,36 @@ module lms
     return {low[11] ? high_one[22:1] : high_zero, low[10:0]};
   endfunction
 
-  function automatic logic [32:0] coarse_shift(input logic [32:0] value, input logic [4:0] amount);
-    return 33'($signed(value) >>> {amount[4:3], 3'b000});
+  function automatic logic [32:0] coarse_shift(input logic [32:0] value, input logic [1:0] amount);
+    return 33'($signed(value) >>> {amount, 3'b000});
   endfunction
 
-  always_ff @(posedge clk or negedge rst_an) begin
+  always_ff @(posedge load_clk or negedge rst_an) begin
     if (!rst_an) begin
-      real_sum <= '0;
-      real_carry <= '0;
+      rows_sum <= '0;
+      rows_carry <= '0;
+      coarse_amount <= '0;
+      coarse_sum <= '0;
     end else begin
-      real_sum <= tree_sum;
-      real_carry <= tree_carry;
-    end
-  end
-
-  always_ff @(posedge gclk_step or negedge rst_an) begin
-    if (!rst_an) begin
-      imag_sum <= '0;
-      imag_carry <= '0;
-      real_coarse <= '0;
-    end else begin
-      imag_sum <= tree_sum;
-      imag_carry <= tree_carry;
-      real_coarse <= coarse_shift(wide_add(real_sum, real_carry), shift);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      imag_coarse <= '0;
-    end else begin
-      imag_coarse <= coarse_shift(wide_add(imag_sum, imag_carry), shift_late);
+      rows_sum <= tree_sum;
+      rows_carry <= tree_carry;
+      coarse_amount <= shift[4:3];
+      coarse_sum <= coarse_shift(wide_add(rows_sum, rows_carry), coarse_amount);
     end
   end
 
   // TAP UPDATE
-  // The real part is finished in cycle A, the imaginary part in cycle B, and both are
-  // written at the end of the step.
+  // One step serves both parts. The real part is stepped in cycle A and kept in new_i, the
+  // imaginary part is stepped in cycle B, and both are written at the end of the step.
   logic [11:0]         tap_i [NUM_TAPS];
   logic [11:0]         tap_q [NUM_TAPS];
   logic [NUM_TAPS-1:0] tap_clk;
-  logic [11:0]         old_i;
+  logic [11:0]         read_i;
+  logic [11:0]         read_q;
+  logic [11:0]         old_value;    // real part in cycle A, imaginary part in cycle B
   logic [11:0]         old_q;
+  logic [11:0]         stepped;
   logic [11:0]         new_i;
-  logic [11:0]         new_q;
   logic                write;
 
   // A shifted sum beyond 14 bits always saturates the tap, so only its low 14 bits are
@@ -331,31 +321,45 @@ module lms
 
   // Consecutive symbols of a frame update different taps, so the old value can be read a
   // step before the write.
-  always_ff @(posedge gclk_step or negedge rst_an) begin
-    if (!rst_an) begin
-      old_i <= '0;
-      old_q <= '0;
-    end else begin
-      old_i <= '0;
-      old_q <= '0;
-      for (int t = 0; t < NUM_TAPS; t++) begin
-        if (index_product == 4'(t)) begin
-          old_i <= tap_i[t];
-          old_q <= tap_q[t];
-        end
+  always_comb begin
+    read_i = '0;
+    read_q = '0;
+    for (int t = 0; t < NUM_TAPS; t++) begin
+      if (index_product == 4'(t)) begin
+        read_i = tap_i[t];
+        read_q = tap_q[t];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_an) begin
+  always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      new_i <= '0;
+      old_q <= '0;
     end else begin
-      new_i <= tap_step(real_coarse, shift_late[2:0], old_i, feedback_late);
+      old_q <= read_q;
     end
   end
 
-  assign new_q = tap_step(imag_coarse, shift_late[2:0], old_q, feedback_late);
+  always_ff @(posedge load_clk or negedge rst_an) begin
+    if (!rst_an) begin
+      old_value <= '0;
+    end else begin
+      old_value <= cycle_b ? read_i : old_q;
+    end
+  end
+
+  assign stepped = tap_step(coarse_sum, shift_late, old_value, feedback_late);
+
+  // new_i is loaded at both ends of the step, so a write at the end of cycle B takes the
+  // real part loaded at the end of cycle A of the same step.
+  always_ff @(posedge load_clk or negedge rst_an) begin
+    if (!rst_an) begin
+      new_i <= '0;
+    end else begin
+      new_i <= stepped;
+    end
+  end
+
   assign write = adv_b && valid_stage8 && !hold;
 
   for (genvar t = 0; t < NUM_TAPS; t++) begin : g_tap
@@ -375,7 +379,7 @@ module lms
         value_q <= '0;
       end else begin
         value_i <= new_i;
-        value_q <= new_q;
+        value_q <= stepped;
       end
     end
 
