@@ -29,59 +29,83 @@ module carrier_port
 );
 
   // PHASE ERROR
-  // pe = sat(rnd(zq ai - zi aq, 12), 12): tree in cycle B of the step after the decision,
-  // addition in cycle A and saturation in cycle B of the next step.
-  logic [29:0] cross_sum;
-  logic [29:0] cross_carry;
-  logic [29:0] cross_sum_q;
-  logic [29:0] cross_carry_q;
-  logic [29:0] cross_term;
-  logic [17:0] rounded;
-  logic [11:0] pe_step;
-  logic [11:0] pe_transport;
+  // pe = sat(rnd(zq ai - zi aq, 12), 12) on one tree: zq ai in cycle B of the step after the
+  // decision, its rows less zi aq in cycle A of the next step, then the addition, rounding and
+  // saturation in cycle B. Each pass adds half of the rounding constant 2^11.
+  logic [15:0]      z_i_held;
+  logic [12:0]      a_q_held;
+  logic [15:0]      multiplicand;
+  logic [12:0]      multiplier;
+  logic             second;
+  logic [2:0][29:0] addend;
+  logic [29:0]      cross_sum;
+  logic [29:0]      cross_carry;
+  logic [29:0]      first_sum;
+  logic [29:0]      first_carry;
+  logic [29:0]      second_sum;
+  logic [29:0]      second_carry;
+  logic [29:0]      cross_term;
+  logic [11:0]      pe_step;
+  logic [11:0]      pe_transport;
+
+  // aq is held as well as zi, because a is loaded in every cycle and can move on in an idle
+  // cycle before cycle A.
+  assign second = !adv_b;
+  assign multiplicand = second ? z_i_held : z_q;
+  assign multiplier = second ? a_q_held : a_i;
+  assign addend[0] = second ? first_sum : 30'd0;
+  assign addend[1] = second ? first_carry : 30'd0;
+  assign addend[2] = '0;
 
   carry_save_macc #(
-    .TERMS   (2),
+    .TERMS   (1),
     .A_WIDTH (16),
     .B_WIDTH (13),
+    .ADDENDS (2),
     .WIDTH   (30),
-    .OFFSET  (2048)
+    .OFFSET  (1024)
   ) u_cross (
-    .multiplicand   ({z_q, z_i}),
-    .multiplier     ({a_i, a_q}),
+    .multiplicand   (multiplicand),
+    .multiplier     (multiplier),
     .multiplier_low ('0),
     .digits         ('0),
-    .negate         (2'b01),
-    .addend         ('0),
+    .negate         (second),
+    .addend         (addend),
     .sum            (cross_sum),
     .carry          (cross_carry)
   );
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
-      cross_sum_q <= '0;
-      cross_carry_q <= '0;
+      z_i_held <= '0;
+      a_q_held <= '0;
+      first_sum <= '0;
+      first_carry <= '0;
     end else begin
-      cross_sum_q <= cross_sum;
-      cross_carry_q <= cross_carry;
+      z_i_held <= z_i;
+      a_q_held <= a_q;
+      first_sum <= cross_sum;
+      first_carry <= cross_carry;
     end
   end
-
-  assign cross_term = 30'(add_select(40'(cross_sum_q), 40'(cross_carry_q), 15));
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      rounded <= '0;
+      second_sum <= '0;
+      second_carry <= '0;
     end else begin
-      rounded <= cross_term[29:12];
+      second_sum <= cross_sum;
+      second_carry <= cross_carry;
     end
   end
+
+  assign cross_term = 30'(add_select(40'(second_sum), 40'(second_carry), 15));
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       pe_step <= '0;
     end else begin
-      pe_step <= saturate12(40'($signed(rounded)));
+      pe_step <= saturate12(40'($signed(cross_term[29:12])));
     end
   end
 
