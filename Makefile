@@ -24,6 +24,7 @@ bench:
 include flow/flow.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
+include tests/miter/miter.mk
 include scripts/area.mk
 
 # SIGN-OFF
