@@ -466,91 +466,167 @@ module centroid_store (
   end
 
   // RING THRESHOLDS
-  // The weights are applied over free-running register stages, which settle two cycles
-  // after the last sum. The thresholds load one cycle after th_finish.
   // S_r sums |rsh(c, 6)|2 over ring r; T_j = (S_j G_j + S_(j+1) G_(j+1)) >> 16.
-  logic signed [9:0]  coarse_i;
-  logic signed [9:0]  coarse_q;
-  logic [19:0]        square_sum;
-  logic [19:0]        square_q;
-  logic [2:0]         square_hit;     // one-hot ring of square_q
-  logic [23:0]        ring_sum [3];
-  logic [1:0]         sample_ring;
-  logic [20:0]        weighted0;
-  logic [20:0]        weighted1;
-  logic [36:0]        middle_high;
-  logic [36:0]        middle_low;
-  logic [36:0]        middle_weighted;
-  logic [36:0]        inner_weighted;
-  logic [36:0]        outer_weighted;
-  logic               finish_late;
+  // One squarer takes the I part of entry p in the cycle after its read and the Q part in the
+  // cycle after that, and adds each to the sum of the ring being read.
+  logic [9:0]  part;              // sign and one's-complement magnitude of the part squared
+  logic [9:0]  part_next;
+  logic        part_q;            // part holds the Q part
+  logic        ring_first;        // the entry squared in this cycle starts its ring
+  logic [23:0] ring_next;
+  logic [23:0] ring_sum;
+  logic [21:0] inner_sum;         // S0
+  logic [22:0] middle_sum;        // S1
 
-  // The coarse parts are loaded with rd in the frame change, into registers of their own
-  // beside the squares, so that the wide load of rd stays off the square's path.
-  logic [9:0]         th_i;
-  logic [9:0]         th_q;
+  // COARSE PARTS
+  function automatic logic [9:0] fold(input logic [9:0] value);
+    return {value[9], value[8:0] ^ {9{value[9]}}};
+  endfunction
 
+  // The parts are loaded with rd in the frame change, into registers of their own beside the
+  // squarer, so that the wide load of rd stays off the square's path.
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      th_i <= '0;
-      th_q <= '0;
+      part <= '0;
+      part_next <= '0;
     end else if (full_read) begin
-      th_i <= read_i[15:6];
-      th_q <= read_q[15:6];
+      part <= fold(read_i[15:6]);
+      part_next <= fold(read_q[15:6]);
+    end else if (th_sample) begin
+      part <= part_next;
     end
   end
+
+  // SQUARE AND RING SUM
+  // (m + s)^2 = m^2 + s (2m + 1). The products m_j m_k are packed into rows with disjoint
+  // columns as in the slicer, and the ring sum joins them as one more row.
+  function automatic logic [23:0] product_row(input logic [8:0] magnitude, input int k);
+    logic [23:0] row;
+    row = '0;
+    for (int j = k + 1; j < 9; j++) begin
+      row[k + 1 + j] = magnitude[k] & magnitude[j];
+    end
+    return row;
+  endfunction
+
+  function automatic logic [47:0] add_rows(input logic [23:0] a, input logic [23:0] b, input logic [23:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  logic [8:0]  magnitude;
+  logic        sign;
+  logic [23:0] rows [7];
+  logic [23:0] level1 [4];
+  logic [23:0] level2 [2];
+  logic [23:0] level3 [2];
+  logic [23:0] level4 [2];
 
   always_comb begin
-    coarse_i = $signed(th_i);
-    coarse_q = $signed(th_q);
-    square_sum = 20'(coarse_i * coarse_i) + 20'(coarse_q * coarse_q);
-    if (th_point < 5'd4) begin
-      sample_ring = 2'd0;
-    end else if (th_point < 5'd16) begin
-      sample_ring = 2'd1;
-    end else begin
-      sample_ring = (kind == KIND_32APSK) ? 2'd2 : 2'd3;
+    {sign, magnitude} = part;
+    rows[0] = product_row(magnitude, 0) | product_row(magnitude, 4) | product_row(magnitude, 6)
+            | product_row(magnitude, 7);
+    rows[1] = product_row(magnitude, 1) | product_row(magnitude, 5);
+    rows[2] = product_row(magnitude, 2);
+    rows[3] = product_row(magnitude, 3);
+    rows[4] = '0;
+    rows[5] = '0;
+    for (int j = 0; j < 9; j++) begin
+      rows[4][2*j] = magnitude[j];
     end
-    weighted0 = 21'((inner_weighted + middle_weighted) >> 16);
-    weighted1 = 21'((middle_weighted + outer_weighted) >> 16);
+
+    // Sign term s + 2 s m in the free columns
+    rows[2][0] = sign;
+    rows[2][2] = sign & magnitude[1];
+    rows[2][4] = sign & magnitude[3];
+    rows[3][6] = sign & magnitude[5];
+    rows[5][8] = sign & magnitude[7];
+    for (int j = 0; j < 9; j += 2) begin
+      rows[4][j + 1] = sign & magnitude[j];
+    end
+    rows[6] = ring_first ? 24'd0 : ring_sum;
+
+    {level1[0], level1[1]} = add_rows(rows[0], rows[1], rows[2]);
+    {level1[2], level1[3]} = add_rows(rows[3], rows[4], rows[5]);
+    {level2[0], level2[1]} = add_rows(level1[0], level1[1], level1[2]);
+    {level3[0], level3[1]} = add_rows(level1[3], rows[6], level2[0]);
+    {level4[0], level4[1]} = add_rows(level3[0], level3[1], level2[1]);
+    ring_next = level4[0] + level4[1];
   end
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
-      square_q <= '0;
-      square_hit <= '0;
-      for (int r = 0; r < 3; r++) begin
-        ring_sum[r] <= '0;
+      part_q <= 1'b0;
+      ring_first <= 1'b0;
+      ring_sum <= '0;
+      inner_sum <= '0;
+      middle_sum <= '0;
+    end else begin
+      part_q <= th_sample;
+      if (th_start || (full_read && (full_point == 5'd4 || full_point == 5'd16))) begin
+        ring_first <= 1'b1;
+      end else if (th_sample) begin
+        ring_first <= 1'b0;
       end
+      if (th_sample || part_q) begin
+        ring_sum <= ring_next;
+      end
+      if (th_sample && th_point == 5'd4) begin
+        inner_sum <= ring_sum[21:0];
+      end
+      if (th_sample && th_point == 5'd16) begin
+        middle_sum <= ring_sum[22:0];
+      end
+    end
+  end
+
+  // WEIGHTS
+  // One adder forms M = floor(S1 2731 / 2^11) while the outer ring is read, in six steps of
+  // M = (M >> 2) + S1 from M = 2 S1, since 2 x 2731 = 2 + 4 + 16 + ... + 4096. A step drops
+  // only bits below the final scale, so M is exact. T0 = ((M >> 2) + S0) >> 3 follows in the
+  // next sample cycle, and T1 = (M + S2) >> 5 one cycle after th_finish. S2, the sum of
+  // entries 16 to 31, counts for 32APSK only.
+  logic [23:0] middle_weighted;   // M
+  logic        weight_step;
+  logic        inner_turn;        // the adder forms T0 in this cycle
+  logic        finish_late;
+  logic [23:0] weight_a;
+  logic [23:0] weight_b;
+  logic [24:0] weight_total;
+
+  assign weight_step = th_sample && th_point >= 5'd17 && th_point <= 5'd22;
+
+  always_comb begin
+    weight_a = finish_late ? middle_weighted : middle_weighted >> 2;
+    if (inner_turn) begin
+      weight_b = 24'(inner_sum);
+    end else if (finish_late) begin
+      weight_b = (kind == KIND_32APSK) ? ring_sum : 24'd0;
+    end else begin
+      weight_b = 24'(middle_sum);
+    end
+    weight_total = 25'(weight_a) + 25'(weight_b);
+  end
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      middle_weighted <= '0;
+      inner_turn <= 1'b0;
+      finish_late <= 1'b0;
       thr0 <= '0;
       thr1 <= '0;
-      middle_high <= '0;
-      middle_low <= '0;
-      middle_weighted <= '0;
-      inner_weighted <= '0;
-      outer_weighted <= '0;
-      finish_late <= 1'b0;
     end else begin
-      middle_high <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'hfc0);
-      middle_low <= 37'(ring_sum[1]) * 37'(WEIGHT_RING12 & 32'h03f);
-      middle_weighted <= middle_high + middle_low;
-      inner_weighted <= 37'(ring_sum[0]) * 37'(WEIGHT_RING4);
-      outer_weighted <= 37'(ring_sum[2]) * 37'(WEIGHT_RING16);
+      inner_turn <= full_read && full_point == 5'd23;
       finish_late <= th_finish;
-      for (int r = 0; r < 3; r++) begin
-        square_hit[r] <= th_sample && sample_ring == 2'(r);
+      if (th_sample && th_point == 5'd16) begin
+        middle_weighted <= {ring_sum[22:0], 1'b0};
+      end else if (weight_step) begin
+        middle_weighted <= weight_total[23:0];
       end
-      square_q <= square_sum;
-      for (int r = 0; r < 3; r++) begin
-        if (th_start) begin
-          ring_sum[r] <= '0;
-        end else if (square_hit[r]) begin
-          ring_sum[r] <= ring_sum[r] + 24'(square_q);
-        end
+      if (inner_turn) begin
+        thr0 <= 21'(weight_total[23:3]);
       end
       if (finish_late) begin
-        thr0 <= weighted0;
-        thr1 <= weighted1;
+        thr1 <= 21'(weight_total[24:5]);
       end
     end
   end

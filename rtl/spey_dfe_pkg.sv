@@ -18,11 +18,6 @@ package spey_dfe_pkg;
   localparam int unsigned TAN_67_5  = 4944;
   localparam int unsigned TAN_78_75 = 10296;
 
-  // RING THRESHOLD WEIGHTS
-  localparam int unsigned WEIGHT_RING4  = 8192;
-  localparam int unsigned WEIGHT_RING12 = 2731;
-  localparam int unsigned WEIGHT_RING16 = 2048;
-
   // SETTING DEFAULTS
   localparam logic [4:0] MU_F_DEFAULT = 5'd15;
   localparam logic [4:0] MU_B_DEFAULT = 5'd17;
