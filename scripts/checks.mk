@@ -15,9 +15,11 @@ PLACED_ODB_CHECK ?= $(CHECKS_RESULTS)/4_cts.odb
 # Placed timing within 5% of the 7.14 ns period at the slow corner
 PLACED_LIMIT ?= -0.36
 
-.PHONY: checks check-xreset check-scan check-tm2 check-clocks check-ref check-feed feed-points check-placed-timing
+.PHONY: checks check-xreset check-scan check-tm2 check-clocks check-ref check-feed feed-points check-placed-timing \
+  check-thresholds
 
-checks: check-floorplan check-xreset check-scan check-tm2 check-clocks check-ref check-feed check-placed-timing
+checks: check-floorplan check-xreset check-scan check-tm2 check-clocks check-ref check-feed check-placed-timing \
+  check-thresholds
 
 check-xreset:
 	@mkdir -p $(CHECKS_LOG)
@@ -27,6 +29,12 @@ check-xreset:
 	else \
 	  echo "check-xreset: no final netlist yet, RTL only"; \
 	fi
+
+# Ring thresholds on RTL against the model for every payload MODCOD. BAD=1 must fail.
+check-thresholds:
+	@mkdir -p $(CHECKS_LOG)
+	set -o pipefail; $(PYTHON) tests/checks/thresholds.py --out $(CHECKS_LOG)/thresholds 2>&1 \
+	  | tee $(CHECKS_LOG)/thresholds.log
 
 check-scan:
 	@mkdir -p $(CHECKS_LOG)
