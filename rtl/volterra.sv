@@ -276,8 +276,12 @@ module volterra
   end
 
   // The coefficients change only in the frame change, so their Booth digits are registered
-  // and the tree starts from flops. They load in cycle A only, so the Q part sees the same
-  // coefficients as the I part.
+  // and the tree starts from flops. The magnitudes load in cycle A only, so the Q part sees
+  // the same coefficients as the I part. The signs of the v0_q and v1_q digits load inverted
+  // for the I part and are inverted back at the end of cycle B, so no negation sits on the
+  // tree.
+  logic [3:0][5:0][1:0] coef_magnitude;  // two and one of each digit
+  logic [3:0][5:0]      coef_sign;
   logic [3:0][5:0][2:0] coef_digits;
 
   function automatic logic [5:0][2:0] encode(input logic [11:0] value);
@@ -290,11 +294,49 @@ module volterra
     return result;
   endfunction
 
+  function automatic logic [5:0][1:0] magnitudes(input logic [11:0] value);
+    logic [5:0][2:0] digits;
+    logic [5:0][1:0] result;
+    digits = encode(value);
+    for (int j = 0; j < 6; j++) begin
+      result[j] = digits[j][1:0];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [5:0] signs(input logic [11:0] value);
+    logic [5:0][2:0] digits;
+    logic [5:0]      result;
+    digits = encode(value);
+    for (int j = 0; j < 6; j++) begin
+      result[j] = digits[j][2];
+    end
+    return result;
+  endfunction
+
   always_ff @(posedge digit_clk or negedge rst_an) begin
     if (!rst_an) begin
-      coef_digits <= '0;
+      coef_magnitude <= '0;
     end else begin
-      coef_digits <= {encode(v0_i), encode(v0_q), encode(v1_i), encode(v1_q)};
+      coef_magnitude <= {magnitudes(v0_i), magnitudes(v0_q), magnitudes(v1_i), magnitudes(v1_q)};
+    end
+  end
+
+  always_ff @(posedge load_clk or negedge rst_an) begin
+    if (!rst_an) begin
+      coef_sign <= '0;
+    end else if (cycle_b) begin
+      coef_sign <= {coef_sign[3], ~coef_sign[2], coef_sign[1], ~coef_sign[0]};
+    end else begin
+      coef_sign <= {signs(v0_i), ~signs(v0_q), signs(v1_i), ~signs(v1_q)};
+    end
+  end
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      for (int j = 0; j < 6; j++) begin
+        coef_digits[t][j] = {coef_sign[t][j], coef_magnitude[t][j]};
+      end
     end
   end
 
@@ -322,7 +364,7 @@ module volterra
     .multiplier     ('0),
     .multiplier_low ('0),
     .digits         (coef_digits),
-    .negate         ({1'b0, cycle_b, 1'b0, cycle_b}),
+    .negate         ('0),
     .addend         ({30'd0, 30'($signed({addend_x, 11'd0}))}),
     .sum            (volt_sum),
     .carry          (volt_carry)
