@@ -25,6 +25,33 @@ module volterra
   // Volterra tree, and the Q part with the final additions and saturations, so y(n) holds
   // through the step of T2 and T3.
 
+  // STEP CYCLES
+  logic cycle_b;
+  logic load_clk;
+  logic digit_clk;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      cycle_b <= 1'b0;
+    end else begin
+      cycle_b <= adv_a;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk     (clk),
+    .en      (adv_a || adv_b),
+    .test_en (scan_en),
+    .gclk    (load_clk)
+  );
+
+  clock_gate u_digit_gate (
+    .clk     (clk),
+    .en      (adv_a),
+    .test_en (scan_en),
+    .gclk    (digit_clk)
+  );
+
   // FILTER OUTPUT DELAY
   logic [15:0] x1_i;
   logic [15:0] x1_q;
@@ -138,111 +165,90 @@ module volterra
   end
 
   // CUBIC TERM
-  // x m in cycle A and its addition in cycle B of the next step, u = sat(rsh(x m, 8), 16)
-  // in cycle A of the step after.
-  logic [31:0] cube_sum_i;
-  logic [31:0] cube_sum_q;
-  logic [31:0] cube_carry_i;
-  logic [31:0] cube_carry_q;
+  // x m on one tree, x_i m in cycle A and x_q m in cycle B of the step after x. The I part is
+  // added in cycle B and saturated in cycle A of the step after, u = sat(rsh(x m, 8), 16). The
+  // Q part is added and saturated in that cycle A.
+  logic [31:0] cube_sum;
+  logic [31:0] cube_carry;
   logic [31:0] cube_sum_i_q;
-  logic [31:0] cube_sum_q_q;
   logic [31:0] cube_carry_i_q;
+  logic [31:0] cube_sum_q_q;
   logic [31:0] cube_carry_q_q;
   logic [31:0] cube_i;
-  logic [31:0] cube_q;
   logic [23:0] scaled_i;
-  logic [23:0] scaled_q;
+  logic [15:0] u_q;
 
   carry_save_macc #(
     .TERMS   (1),
     .A_WIDTH (17),
     .B_WIDTH (16),
     .WIDTH   (32)
-  ) u_cube_i (
+  ) u_cube (
     .multiplicand   ({1'b0, mag}),
-    .multiplier     (x1_i),
+    .multiplier     (cycle_b ? x1_q : x1_i),
     .multiplier_low ('0),
     .digits         ('0),
     .negate         ('0),
     .addend         ('0),
-    .sum            (cube_sum_i),
-    .carry          (cube_carry_i)
-  );
-
-  carry_save_macc #(
-    .TERMS   (1),
-    .A_WIDTH (17),
-    .B_WIDTH (16),
-    .WIDTH   (32)
-  ) u_cube_q (
-    .multiplicand   ({1'b0, mag}),
-    .multiplier     (x1_q),
-    .multiplier_low ('0),
-    .digits         ('0),
-    .negate         ('0),
-    .addend         ('0),
-    .sum            (cube_sum_q),
-    .carry          (cube_carry_q)
+    .sum            (cube_sum),
+    .carry          (cube_carry)
   );
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       cube_sum_i_q <= '0;
-      cube_sum_q_q <= '0;
       cube_carry_i_q <= '0;
+    end else begin
+      cube_sum_i_q <= cube_sum;
+      cube_carry_i_q <= cube_carry;
+    end
+  end
+
+  always_ff @(posedge gclk_step or negedge rst_an) begin
+    if (!rst_an) begin
+      cube_sum_q_q <= '0;
       cube_carry_q_q <= '0;
     end else begin
-      cube_sum_i_q <= cube_sum_i;
-      cube_sum_q_q <= cube_sum_q;
-      cube_carry_i_q <= cube_carry_i;
-      cube_carry_q_q <= cube_carry_q;
+      cube_sum_q_q <= cube_sum;
+      cube_carry_q_q <= cube_carry;
     end
   end
 
   assign cube_i = 32'(add_select(40'(cube_sum_i_q), 40'(cube_carry_i_q), 16));
-  assign cube_q = 32'(add_select(40'(cube_sum_q_q), 40'(cube_carry_q_q), 16));
 
   always_ff @(posedge gclk_step or negedge rst_an) begin
     if (!rst_an) begin
       scaled_i <= '0;
-      scaled_q <= '0;
     end else begin
       scaled_i <= cube_i[31:8];
-      scaled_q <= cube_q[31:8];
     end
   end
+
+  // sat(rsh(sum + carry, 8), 16) in one cycle. Both upper halves are tested for overflow while
+  // the lower half is added, and its carry then selects one.
+  function automatic logic [15:0] scale_saturate(input logic [31:0] sum, input logic [31:0] carry);
+    logic [16:0]      low;
+    logic [1:0][15:0] high;
+    logic [1:0][15:0] clamped;
+    low = 17'(sum[15:0]) + 17'(carry[15:0]);
+    for (int c = 0; c < 2; c++) begin
+      high[c] = sum[31:16] + carry[31:16] + 16'(c);
+      if (high[c][15:7] == {9{high[c][15]}}) begin
+        clamped[c] = {high[c][7:0], low[15:8]};
+      end else begin
+        clamped[c] = {high[c][15], {15{!high[c][15]}}};
+      end
+    end
+    return clamped[low[16]];
+  endfunction
+
+  assign u_q = scale_saturate(cube_sum_q_q, cube_carry_q_q);
 
   // VOLTERRA SUM
   // x 2^11 + v0 u(n) + v1 u(n-1) + 1024, then y = sat(sum >> 11, 16), both parts on one tree.
   // The I part takes the tree in cycle B of the u step and its addition in cycle A of the
   // next step. The Q part takes the tree in that cycle A, and its addition and saturation in
   // cycle B, so both parts of y(n) are registered at the same edge.
-  logic cycle_b;
-  logic load_clk;
-  logic digit_clk;
-
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      cycle_b <= 1'b0;
-    end else begin
-      cycle_b <= adv_a;
-    end
-  end
-
-  clock_gate u_load_gate (
-    .clk     (clk),
-    .en      (adv_a || adv_b),
-    .test_en (scan_en),
-    .gclk    (load_clk)
-  );
-
-  clock_gate u_digit_gate (
-    .clk     (clk),
-    .en      (adv_a),
-    .test_en (scan_en),
-    .gclk    (digit_clk)
-  );
-
   // The multiplicands load u(n) and u(n-1) at the end of cycle A and swap their parts at the
   // end of cycle B, which holds them for the Q part through any stall before the next cycle A.
   // u(n-1) is taken from the swapped u(n) of the step before. It is zero for the first symbol
@@ -268,7 +274,7 @@ module volterra
       addend_x <= x2_q;
     end else begin
       operand[3] <= saturate16(40'($signed(scaled_i)));
-      operand[2] <= saturate16(40'($signed(scaled_q)));
+      operand[2] <= u_q;
       operand[1] <= have_previous ? operand[2] : 16'd0;
       operand[0] <= have_previous ? operand[3] : 16'd0;
       addend_x <= x2_i;

@@ -27,3 +27,16 @@ check-squares:
 	  --Mdir $(SQUARE_DIR)/obj rtl/spey_dfe_pkg.sv rtl/carry_save_macc.sv tests/formal/clock_gate.sv $(SQUARE_DIR)/volterra.sv \
 	  tests/formal/square_check.sv > $(SQUARE_DIR)/build.log
 	$(SQUARE_DIR)/obj/Vsquare_check
+
+# u_q of volterra against the addition and saturation it replaces, for all values of the Q cube
+# registers. BAD=1 proves a copy whose overflow test leaves out bit 23, which must fail.
+.PHONY: prove-scale
+prove-scale:
+	mkdir -p $(FORMAL_DIR)
+	if [ "$(BAD)" = 1 ]; then \
+	  sed 's/high\[c\]\[15:7\] == {9{high\[c\]\[15\]}}/high[c][15:8] == {8{high[c][15]}}/' rtl/volterra.sv > $(FORMAL_DIR)/volterra.sv; \
+	  ! cmp -s rtl/volterra.sv $(FORMAL_DIR)/volterra.sv; \
+	else \
+	  cp rtl/volterra.sv $(FORMAL_DIR)/volterra.sv; \
+	fi
+	sby -f -d $(FORMAL_DIR)/scale_check tests/formal/scale_check.sby
