@@ -256,6 +256,84 @@ through the same way.
      - ``fc_pulse`` is decoded from the state, the same signal in every cycle.
      - bench; rtl check passes from run 09
 
+Shared arithmetic for release 2.0
+---------------------------------
+
+The area changes of release 2.0 (specification, product schedule) were
+reviewed against the requirements and the changed specification alone, by
+working symbols through each unit's new schedule against the versions table,
+the frame change and the outline derivation. Operand versions, the outline,
+the cell table sums and the loop budget were found consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - One threshold squarer needs 64 cycles for 32 entries, but the
+       delay-line paragraph still gave 32 cycles for the thresholds beside
+       the 64 of the refresh and claimed them ready as before.
+     - moderate
+     - The specification gives the real schedule: the refresh reads feed the
+       squarer, ``T0`` loads at refresh count 47 and ``T1`` at 67, as in
+       release 1.2. The sequence and the margin are recomputed.
+     - ``make check-thresholds`` (every payload MODCOD, read at the first
+       decision); ``+test=workload``
+   * - 2
+     - The ``dfe_terms`` row named the refresh by ``d(n)`` in the step that
+       forms ``T3(n)``, where ``d(n)`` is not yet known, and ``cu`` and
+       ``rd`` were not defined.
+     - minor
+     - The row names the refresh by ``d(n-3)`` from the same ``cu``, and both
+       registers are defined.
+     - ``make miter`` (``dfe_terms``, table writes compared every cycle)
+   * - 3
+     - After a frame of MODCOD 26, ``cu`` still holds an outer-ring centroid
+       when a frame of MODCOD 20 starts. Without a valid flag, ``T3`` of
+       symbols 0 to 2 and the refresh of ``P[0]`` would take it.
+     - moderate
+     - The specification states that the decision's valid flag travels with
+       ``cu`` and is cleared at each frame start, which the RTL does.
+     - ``+test=mixed +seed=1``, ``+test=mixed +seed=2``; ``make miter``
+   * - 4
+     - A frozen symbol writes no centroid. If ``cu`` were loaded only on a
+       write, ``T3`` and the refresh would take the previous decision's
+       entry.
+     - moderate
+     - ``cu`` is loaded for every decision, with the unchanged value when the
+       symbol is frozen.
+     - ``+test=carrier`` (hold and freeze toggled); ``make miter``
+   * - 5
+     - Two passes on one phase-error tree could delay ``cr_strobe`` against
+       the decision, which the neighbour's loop latency does not allow.
+     - moderate
+     - ``pe_step`` is registered at the same edge as in release 1.2, which the
+       specification now states.
+     - ``make miter`` (``carrier_port``, strobe and phase error every cycle);
+       ``+test=carrier``
+   * - 6
+     - The delay-line margin used ``K = 8`` and counted the flush twice.
+     - minor
+     - Recomputed with ``K = 6``: 432 of 512 words, a margin of 80.
+     - derivation only
+   * - 7
+     - The specification compared the units with their sky130 size, but the
+       new table had no sky130 column.
+     - minor
+     - The sky130 cells of the same RTL are given beside the IHP counts.
+     - ``make area``
+   * - 8
+     - The Volterra squarer pair works in cycle A only, yet the text said
+       every tree that can serve both cycles does.
+     - minor
+     - The pair is listed with what stays above the need.
+     - none (a statement of the build)
+
 Mutant survivors of run 13
 --------------------------
 

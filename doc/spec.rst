@@ -376,17 +376,18 @@ Delay line. A frame's payload is written as it arrives, one sample a cycle, and
 read two samples per two-cycle step, one from each bank. Reading of a frame
 starts after its MODCOD and the frame change, so the delay line must hold
 ``K + T_mc + F + X`` samples, where ``F`` is the flush of the previous frame and
-``X`` the frame-change sequence. The sequence takes about 16 flush cycles, 8 for
-write-back, 8 for copy-in, 32 for thresholds in parallel with 64 for the full
-refresh, and a few of control: about 100 cycles. With ``K = 8`` that is
-``8 + 320 + 16 + 100 = 444`` of 512 words, a margin of 68 words. The header
-gives 180 cycles per frame for the flush and the sequence, so back-to-back
-frames at full rate never lose a symbol.
+``X`` the frame-change sequence. The flush takes about 16 cycles. The sequence
+takes 8 cycles for write-back, 8 for copy-in, 68 for the full refresh, whose
+reads also feed the ring thresholds, and a few of control: about 90 cycles.
+With ``K = FFE_TAPS = 6`` context words that is ``6 + 320 + 16 + 90 = 432`` of
+512 words, a margin of 80 words. The header gives 180 cycles per frame for the
+flush and the sequence, so back-to-back frames at full rate never lose a
+symbol.
 
 Cells and core. The plan counted about 32,000 cells; the first synthesis
 gave 77,533 without buffers and ties at ``FFE_TAPS = 8``, and no tap count
 reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. Release 1.2
-had 81,327 cells. The shared arithmetic below brings that to 65,260 (run 24),
+had 81,327 cells. The shared arithmetic below brings that to 63,965 (run 24),
 which is the planned size from this RTL freeze on.
 
 The outline is derived at RTL freeze and is then fixed, since the SoC top
@@ -402,11 +403,11 @@ fails when it leaves 53% by more than 2 points.
 ================================  ======================  ======================
 item                              release 1.2 (run 11)    release 2.0 (run 24)
 ================================  ======================  ======================
-standard cells, scan-inserted     1,165,654 um2           978,588 um2
+standard cells, scan-inserted     1,165,654 um2           964,765 um2
 macros                            390,487 um2             390,487 um2
-core at 53%, 1.6:1                2167.20 x 1353.24 um    2032.80 x 1270.08 um
-die                               2187.36 x 1375.92 um    2052.96 x 1292.76 um
-die area                          3.010 mm2               2.654 mm2
+core at 53%, 1.6:1                2167.20 x 1353.24 um    2022.72 x 1262.52 um
+die                               2187.36 x 1375.92 um    2042.88 x 1285.20 um
+die area                          3.010 mm2               2.626 mm2
 ================================  ======================  ======================
 
 The macros are two 702.83 x 136.97 um delay-line banks and four 416.64 x
@@ -419,23 +420,24 @@ flip-flops and area by unit from the synthesized netlists
 (``scripts/area_by_unit.py``). Release 1.2 is the synthesis of RTL
 ``1ca48d8`` (runs 17, 18 and 22), and the present RTL is that of run 24.
 
-==================  ==========  ==========  ==========  ==========  ===========  ===========
-unit                cells 1.2   cells now   flops 1.2   flops now   um2 1.2      um2 now
-==================  ==========  ==========  ==========  ==========  ===========  ===========
-``dfe_terms``       16,214      11,249      689         425         181,624      123,050
-``volterra``        15,331      10,188      630         617         169,787      120,806
-``ffe``             12,490      10,084      489         362         134,836      105,580
-``dfe_loop``        10,984      11,121      1,565       1,565       160,310      160,615
-``centroid_store``  9,924       7,973       1,840       1,714       162,885      138,330
-``lms``             6,651       5,782       778         679         91,879       80,457
-``carrier_port``    3,063       2,208       125         196         33,635       28,366
-other units         6,670       6,655       1,230       1,230       107,018      106,977
-``spey_dfe``        81,327      65,260      7,346       6,788       1,041,975    864,182
-==================  ==========  ==========  ==========  ==========  ===========  ===========
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+unit                cells 1.2   cells now   flops 1.2   flops now   um2 1.2     um2 now     sky130 1.2  sky130 now
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+``dfe_terms``       16,214      11,249      689         425         181,624     123,050     11,900      8,072
+``volterra``        15,331      8,899       630         593         169,787     107,419     8,304       5,257
+``ffe``             12,490      10,084      489         362         134,836     105,580     6,038       5,127
+``dfe_loop``        10,984      11,121      1,565       1,565       160,310     160,615     8,921       8,932
+``centroid_store``  9,924       7,973       1,840       1,714       162,885     138,330     9,314       8,805
+``lms``             6,651       5,776       778         679         91,879      80,425      4,546       3,815
+``carrier_port``    3,063       2,208       125         196         33,635      28,366      1,823       1,815
+other units         6,670       6,655       1,230       1,230       107,018     106,977     6,063       6,068
+``spey_dfe``        81,327      63,965      7,346       6,764       1,041,975   850,762     56,909      47,891
+==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
-The area columns are logic area without buffers and ties. ``dfe_loop`` and the
-other units were not changed, and their counts move by up to 137 cells with
-the mapper's choices around them.
+The area columns are IHP logic area without buffers and ties, and the sky130
+columns count the sky130hd reference netlist of the same RTL, mapped for area
+(``make sky130-ref``). ``dfe_loop`` and the other units were not changed, and
+their counts move by up to 137 cells with the mapper's choices around them.
 
 The datapath needs 50 real products per symbol: 20 in the FFE (five adaptive
 complex taps of 12 x 10 bits, the centre tap being a shift), 12 in the Volterra
@@ -472,15 +474,17 @@ unit                trees                  cycle A                         cycle
                                            the centre tap and rounding
 ``volterra``        one folded squarer     ``|rsh(x, 4)|2`` for ``m``      addition of ``m``
                     pair of 14 rows
-``volterra``        two cube trees         ``x m``, both parts             addition
+``volterra``        one cube tree          ``x_i m``, and the addition     ``x_q m``, and the addition
+                                           and saturation of the Q part    of the I part
+                                           of the previous symbol
 ``volterra``        one coefficient tree   Q part of ``v0 u + v1 u(n-1)``  I part of the next symbol's
                     of four terms          for the symbol whose I part     sum, and the addition and
                                            took cycle B, and the I part's  saturation of the Q part
                                            addition
 ``dfe_terms``       four ``T2`` products   ``b2 c[d(n-2)]``                rounding and saturation
-``dfe_terms``       two two-term trees     ``b3 c[d(n-3)]`` from ``cu``    refresh ``b1 c[d(n)]`` from
-                                                                           ``cu``, rounded and written to
-                                                                           ``P`` in next A
+``dfe_terms``       two two-term trees     ``b3 c[d(n-3)]`` from ``cu``    refresh ``b1 c[d(n-3)]`` from
+                                                                           the same ``cu``, rounded and
+                                                                           written to ``P`` in next A
 ``lms``             one two-term tree,     real part of ``e conj(r)``,     imaginary part, real part
                     one final addition     imaginary part added and        added
                     and tap step           real part stepped
@@ -492,22 +496,32 @@ unit                trees                  cycle A                         cycle
                                            add steps
 ==================  =====================  ==============================  ==============================
 
-In the frame change the ``T3`` trees take ``b1`` times each entry read from
-``rd`` in both cycles, two cycles an entry, so the full refresh still takes 64
-cycles. The thresholds are ready at the same cycle as before, 20 cycles ahead
-of the first decision that reads them. The changes need the same inputs at the
-same edges, with two exceptions: ``dfe_terms`` relies on ``cu`` and ``b1``
-being written only at the end of cycle B, and the ``ffe`` and ``lms`` on the
-taps being written only there. The unit miters drive that timing, and the bench
-and gate-level simulation check the whole.
+Two registers of ``centroid_store`` feed these trees. ``rd`` holds the entry
+read for the decided point before its update, and ``cu`` the same entry after
+it. ``cu`` is loaded for every decision, with the unchanged value when the
+symbol is frozen, and the decision's valid flag travels with it, so ``T3`` of
+symbols 0 to 2 is zero and no refresh is written for a decision before the
+frame's symbol 0. In the frame change the ``T3`` trees take ``b1`` times each
+entry read into ``rd``, two cycles an entry, so the full refresh still takes
+64 cycles of products. The same reads feed the threshold squarer. ``T0`` is
+loaded at refresh count 47 and ``T1`` at count 67, the cycle at which both
+were loaded in release 1.2, and the first decision that reads them comes at
+least 20 cycles later. ``pe_step`` is registered at the same edge as in
+release 1.2, so ``cr_strobe`` and ``cr_phase_err`` keep their cycle.
+
+The shared trees need their inputs at the same edges as before. In particular
+``dfe_terms`` relies on ``cu`` and ``b1`` being written only at the end of
+cycle B, and ``ffe`` and ``lms`` on the taps being written only there. The unit
+miters (``make miter``) drive that timing against the release 1.2 units, and
+the bench and gate-level simulation check the whole.
 
 What stays above the need:
 
 - ``dfe_loop`` keeps two slicers and nine ``T1`` candidates, which the loop's
   timing needs (about 3,000 cells, estimate).
-- ``volterra`` keeps two cube trees, each used in cycle A only (about 1,100
-  cells could go, estimate, at the price of a 32-bit addition and the clamp in
-  one cycle).
+- ``volterra`` forms both squares of ``m`` in cycle A and adds them in cycle
+  B. One squarer over both cycles would put the second square and the
+  addition in one cycle. It was not tried.
 - ``dfe_terms`` keeps its own 32:1 select of the centroids for ``T2``. The
   select in ``centroid_store`` reads the same entry in cycle A, but the path
   from ``point`` through that select and across to the ``T2`` trees measured
@@ -515,11 +529,11 @@ What stays above the need:
   select in place.
 - ``centroid_store`` writes back through four row selects (1,449 cells). One
   word per cycle would cut them but stretch the frame change by 24 cycles and
-  the delay-line margin from 68 to about 44 words.
+  cut the delay-line margin from 80 to about 56 words.
 
 The library has no full-adder or majority cell, so a full adder costs about 12
 cells on SG13G2 where sky130hd maps it to one. That is why the arithmetic units
-are 1.5 to 2.1 times their sky130 size. The 27 multipliers alone come to about
+are 1.2 to 2.0 times their sky130 size (1.4 to 2.1 in release 1.2). The 27 multipliers alone come to about
 28,000 cells here, and we put the floor of this function on SG13G2 near 50,000
 cells (estimate). About 32,000 would take a smaller function, not a leaner
 build of this one.
