@@ -1,13 +1,7 @@
 // Released carrier_port against the present one on the same random stimulus.
 module carrier_port_miter_tb;
 
-  logic clk = 1'b0;
-  logic rst_an = 1'b0;
-  logic go = 1'b0;
-  logic phase;
-  logic adv_a;
-  logic adv_b;
-  logic gclk_step;
+  logic clk, rst_an, adv_a, adv_b, gclk_step;
 
   logic [15:0] z_i;
   logic [15:0] z_q;
@@ -31,27 +25,11 @@ module carrier_port_miter_tb;
   outputs_t    present;
   logic [11:0] released_pe;
   logic [11:0] present_pe;
+  logic [$bits(outputs_t)+11:0] released_seen, present_seen;
 
-  always #5 clk = !clk;
-
-  // STEP ENABLES
-  // As in step_control: cycle A on go, cycle B always next, idle cycles only between steps.
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= adv_a;
-    end
-  end
-
-  assign adv_a = go && !phase;
-  assign adv_b = phase;
-
-  clock_gate u_step_gate (
-    .clk     (clk),
-    .en      (phase),
-    .test_en (1'b0),
-    .gclk    (gclk_step)
+  miter_bench #(.UNIT ("carrier_port"), .WIDTH ($bits(present_seen))) u_bench (
+    .hold (1'b0), .released (released_seen), .present (present_seen),
+    .clk (clk), .rst_an (rst_an), .adv_a (adv_a), .adv_b (adv_b), .gclk_step (gclk_step)
   );
 
   // UNITS
@@ -100,6 +78,8 @@ module carrier_port_miter_tb;
   // pe_step is compared as well, because the port samples it only on a strobe.
   assign released_pe = u_released.pe_step;
   assign present_pe = u_present.pe_step;
+  assign released_seen = {released, released_pe};
+  assign present_seen = {present, present_pe};
 
   // STIMULUS
   // Three magnitude ranges, so that pe is both inside its range and saturated.
@@ -119,66 +99,38 @@ module carrier_port_miter_tb;
     endcase
   endfunction
 
-  int unsigned cycles;
-  int unsigned mismatches = 0;
-  int unsigned strobes = 0;
-  int unsigned unsaturated = 0;
-  int unsigned go_percent = 60;
   int unsigned range = 0;
 
-  initial begin
-    if (!$value$plusargs("cycles=%d", cycles)) begin
-      cycles = 250000;
+  always @(posedge clk) begin
+    if ($urandom % 5000 == 0) begin
+      range <= $urandom;
     end
-    repeat (3) @(negedge clk);
-    rst_an = 1'b1;
+    z_i <= random_z(range + $urandom % 2);
+    z_q <= random_z(range + $urandom % 2);
+    a_i <= random_a(range + $urandom % 2);
+    a_q <= random_a(range + $urandom % 2);
+    valid_stage8 <= ($urandom % 8) != 0;
+    valid_stage9 <= ($urandom % 8) != 0;
+    last_stage8 <= ($urandom % 10) == 0;
+    cr_hold <= 1'($urandom);
+    cr_freeze <= 1'($urandom);
+  end
 
-    for (int unsigned c = 0; c < cycles; c++) begin
-      @(negedge clk);
+  // COVERAGE
+  int unsigned strobes = 0;
+  int unsigned unsaturated = 0;
 
-      // Compare every output of the cycle just ended.
-      if (released !== present || released_pe !== present_pe) begin
-        if (mismatches < 10) begin
-          $display("mismatch in cycle %0d: released %h pe %h, present %h pe %h", c,
-                   released, released_pe, present, present_pe);
-        end
-        mismatches++;
+  always @(negedge clk) begin
+    if (present.cr_strobe) begin
+      strobes++;
+      if (present.cr_phase_err != 12'h7ff && present.cr_phase_err != 12'h800) begin
+        unsaturated++;
       end
-      if (present.cr_strobe) begin
-        strobes++;
-        if (present.cr_phase_err != 12'h7ff && present.cr_phase_err != 12'h800) begin
-          unsaturated++;
-        end
-      end
-
-      if (c % 5000 == 0) begin
-        go_percent = 20 + $urandom % 81;
-        range = $urandom;
-      end
-      if (c % 70000 == 69999) begin
-        rst_an = 1'b0;
-        #1 rst_an = 1'b1;
-      end
-
-      go = ($urandom % 100) < go_percent;
-      z_i = random_z(range + $urandom % 2);
-      z_q = random_z(range + $urandom % 2);
-      a_i = random_a(range + $urandom % 2);
-      a_q = random_a(range + $urandom % 2);
-      valid_stage8 = ($urandom % 8) != 0;
-      valid_stage9 = ($urandom % 8) != 0;
-      last_stage8 = ($urandom % 10) == 0;
-      cr_hold = 1'($urandom);
-      cr_freeze = 1'($urandom);
     end
+  end
 
-    $display("carrier_port miter: %0d cycles, %0d strobes, %0d of them unsaturated, %0d mismatching cycles",
-             cycles, strobes, unsaturated, mismatches);
-    if (mismatches != 0) begin
-      $fatal(1, "carrier_port miter FAILED");
-    end
-    $display("carrier_port miter PASSED");
-    $finish;
+  final begin
+    $display("carrier_port miter: %0d strobes, %0d of them unsaturated", strobes, unsaturated);
   end
 
 endmodule

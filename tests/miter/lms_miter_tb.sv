@@ -3,13 +3,7 @@ module lms_miter_tb;
 
   localparam int N = 6;
 
-  logic clk = 1'b0;
-  logic rst_an = 1'b0;
-  logic go = 1'b0;
-  logic phase;
-  logic adv_a;
-  logic adv_b;
-  logic gclk_step;
+  logic clk, rst_an, adv_a, adv_b, gclk_step;
 
   logic [9:0]  reg_i;
   logic [9:0]  reg_q;
@@ -52,27 +46,14 @@ module lms_miter_tb;
   logic [12:0] released_a_q;
   logic [12:0] present_a_i;
   logic [12:0] present_a_q;
+  logic [$bits(taps_t)+25:0] released, present;
 
-  always #5 clk = !clk;
+  assign released = {released_taps, released_a_i, released_a_q};
+  assign present = {present_taps, present_a_i, present_a_q};
 
-  // STEP ENABLES
-  // As in step_control: cycle A on go, cycle B always next, idle cycles only between steps.
-  always_ff @(posedge clk or negedge rst_an) begin
-    if (!rst_an) begin
-      phase <= 1'b0;
-    end else begin
-      phase <= adv_a;
-    end
-  end
-
-  assign adv_a = go && !phase;
-  assign adv_b = phase;
-
-  clock_gate u_step_gate (
-    .clk     (clk),
-    .en      (phase),
-    .test_en (1'b0),
-    .gclk    (gclk_step)
+  miter_bench #(.UNIT ("lms"), .WIDTH ($bits(present))) u_bench (
+    .hold (1'b0), .released (released), .present (present),
+    .clk (clk), .rst_an (rst_an), .adv_a (adv_a), .adv_b (adv_b), .gclk_step (gclk_step)
   );
 
   // UNITS
@@ -188,84 +169,56 @@ module lms_miter_tb;
     return ($urandom % 8 == 0) ? 4'($urandom) : 4'($urandom % (N + 2));
   endfunction
 
-  int unsigned cycles;
-  int unsigned mismatches = 0;
+  int unsigned range = 0;
+
+  always @(posedge clk) begin
+    if ($urandom % 5000 == 0) begin
+      range <= $urandom;
+    end
+    reg_i <= 10'($urandom);
+    reg_q <= 10'($urandom);
+    rd_i <= random_value(range + $urandom % 2);
+    rd_q <= random_value(range + $urandom % 2);
+    cu_i <= random_value(range + $urandom % 2);
+    cu_q <= random_value(range + $urandom % 2);
+    z_i <= random_value(range);
+    z_q <= random_value(range);
+    ideal_i <= random_value(range);
+    ideal_q <= random_value(range);
+    point <= 5'($urandom % 4);
+    point_late <= 5'($urandom % 4);
+    index_gather <= random_index();
+    index_merge <= random_index();
+    index_next <= random_index();
+    index_product <= random_index();
+    index_update <= random_index();
+    valid_stage6 <= ($urandom % 8) != 0;
+    valid_stage7 <= ($urandom % 8) != 0;
+    valid_stage8 <= ($urandom % 8) != 0;
+    hold <= ($urandom % 6) == 0;
+    if ($urandom % 64 == 0) begin
+      mu_f <= random_shift(range >> 4);
+      mu_b <= random_shift(range >> 6);
+    end
+  end
+
+  // COVERAGE
   int unsigned writes = 0;
   int unsigned tap_changes = 0;
-  int unsigned go_percent = 60;
-  int unsigned range = 0;
   taps_t       last_taps = '0;
 
-  initial begin
-    if (!$value$plusargs("cycles=%d", cycles)) begin
-      cycles = 250000;
+  always @(negedge clk) begin
+    if (present_taps != last_taps) begin
+      tap_changes++;
     end
-    repeat (3) @(negedge clk);
-    rst_an = 1'b1;
-
-    for (int unsigned c = 0; c < cycles; c++) begin
-      @(negedge clk);
-
-      // Compare every output of the cycle just ended.
-      if (released_taps !== present_taps || released_a_i !== present_a_i || released_a_q !== present_a_q) begin
-        if (mismatches < 10) begin
-          $display("mismatch in cycle %0d: released %h %h %h, present %h %h %h", c,
-                   released_a_i, released_a_q, released_taps, present_a_i, present_a_q, present_taps);
-        end
-        mismatches++;
-      end
-      if (present_taps != last_taps) begin
-        tap_changes++;
-      end
-      last_taps = present_taps;
-      if (adv_b && valid_stage8 && !hold) begin
-        writes++;
-      end
-
-      if (c % 5000 == 0) begin
-        go_percent = 20 + $urandom % 81;
-        range = $urandom;
-      end
-      if (c % 70000 == 69999) begin
-        rst_an = 1'b0;
-        #1 rst_an = 1'b1;
-      end
-
-      go = ($urandom % 100) < go_percent;
-      reg_i = 10'($urandom);
-      reg_q = 10'($urandom);
-      rd_i = random_value(range + $urandom % 2);
-      rd_q = random_value(range + $urandom % 2);
-      cu_i = random_value(range + $urandom % 2);
-      cu_q = random_value(range + $urandom % 2);
-      z_i = random_value(range);
-      z_q = random_value(range);
-      ideal_i = random_value(range);
-      ideal_q = random_value(range);
-      point = 5'($urandom % 4);
-      point_late = 5'($urandom % 4);
-      index_gather = random_index();
-      index_merge = random_index();
-      index_next = random_index();
-      index_product = random_index();
-      index_update = random_index();
-      valid_stage6 = ($urandom % 8) != 0;
-      valid_stage7 = ($urandom % 8) != 0;
-      valid_stage8 = ($urandom % 8) != 0;
-      hold = ($urandom % 6) == 0;
-      if ($urandom % 64 == 0) begin
-        mu_f = random_shift(range >> 4);
-        mu_b = random_shift(range >> 6);
-      end
+    last_taps <= present_taps;
+    if (adv_b && valid_stage8 && !hold) begin
+      writes++;
     end
+  end
 
-    $display("lms miter: %0d cycles, %0d tap writes, %0d cycles with a tap change, %0d mismatching cycles",
-             cycles, writes, tap_changes, mismatches);
-    if (mismatches != 0) begin
-      $fatal(1, "lms miter FAILED");
-    end
-    $display("lms miter PASSED");
-    $finish;
+  final begin
+    $display("lms miter: %0d tap writes, %0d cycles with a tap change", writes, tap_changes);
   end
 
 endmodule

@@ -76,7 +76,7 @@ make sky130-ref     # the sky130hd reference netlist and its timing
 make sky130-ref-timed  # the same with the mapper given the 11.11 ns period
 make area           # cells, flip-flops and area by unit from the synthesized netlists
 make prove-mutants  # proofs of the two surviving control mutants (SymbiYosys)
-make miter          # lms and carrier_port beside their release f9e9d22 on random stimulus, every output compared each cycle
+make miter          # volterra, dfe_terms, ffe, centroid_store, lms and carrier_port beside their release f9e9d22 on random stimulus, every output compared each cycle
 make picture        # render the final GDS to a PNG
 ```
 
