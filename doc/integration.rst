@@ -29,6 +29,17 @@ die         (0, 0) to (2187.36, 1375.92)                2187.36 x 1375.92, 3.010
 core        (10.08, 11.34) to (2177.28, 1364.58)        2167.20 x 1353.24
 ==========  ==========================================  ===========
 
+Release 2.0 has a smaller outline, derived in the same way from the
+scan-inserted netlist of its RTL freeze (run 24). The top must reserve this
+one for release 2.0, and the one above for release 1.2 and 1.3.
+
+==========  ==========================================  ===========
+item        corners (um)                                size (um)
+==========  ==========================================  ===========
+die         (0, 0) to (2042.88, 1285.20)                2042.88 x 1285.20, 2.626 mm2
+core        (10.08, 11.34) to (2032.80, 1273.86)        2022.72 x 1262.52
+==========  ==========================================  ===========
+
 The LEF abstract has the die's size. Metal1 to Metal5 are obstructed over the
 whole die. TopMetal1 holds only the block's supply straps, which are its
 supply pins, and TopMetal2 is left free for the chip.
@@ -47,6 +58,24 @@ instance          macro                                  orientation  box (um)
 ``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1304.00, 11.34) to (1720.64, 130.12)
 ``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1760.64, 11.34) to (2177.28, 130.12)
 ================  =====================================  ===========  ========================================
+
+In release 2.0 the same scripts place them at these boxes (floorplan of run
+24):
+
+================  =====================================  ===========  ========================================
+instance          macro                                  orientation  box (um)
+================  =====================================  ===========  ========================================
+``u_dl_bank1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    R0           (10.08, 1136.89) to (712.91, 1273.86)
+``u_dl_bank0``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    MX           (10.08, 11.34) to (712.91, 148.31)
+``u_ct_bank2``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1159.52, 1155.08) to (1576.16, 1273.86)
+``u_ct_bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1616.16, 1155.08) to (2032.80, 1273.86)
+``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1159.52, 11.34) to (1576.16, 130.12)
+``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1616.16, 11.34) to (2032.80, 130.12)
+================  =====================================  ===========  ========================================
+
+The pin, strap and feed-point tables below are those of release 1.2. The
+scripts that generate them will renew them from release 2.0's final database,
+which does not exist yet.
 
 Pins
 ----

@@ -34,10 +34,10 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The outline is fixed since RTL freeze. It came from the scan netlist of run 11 (1,556,141 um2 of cells and
-# macros at 53%, 1.6:1) with a 10 um margin rounded to sites and rows; doc/spec.rst derives it.
-export DIE_AREA = 0 0 2187.36 1375.92
-export CORE_AREA = 10.08 11.34 2177.28 1364.58
+# The outline is fixed at RTL freeze. make outline derived it from the scan netlist of run 24 (cells and macros
+# at 53%, 1.6:1) with a 10 um margin rounded to sites and rows; doc/spec.rst gives the figures.
+export DIE_AREA = 0 0 2042.88 1285.20
+export CORE_AREA = 10.08 11.34 2032.80 1273.86
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
