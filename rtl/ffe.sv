@@ -39,7 +39,7 @@ module ffe
   localparam int HISTORY = N + OFFSET;
   localparam int ADAPTIVE = N - 1;
   localparam int TERMS = 2 * ADAPTIVE;
-  localparam int WIDTH = 25;                          // |sum| < 11,010,112
+  localparam int WIDTH = 26;
   localparam int HIGH = WIDTH - 6;
 
   logic [9:0] hist_i [HISTORY];
@@ -76,13 +76,12 @@ module ffe
   end
 
   // PRODUCT TREES
-  // The taps are Booth coded, digits 0 to 2 in cycle A and digits 3 to 5 at weight 64 in
-  // cycle B with the upper part of the cycle A result, and the samples are the
-  // multiplicands. The LMS writes a tap at the edge that ends a step, so the digits are
-  // recoded from the tap registers in each cycle rather than loaded ahead. A local copy of
-  // the step phase picks the digits and addends, so no step enable reaches the trees.
-  logic [1:0][HIGH-1:0]          upper_i;
-  logic [1:0][HIGH-1:0]          upper_q;
+  // Cycle A sums the Booth digits 0 to 2 of every sample, cycle B the digits 3 and 4 at
+  // weight 64 with the upper part of the cycle A result. The digits and addends of the
+  // coming cycle are loaded at the edge before it, through a gated clock and picked by a
+  // local copy of the step phase, so no step enable reaches the trees.
+  logic [ADAPTIVE-1:0][2:0][2:0] digits_i;
+  logic [ADAPTIVE-1:0][2:0][2:0] digits_q;
   logic [1:0][WIDTH-1:0]         addend_i;
   logic [1:0][WIDTH-1:0]         addend_q;
   logic [WIDTH-1:0]              tree_sum_i;
@@ -95,6 +94,10 @@ module ffe
   logic [5:0]                    first_carry_q;
   logic                          cycle_b;
   logic                          load_clk;
+
+  function automatic logic [2:0][2:0] encode(input logic [6:0] bits);
+    return {booth_digit(bits[6:4]), booth_digit(bits[4:2]), booth_digit(bits[2:0])};
+  endfunction
 
   function automatic logic [WIDTH-1:0] centre_term(input logic [9:0] sample);
     return WIDTH'({{(WIDTH-20){sample[9]}}, sample, 10'd0});
@@ -110,150 +113,93 @@ module ffe
 
   clock_gate u_load_gate (
     .clk     (clk),
-    .en      (adv_a),
+    .en      (adv_a || adv_b),
     .test_en (scan_en),
     .gclk    (load_clk)
   );
 
+  // The rounding half of rnd(., 7) and the centre tap enter in cycle A.
   always_ff @(posedge load_clk or negedge rst_an) begin
     if (!rst_an) begin
-      upper_i <= '0;
-      upper_q <= '0;
+      digits_i <= '0;
+      digits_q <= '0;
+      addend_i <= {WIDTH'(0), WIDTH'(64)};
+      addend_q <= {WIDTH'(0), WIDTH'(64)};
+    end else if (cycle_b) begin
+      for (int k = 0; k < ADAPTIVE; k++) begin
+        digits_i[k] <= encode({next_i[tap_position(k)][5:0], 1'b0});
+        digits_q[k] <= encode({next_q[tap_position(k)][5:0], 1'b0});
+      end
+      addend_i[0] <= WIDTH'(64);
+      addend_i[1] <= centre_term(next_i[CENTRE + OFFSET]);
+      addend_q[0] <= WIDTH'(64);
+      addend_q[1] <= centre_term(next_q[CENTRE + OFFSET]);
     end else begin
-      upper_i[0] <= tree_sum_i[WIDTH-1:6];
-      upper_i[1] <= tree_carry_i[WIDTH-1:6];
-      upper_q[0] <= tree_sum_q[WIDTH-1:6];
-      upper_q[1] <= tree_carry_q[WIDTH-1:6];
-    end
-  end
-
-  // The rounding half of rnd(., 7) and the centre tap enter in cycle A.
-  always_comb begin
-    if (cycle_b) begin
-      addend_i[0] = WIDTH'(upper_i[0]);
-      addend_i[1] = WIDTH'(upper_i[1]);
-      addend_q[0] = WIDTH'(upper_q[0]);
-      addend_q[1] = WIDTH'(upper_q[1]);
-    end else begin
-      addend_i[0] = WIDTH'(64);
-      addend_i[1] = centre_term(hist_i[CENTRE + OFFSET]);
-      addend_q[0] = WIDTH'(64);
-      addend_q[1] = centre_term(hist_q[CENTRE + OFFSET]);
+      for (int k = 0; k < ADAPTIVE; k++) begin
+        digits_i[k] <= encode({{2{hist_i[tap_position(k)][9]}}, hist_i[tap_position(k)][9:5]});
+        digits_q[k] <= encode({{2{hist_q[tap_position(k)][9]}}, hist_q[tap_position(k)][9:5]});
+      end
+      addend_i[0] <= WIDTH'(tree_sum_i[WIDTH-1:6]);
+      addend_i[1] <= WIDTH'(tree_carry_i[WIDTH-1:6]);
+      addend_q[0] <= WIDTH'(tree_sum_q[WIDTH-1:6]);
+      addend_q[1] <= WIDTH'(tree_carry_q[WIDTH-1:6]);
     end
   end
 
   // x_i takes wi si - wq sq and x_q takes wi sq + wq si, tap k in terms 2k + 1 and 2k.
-  localparam int ROW_WIDTH = 11;
-  localparam int ROWS = 4 * TERMS + 2;                // digit and negation rows, addends
-
-  logic [TERMS-1:0][6:0] term_bits;
-  logic [TERMS-1:0][9:0] sample_i;
-  logic [TERMS-1:0][9:0] sample_q;
+  logic [TERMS-1:0][11:0]      coef;
+  logic [TERMS-1:0][2:0][2:0]  term_digits_i;
+  logic [TERMS-1:0][2:0][2:0]  term_digits_q;
+  logic [TERMS-1:0]            minus_i;
 
   always_comb begin
     for (int k = 0; k < ADAPTIVE; k++) begin
-      term_bits[2*k+1] = cycle_b ? w_i[k][11:5] : {w_i[k][5:0], 1'b0};
-      term_bits[2*k] = cycle_b ? w_q[k][11:5] : {w_q[k][5:0], 1'b0};
-      sample_i[2*k+1] = hist_i[tap_position(k)];
-      sample_i[2*k] = hist_q[tap_position(k)];
-      sample_q[2*k+1] = hist_q[tap_position(k)];
-      sample_q[2*k] = hist_i[tap_position(k)];
+      coef[2*k+1] = w_i[k];
+      coef[2*k] = w_q[k];
+      term_digits_i[2*k+1] = digits_i[k];
+      term_digits_i[2*k] = digits_q[k];
+      term_digits_q[2*k+1] = digits_q[k];
+      term_digits_q[2*k] = digits_i[k];
+      minus_i[2*k+1] = 1'b0;
+      minus_i[2*k] = 1'b1;
     end
   end
 
-  function automatic int rows_after(input int rows, input int levels);
-    int count;
-    count = rows;
-    for (int l = 0; l < levels; l++) begin
-      count = (count / 3) * 2 + count % 3;
-    end
-    return count;
-  endfunction
+  carry_save_macc #(
+    .TERMS   (TERMS),
+    .A_WIDTH (12),
+    .B_WIDTH (6),
+    .ADDENDS (2),
+    .WIDTH   (WIDTH),
+    .ENCODED (1'b1)
+  ) u_tree_i (
+    .multiplicand   (coef),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         (term_digits_i),
+    .negate         (minus_i),
+    .addend         ({WIDTH'(0), addend_i}),
+    .sum            (tree_sum_i),
+    .carry          (tree_carry_i)
+  );
 
-  function automatic int level_count(input int rows);
-    int levels;
-    levels = 0;
-    while (rows_after(rows, levels) > 2) begin
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = level_count(ROWS);
-
-  // Every digit row keeps its sign bit inverted, and the sign extensions of all rows add up
-  // to this constant. It has no bit below ROW_WIDTH - 1, so it shares the last negation row
-  // and the tree has 42 rows, the most that eight levels reduce to two.
-  function automatic logic [WIDTH-1:0] sign_constant();
-    logic [WIDTH-1:0] total;
-    total = '0;
-    for (int t = 0; t < TERMS; t++) begin
-      for (int j = 0; j < 3; j++) begin
-        total = total - (WIDTH'(1) << (ROW_WIDTH - 1 + 2 * j));
-      end
-    end
-    return total;
-  endfunction
-
-  // Digit rows of the tap bits. A digit of one takes the sample, otherwise the upper two
-  // bits of the triple give a two or a zero. The sign goes onto the sample ahead of the
-  // select, so a late tap bit passes only the cycle mux, one XOR and the select.
-  function automatic logic [ROWS-1:0][WIDTH-1:0] product_rows(
-      input logic [TERMS-1:0][9:0] samples,
-      input logic [TERMS-1:0][6:0] bits,
-      input logic                  subtract_even,
-      input logic [1:0][WIDTH-1:0] extra);
-    logic [ROWS-1:0][WIDTH-1:0] rows;
-    for (int t = 0; t < TERMS; t++) begin
-      logic [ROW_WIDTH-1:0] single;
-      logic [ROW_WIDTH-1:0] double;
-      logic [WIDTH-1:0]     fix;
-      single = ROW_WIDTH'($signed(samples[t]));
-      double = {samples[t], 1'b0};
-      fix = '0;
-      for (int j = 0; j < 3; j++) begin
-        logic                 negative;
-        logic                 one;
-        logic                 two;
-        logic [ROW_WIDTH-1:0] row;
-        negative = bits[t][2*j+2] ^ (subtract_even && t % 2 == 0);
-        one = bits[t][2*j+1] ^ bits[t][2*j];
-        two = bits[t][2*j+2] ^ bits[t][2*j+1];
-        row = one ? (single ^ {ROW_WIDTH{negative}}) : ({ROW_WIDTH{two}} & (double ^ {ROW_WIDTH{negative}}));
-        rows[4*t+j] = WIDTH'({!row[ROW_WIDTH-1], row[ROW_WIDTH-2:0]}) << (2 * j);
-        fix[2*j] = negative && (one || two);
-      end
-      rows[4*t+3] = (t == TERMS - 1) ? (fix | sign_constant()) : fix;
-    end
-    rows[4*TERMS] = extra[0];
-    rows[4*TERMS+1] = extra[1];
-    return rows;
-  endfunction
-
-  function automatic logic [1:0][WIDTH-1:0] wallace(input logic [ROWS-1:0][WIDTH-1:0] rows);
-    logic [ROWS-1:0][WIDTH-1:0] level;
-    logic [ROWS-1:0][WIDTH-1:0] next;
-    level = rows;
-    for (int l = 0; l < LEVELS; l++) begin
-      next = '0;
-      for (int g = 0; g < ROWS / 3; g++) begin
-        if (g < rows_after(ROWS, l) / 3) begin
-          next[2*g] = level[3*g] ^ level[3*g+1] ^ level[3*g+2];
-          next[2*g+1] = ((level[3*g] & level[3*g+1]) | (level[3*g] & level[3*g+2]) | (level[3*g+1] & level[3*g+2])) << 1;
-        end
-      end
-      for (int r = 0; r < 2; r++) begin
-        if (r < rows_after(ROWS, l) % 3) begin
-          next[(rows_after(ROWS, l) / 3) * 2 + r] = level[(rows_after(ROWS, l) / 3) * 3 + r];
-        end
-      end
-      level = next;
-    end
-    return level[1:0];
-  endfunction
-
-  assign {tree_carry_i, tree_sum_i} = wallace(product_rows(sample_i, term_bits, 1'b1, addend_i));
-  assign {tree_carry_q, tree_sum_q} = wallace(product_rows(sample_q, term_bits, 1'b0, addend_q));
+  carry_save_macc #(
+    .TERMS   (TERMS),
+    .A_WIDTH (12),
+    .B_WIDTH (6),
+    .ADDENDS (2),
+    .WIDTH   (WIDTH),
+    .ENCODED (1'b1)
+  ) u_tree_q (
+    .multiplicand   (coef),
+    .multiplier     ('0),
+    .multiplier_low ('0),
+    .digits         (term_digits_q),
+    .negate         ('0),
+    .addend         ({WIDTH'(0), addend_q}),
+    .sum            (tree_sum_q),
+    .carry          (tree_carry_q)
+  );
 
   // Cycle A results are read in cycle B only, so these registers need no enable.
   always_ff @(posedge clk or negedge rst_an) begin
