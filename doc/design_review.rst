@@ -430,3 +430,42 @@ tightens the adaptation check.
        scan, not operation.
      - ``make prove-mutants`` (``miter_101``, k-induction depth 4);
        ``BAD=1`` makes both proofs fail
+
+Mutant survivors of run 24
+--------------------------
+
+The sign-off draw on release 2.0's RTL (``signoff run --only
+lock,design,bench,coverage,mutants,gatesim`` on run 24's synthesis) passed the
+mutant bars with four survivors. Two are the step-control mutants of rows 7
+and 8 above, now drawn as numbers 102 (``frame_kind``) and 103
+(``next_modcod``), which ``make prove-mutants`` covers under its own numbers
+101 and 102. The other two are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Survivor 10 holds bit 0 of the flipped ``v0_q`` digit signs at 1 in
+       ``volterra``, so the lowest digit of ``v0_q`` takes the wrong sign in
+       the Q pass. The cases' ``v0_q`` values never have a lowest Booth digit
+       of +1, so the bench does not see it.
+     - moderate
+     - No change to the design. The ``volterra`` unit miter draws
+       coefficients at random.
+     - ``make miter-volterra`` with the mutated copy as ``MITER_VOLTERRA``:
+       35,124 of 250,000 cycles differ
+   * - 2
+     - Survivor 15 removes the reset of ``pe_step`` in ``carrier_port``.
+     - none
+     - No change. ``pe_step`` is written at every step edge, and
+       ``cr_phase_err`` takes it (through the transport register) only at a
+       strobe, which needs a symbol in stage 8 and so at least eight steps
+       after reset. Its reset value never reaches a port. This rests on
+       reading the RTL.
+     - reading only

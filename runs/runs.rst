@@ -248,3 +248,13 @@ own Liberty views.
      - not run
      - \-
      - ``23_repeatable_placement.rst``
+   * - 24
+     - ``fb07a0d`` (RTL ``6a47173``, release 2.0 outline)
+     - clock tree; ``make check-placed-timing`` fails
+     - -0.510 (after the tree, placement wires)
+     - -161.43
+     - +0.046 (after the tree, placement wires)
+     - \-
+     - not run
+     - 1.149
+     - ``24_area_placement.rst``
