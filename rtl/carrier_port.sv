@@ -4,6 +4,7 @@ module carrier_port
 (
   input  logic        clk,
   input  logic        rst_an,
+  input  logic        adv_a,
   input  logic        adv_b,
   input  logic        gclk_step,
 
@@ -48,9 +49,20 @@ module carrier_port
   logic [11:0]      pe_step;
   logic [11:0]      pe_transport;
 
-  // aq is held as well as zi, because a is loaded in every cycle and can move on in an idle
-  // cycle before cycle A.
-  assign second = !adv_b;
+  // The pass is picked by a cycle flag of this unit's own, equal to adv_b, so that the global
+  // step enable stays off the tree's path. aq is held as well as zi, because a is loaded in
+  // every cycle and can move on in an idle cycle before cycle A.
+  logic cycle_b;
+
+  always_ff @(posedge clk or negedge rst_an) begin
+    if (!rst_an) begin
+      cycle_b <= 1'b0;
+    end else begin
+      cycle_b <= adv_a;
+    end
+  end
+
+  assign second = !cycle_b;
   assign multiplicand = second ? z_i_held : z_q;
   assign multiplier = second ? a_q_held : a_i;
   assign addend[0] = second ? first_sum : 30'd0;

@@ -435,6 +435,7 @@ module eq_core #(
   carrier_port u_carrier_port (
     .clk           (clk),
     .rst_an        (rst_an),
+    .adv_a         (adv_a),
     .adv_b         (adv_b),
     .gclk_step     (gclk_step),
     .z_i           (z_i),

@@ -57,6 +57,7 @@ module carrier_port_miter_tb;
   carrier_port u_present (
     .clk           (clk),
     .rst_an        (rst_an),
+    .adv_a         (adv_a),
     .adv_b         (adv_b),
     .gclk_step     (gclk_step),
     .z_i           (z_i),
