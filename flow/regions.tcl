@@ -9,10 +9,12 @@ set loop_unit u_dfe_loop
 set loop_density 0.65
 set egress_depth 60.0
 
-# The T2 step registers and the tap-one table's write registers sit with it, so that their long wires fall on
-# their inputs, which have a cycle to spare, and not on the loop. The y - T3 registers are left to the placer,
-# since their own input is a deep sum from the Volterra section.
-set loop_feeds {u_dfe_terms/(t2_|pw_)}
+# The T2 step registers and the tap-one table's write stage sit with it, so that their long wires fall on
+# their inputs, which have a cycle to spare, and not on the loop. The table is written from the rows of the
+# shared T3 and refresh trees (far_), rounded in the cycle of the write, so those rows come into the square
+# to keep the rounding's wires to the 32 entries short. The y - T3 registers are left to the placer, since
+# their own input is a deep sum from the Volterra section.
+set loop_feeds {u_dfe_terms/(t2_|pw_|far_)}
 set loop_insts {}
 foreach inst [$block getInsts] {
   if { [regexp "(^|/)${loop_unit}/" [$inst getName]] || [regexp "(^|/)${loop_feeds}" [$inst getName]] } {
@@ -35,3 +37,27 @@ set loop_x2 [expr {$core_ux - $egress_depth}]
 set loop_y1 [expr {($core_ly + $core_uy - $loop_side) / 2}]
 add_guide decision_loop [list [expr {$loop_x2 - $loop_side}] $loop_y1 $loop_x2 [expr {$loop_y1 + $loop_side}]] \
   $loop_insts
+
+# CENTROID ENTRIES
+# Each step updates one working centroid from z and reads one for T2, so the entry registers sit in a box
+# against the loop square's west side, sized from their own cells at the loop's density. Left free, they
+# settled 640 um west of the loop in run 24, and both paths missed by 0.46 ns after the tree.
+set entry_insts {}
+foreach inst [$block getInsts] {
+  if { [regexp {(^|/)u_centroid_store/g_entry\\?\[} [$inst getName]] } {
+    lappend entry_insts $inst
+  }
+}
+if { [llength $entry_insts] == 0 } {
+  utl::error FLW 922 "No centroid entry registers under u_centroid_store."
+}
+set entry_area 0.0
+foreach inst $entry_insts {
+  set master [$inst getMaster]
+  set entry_area [expr {$entry_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+set entry_width [expr {ceil($entry_area / $loop_density / $loop_side)}]
+set loop_x1 [expr {$loop_x2 - $loop_side}]
+puts [format "Centroid entries: %.0f um2 of cells in a %.0f x %.0f um box" $entry_area $entry_width $loop_side]
+add_guide centroid_entries [list [expr {$loop_x1 - $entry_width}] $loop_y1 $loop_x1 [expr {$loop_y1 + $loop_side}]] \
+  $entry_insts
