@@ -30,14 +30,14 @@ core        (10.08, 11.34) to (2177.28, 1364.58)        2167.20 x 1353.24
 ==========  ==========================================  ===========
 
 Release 2.0 has a smaller outline, derived in the same way from the
-scan-inserted netlist of its RTL freeze (run 24). The top must reserve this
+scan-inserted netlist of its RTL freeze (run 25). The top must reserve this
 one for release 2.0, and the one above for release 1.2 and 1.3.
 
 ==========  ==========================================  ===========
 item        corners (um)                                size (um)
 ==========  ==========================================  ===========
-die         (0, 0) to (2042.88, 1285.20)                2042.88 x 1285.20, 2.626 mm2
-core        (10.08, 11.34) to (2032.80, 1273.86)        2022.72 x 1262.52
+die         (0, 0) to (2064.96, 1300.32)                2064.96 x 1300.32, 2.685 mm2
+core        (10.08, 11.34) to (2054.88, 1288.98)        2044.80 x 1277.64
 ==========  ==========================================  ===========
 
 The LEF abstract has the die's size. Metal1 to Metal5 are obstructed over the
@@ -60,17 +60,17 @@ instance          macro                                  orientation  box (um)
 ================  =====================================  ===========  ========================================
 
 In release 2.0 the same scripts place them at these boxes (floorplan of run
-24):
+25):
 
 ================  =====================================  ===========  ========================================
 instance          macro                                  orientation  box (um)
 ================  =====================================  ===========  ========================================
-``u_dl_bank1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    R0           (10.08, 1136.89) to (712.91, 1273.86)
+``u_dl_bank1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    R0           (10.08, 1152.01) to (712.91, 1288.98)
 ``u_dl_bank0``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    MX           (10.08, 11.34) to (712.91, 148.31)
-``u_ct_bank2``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1159.52, 1155.08) to (1576.16, 1273.86)
-``u_ct_bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1616.16, 1155.08) to (2032.80, 1273.86)
-``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1159.52, 11.34) to (1576.16, 130.12)
-``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1616.16, 11.34) to (2032.80, 130.12)
+``u_ct_bank2``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1181.60, 1170.20) to (1598.24, 1288.98)
+``u_ct_bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1638.24, 1170.20) to (2054.88, 1288.98)
+``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1181.60, 11.34) to (1598.24, 130.12)
+``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1638.24, 11.34) to (2054.88, 130.12)
 ================  =====================================  ===========  ========================================
 
 The pin, strap and feed-point tables below are those of release 1.2. The

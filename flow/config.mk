@@ -34,10 +34,10 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze. make outline derived it from the scan netlist of run 24 (cells and macros
+# The outline is fixed at RTL freeze. make outline derived it from the scan netlist of run 25 (cells and macros
 # at 53%, 1.6:1) with a 10 um margin rounded to sites and rows; doc/spec.rst gives the figures.
-export DIE_AREA = 0 0 2042.88 1285.20
-export CORE_AREA = 10.08 11.34 2032.80 1273.86
+export DIE_AREA = 0 0 2064.96 1300.32
+export CORE_AREA = 10.08 11.34 2054.88 1288.98
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/make_tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
