@@ -263,7 +263,11 @@ The area changes of release 2.0 (specification, product schedule) were
 reviewed against the requirements and the changed specification alone, by
 working symbols through each unit's new schedule against the versions table,
 the frame change and the outline derivation. Operand versions, the outline,
-the cell table sums and the loop budget were found consistent.
+the cell table sums and the loop budget were found consistent. After the
+review, run 24's placed timing withdrew the FFE change (the unit is release
+1.2's again) and moved the carrier port's pass select onto a cycle flag of its
+own. Neither changes a lag or a schedule beyond the rows now in the
+specification.
 
 .. list-table::
    :header-rows: 1

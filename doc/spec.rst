@@ -387,7 +387,7 @@ symbol.
 Cells and core. The plan counted about 32,000 cells; the first synthesis
 gave 77,533 without buffers and ties at ``FFE_TAPS = 8``, and no tap count
 reaches the plan, so ``FFE_TAPS`` is 6, the setting nearest it. Release 1.2
-had 81,327 cells. The shared arithmetic below brings that to 63,965 (run 24),
+had 81,327 cells. The shared arithmetic below brings that to 66,113 (run 25),
 which is the planned size from this RTL freeze on.
 
 The outline is derived at RTL freeze and is then fixed, since the SoC top
@@ -401,13 +401,13 @@ the starting utilization of each run's scan-inserted netlist in that core and
 fails when it leaves 53% by more than 2 points.
 
 ================================  ======================  ======================
-item                              release 1.2 (run 11)    release 2.0 (run 24)
+item                              release 1.2 (run 11)    release 2.0 (run 25)
 ================================  ======================  ======================
-standard cells, scan-inserted     1,165,654 um2           964,765 um2
+standard cells, scan-inserted     1,165,654 um2           994,222 um2
 macros                            390,487 um2             390,487 um2
-core at 53%, 1.6:1                2167.20 x 1353.24 um    2022.72 x 1262.52 um
-die                               2187.36 x 1375.92 um    2042.88 x 1285.20 um
-die area                          3.010 mm2               2.626 mm2
+core at 53%, 1.6:1                2167.20 x 1353.24 um    2044.80 x 1277.64 um
+die                               2187.36 x 1375.92 um    2064.96 x 1300.32 um
+die area                          3.010 mm2               2.685 mm2
 ================================  ======================  ======================
 
 The macros are two 702.83 x 136.97 um delay-line banks and four 416.64 x
@@ -418,26 +418,28 @@ um), which both outlines are.
 Cells by unit. ``make area`` counts cells without buffers and ties,
 flip-flops and area by unit from the synthesized netlists
 (``scripts/area_by_unit.py``). Release 1.2 is the synthesis of RTL
-``1ca48d8`` (runs 17, 18 and 22), and the present RTL is that of run 24.
+``1ca48d8`` (runs 17, 18 and 22), and the present RTL is that of runs 25 and
+26.
 
 ==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 unit                cells 1.2   cells now   flops 1.2   flops now   um2 1.2     um2 now     sky130 1.2  sky130 now
 ==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
-``dfe_terms``       16,214      11,249      689         425         181,624     123,050     11,900      8,072
-``volterra``        15,331      8,899       630         593         169,787     107,419     8,304       5,257
-``ffe``             12,490      10,084      489         362         134,836     105,580     6,038       5,127
-``dfe_loop``        10,984      11,121      1,565       1,565       160,310     160,615     8,921       8,932
-``centroid_store``  9,924       7,973       1,840       1,714       162,885     138,330     9,314       8,805
-``lms``             6,651       5,776       778         679         91,879      80,425      4,546       3,815
-``carrier_port``    3,063       2,208       125         196         33,635      28,366      1,823       1,815
-other units         6,670       6,655       1,230       1,230       107,018     106,977     6,063       6,068
-``spey_dfe``        81,327      63,965      7,346       6,764       1,041,975   850,762     56,909      47,891
+``dfe_terms``       16,214      11,249      689         425         181,624     123,050     11,900      8,081
+``volterra``        15,331      8,857       630         593         169,787     106,702     8,304       5,348
+``ffe``             12,490      12,392      489         489         134,836     133,385     6,038       6,120
+``dfe_loop``        10,984      10,984      1,565       1,565       160,310     160,310     8,921       8,914
+``centroid_store``  9,924       7,964       1,840       1,714       162,885     138,524     9,314       8,874
+``lms``             6,651       5,794       778         679         91,879      80,425      4,546       3,809
+``carrier_port``    3,063       2,221       125         197         33,635      28,628      1,823       1,826
+other units         6,670       6,652       1,230       1,230       107,018     106,930     6,063       6,058
+``spey_dfe``        81,327      66,113      7,346       6,892       1,041,975   877,954     56,909      49,030
 ==================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 The area columns are IHP logic area without buffers and ties, and the sky130
 columns count the sky130hd reference netlist of the same RTL, mapped for area
-(``make sky130-ref``). ``dfe_loop`` and the other units were not changed, and
-their counts move by up to 137 cells with the mapper's choices around them.
+(``make sky130-ref``). ``ffe``, ``dfe_loop`` and the other units are release
+1.2's RTL, and their counts move by up to 98 cells with the mapper's choices
+around them.
 
 The datapath needs 50 real products per symbol: 20 in the FFE (five adaptive
 complex taps of 12 x 10 bits, the centre tap being a shift), 12 in the Volterra
@@ -455,23 +457,23 @@ Each is held once. Release 1.2 built more than that:
   multipliers.
 - ``dfe_terms``: 12 trees, all in cycle A, where 8 would serve.
 - ``ffe``: the sample's five Booth digits split 3 and 2 over the cycles, so
-  one row in three idled in cycle B, and the sum was 26 bits where 25 hold it.
+  one row in three idles in cycle B, and the sum is 26 bits where 25 hold it.
 - ``centroid_store``: two squarers and constant products for the thresholds
   (3,509 cells), which run only in the frame change.
 - ``lms`` and ``carrier_port``: two final adders and tap steps, and two phase
   products, each used in one cycle.
 
 Product schedule. Every unit keeps the lags of the versions table, and every
-product tree that can serve both cycles of a step now does. The table gives
+product tree that can serve both cycles of a step now does, except those
+listed below. The table gives
 what each tree forms in each cycle. A step is cycle A followed by cycle B, and
 "next A" is cycle A of the following step.
 
 ==================  =====================  ==============================  ==============================
 unit                trees                  cycle A                         cycle B
 ==================  =====================  ==============================  ==============================
-``ffe``             two of 42 rows, one    taps' Booth digits 0 to 2       digits 3 to 5 at weight 64,
-                    per part               times the ten samples, with     with the cycle A result added
-                                           the centre tap and rounding
+``ffe``             two, one per part      samples' Booth digits 0 to 2    digits 3 and 4, with the cycle
+                    (release 1.2)          times the five taps             A result added
 ``volterra``        one folded squarer     ``|rsh(x, 4)|2`` for ``m``      addition of ``m``
                     pair of 14 rows
 ``volterra``        one cube tree          ``x_i m``, and the addition     ``x_q m``, and the addition
@@ -490,7 +492,9 @@ unit                trees                  cycle A                         cycle
                     and tap step           real part stepped
 ``carrier_port``    one tree of one        ``-zi aq`` with the rows of     ``zq ai``, and the addition,
                     product and two        ``zq ai`` as addends            rounding and saturation of
-                    addend rows                                            the previous symbol
+                    addend rows                                            the previous symbol, the pass
+                                                                           picked by the unit's own copy
+                                                                           of the cycle flag
 ``centroid_store``  one folded 10-bit      I part of entry ``p``, then     Q part, in the frame change
                     squarer                ``S1 G(12)`` by six shift and
                                            add steps
@@ -511,12 +515,16 @@ release 1.2, so ``cr_strobe`` and ``cr_phase_err`` keep their cycle.
 
 The shared trees need their inputs at the same edges as before. In particular
 ``dfe_terms`` relies on ``cu`` and ``b1`` being written only at the end of
-cycle B, and ``ffe`` and ``lms`` on the taps being written only there. The unit
+cycle B, and ``lms`` on the taps being written only there. The unit
 miters (``make miter``) drive that timing against the release 1.2 units, and
 the bench and gate-level simulation check the whole.
 
 What stays above the need:
 
+- ``ffe`` keeps release 1.2's form. Booth-coding the taps instead, three
+  digits a cycle on 25-bit trees, saved 2,406 cells (10,084), but the digits
+  must be picked from the live tap register in each cycle to keep the taps'
+  version, and that select missed placed timing by 0.51 ns in run 24.
 - ``dfe_loop`` keeps two slicers and nine ``T1`` candidates, which the loop's
   timing needs (about 3,000 cells, estimate).
 - ``volterra`` forms both squares of ``m`` in cycle A and adds them in cycle
