@@ -258,3 +258,23 @@ own Liberty views.
      - not run
      - 1.149
      - ``24_area_placement.rst``
+   * - 25
+     - RTL ``9047534`` (FFE withdrawn, carrier flag), run 24's guides
+     - clock tree; ``make check-placed-timing`` fails
+     - -0.553 (after the tree, placement wires)
+     - -131.08
+     - +0.026 (after the tree, placement wires)
+     - \-
+     - not run
+     - 1.164
+     - ``25_placement_guides.rst``
+   * - 26
+     - RTL ``9047534``, entry box and ``far_`` rows in the loop square
+     - clock tree; ``make check-placed-timing`` fails
+     - -0.414 (after the tree, placement wires)
+     - -58.75
+     - -0.062 (after the tree, placement wires)
+     - \-
+     - not run
+     - 1.182
+     - ``25_placement_guides.rst``
