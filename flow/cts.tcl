@@ -142,6 +142,31 @@ foreach net [$block getNets] {
 
 estimate_parasitics -placement
 
+# CENTROID ENTRY CLOCKS
+# The centroid update from z into the 32 entry registers missed by 0.41 ns in run 26, with 6.8 ns of data,
+# while every path from the entries had 0.67 ns to spare. Each entry gate's clock input therefore takes a
+# chain of buffers that clocks the entries about 0.35 ns later. The hold repair below serves the paths into them.
+set entry_buffer sg13g2_buf_2
+set entry_buffer_count 3
+set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+foreach gate_pin [get_pins -hierarchical -filter "name==CLK" u_core/u_centroid_store/g_entry*u_gate*] {
+  if { ![regexp {g_entry\\?\[([0-9]+)\\?\]} [get_full_name $gate_pin] -> entry] } {
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $gate_pin]] getLocation] x y
+  for { set step 0 } { $step < $entry_buffer_count } { incr step } {
+    insert_buffer -buffer_cell $entry_buffer -load_pins $gate_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name entry_clock_delay_${entry}_$step -net_name entry_clock_${entry}_$step
+  }
+  incr delayed
+}
+if { $delayed != 32 } {
+  utl::error FLW 945 "Found $delayed centroid entry clock gates, expected 32."
+}
+estimate_parasitics -placement
+
 source [file join [file dirname [info script]] reset_tree.tcl]
 
 # REPAIR
