@@ -443,7 +443,8 @@ lock,design,bench,coverage,mutants,gatesim`` on run 24's synthesis) passed the
 mutant bars with four survivors. Two are the step-control mutants of rows 7
 and 8 above, now drawn as numbers 102 (``frame_kind``) and 103
 (``next_modcod``), which ``make prove-mutants`` covers under its own numbers
-101 and 102. The other two are new.
+101 and 102. The other two are new. The draw of ``.ci/run`` on ``0142434``,
+after the FFE and carrier changes, passed with survivors 10, 102 and 103.
 
 .. list-table::
    :header-rows: 1

@@ -608,14 +608,18 @@ supply pins; TopMetal2 belongs to the chip. Signals route on Metal1 to Metal5.
     +-------------------------------------------------------------+
               south: test and scan ports in the gap
 
-Placement guides hold three groups of cells through global and detailed
+Placement guides hold four groups of cells through global and detailed
 placement, and are then released, because the detailed placer keeps every
 cell that is not a member out of a region and would move later repair and
 clock buffers of the guided nets outside it:
 
-- the decision loop (``dfe_loop`` with the T2 and tap-one write registers of
-  ``dfe_terms``) in a square at the east edge of the band, sized at 65%
-  density from its own cells and at least 420 um on a side;
+- the decision loop (``dfe_loop`` with the T2 registers and the rows of the
+  shared T3 and refresh trees of ``dfe_terms``, from which the tap-one table
+  is written) in a square at the east edge of the band, sized at 65% density
+  from its own cells and at least 420 um on a side;
+- the 32 working centroid entries of ``centroid_store``, with their clock
+  gates, in a box against the loop square's west side, of the square's
+  height and sized at the same density;
 - the carrier-port registers within 40 um of the west edge beside the
   ``cr_*`` pins;
 - the SRAM read-capture registers, the gates of their enable muxes and the
@@ -632,7 +636,11 @@ drivers and loads (run 13).
 The gated and free branches share no path above the gates, so the tree's
 insertion delay (about 3 ns) costs about 0.3 ns of on-chip variation on
 paths between them. After the tree, every clock net over the Liberty's fanout
-of 8 is split by location.
+of 8 is split by location. Each centroid entry gate then takes three
+``sg13g2_buf_2`` on its clock input, which clocks the entries about 0.35 ns
+later. The update from ``z`` into the entries has 6.8 ns of data and missed by
+0.41 ns without them (run 26), while every path out of the entries had
+0.67 ns to spare.
 
 Each synchronized reset (``rst_an`` and ``ring_rst_an``) is distributed by a
 buffer tree rebuilt after the clock tree, ahead of the repairs. The reset pins

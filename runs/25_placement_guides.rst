@@ -1,5 +1,5 @@
-Runs 25 and 26: FFE withdrawn, carrier flag, entry and row guides
-==================================================================
+Runs 25 to 27: FFE withdrawn, carrier flag, guides, entry clocks
+=================================================================
 
 Run 24 missed placed timing by 0.510 ns after the tree. Runs 25 and 26 took
 the fixes of its record side by side, from one synthesis, at 6 threads each:
@@ -61,8 +61,36 @@ level, so 0.116 ns of the OCV comes back. The repair inside the clock-tree
 stage read this path at -0.045 ns. Paths from the entries have 0.670 ns to
 spare, and hold into them 0.024 ns at fast.
 
-Run 26 went on to global routing (``make grt``) to judge congestion on the new
-outline; that is recorded in the run table.
+Global routing of run 26
+------------------------
 
-Not run: detailed routing and sign-off. The placed-timing miss stands in
-``signoff/pending`` (``placed_timing``).
+Run 26 went on to global routing to judge the new outline. It routed without
+overflow, with Metal2 at 60% and Metal3 at 53% of their resources::
+
+   Total          1843047        575691           31.24%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 5545821 um
+
+The flow read setup at -0.161 ns (TNS -6.99 ns) and hold at +0.075 ns after
+its repair at global routing.
+
+Run 27: entry clocks
+--------------------
+
+Since every path out of the entries had 0.67 ns to spare, the clock-tree
+stage now puts three ``sg13g2_buf_2`` on the clock input of each of the 32
+entry gates after the tree, ahead of the repair (``flow/cts.tcl``, centroid
+entry clocks), which clocks the entries about 0.35 ns later. Timed on run 26's
+tree database before any repair, this took the worst path from -0.414 to
+-0.249 ns. A first form that aimed each gate at the step clock's mean arrival
+at ``z`` added only 58 buffers and reached -0.367 ns, because the entries were
+not clocked early on average; only the worst path's pair was. Run 27 ran the
+clock-tree stage again on run 26's placement with the fixed chain::
+
+   check-placed-timing: 4_cts.odb: setup WNS -0.235 ns (TNS -40.67 ns), hold WNS 0.018 ns, in func with placement wires
+   check-placed-timing: PASS
+
+Run 27's global routing had no overflow either (5,550,962 um of wire), and
+the flow read setup at -0.130 ns (TNS -1.33 ns) and hold at +0.055 ns after
+its repair there.
+
+Not run: detailed routing and sign-off of release 2.0's flow.

@@ -270,11 +270,21 @@ own Liberty views.
      - ``25_placement_guides.rst``
    * - 26
      - RTL ``9047534``, entry box and ``far_`` rows in the loop square
-     - clock tree; ``make check-placed-timing`` fails
-     - -0.414 (after the tree, placement wires)
+     - global route; ``make check-placed-timing`` fails
+     - -0.414 (after the tree, placement wires); -0.161 (flow, after global route)
      - -58.75
-     - -0.062 (after the tree, placement wires)
-     - \-
+     - -0.062 (after the tree, placement wires); +0.075 (flow, after global route)
+     - 0
      - not run
      - 1.182
+     - ``25_placement_guides.rst``
+   * - 27
+     - ``9505267`` (run 26's placement, clock-tree stage again)
+     - global route; ``make check-placed-timing`` passes
+     - -0.235 (after the tree, placement wires); -0.130 (flow, after global route)
+     - -40.67
+     - +0.018 (after the tree, placement wires); +0.055 (flow, after global route)
+     - 0
+     - not run
+     - \-
      - ``25_placement_guides.rst``

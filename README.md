@@ -6,17 +6,19 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: signed off; release 1.3.** Run 22 is the database that main's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from main's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, passed its own checks, and a whole `signoff run` on its kept database, DRC with the extra decks included, gave SIGNOFF PASS (29 groups; setup +0.121 ns, hold +0.033 ns), so run 21 is signed off too.
+**Status: release 1.3 is signed off; release 2.0 is in progress on main.** Main carries release 2.0's RTL and outline: the same function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2 (`doc/spec.rst`, Cells by unit and Cells and core). Runs 24 to 27 took it through the clock tree and global routing: run 27 passes the placed-timing check (-0.235 ns against the -0.36 ns limit) and routed globally without overflow. No run of it has reached detailed routing or sign-off, so main's head is not signed off. The signed-off database is release 1.3's, below. Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models).
+
+**Release 1.2 and 1.3.** Run 22 is the database that release 1.2's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from release 1.2's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, passed its own checks, and a whole `signoff run` on its kept database, DRC with the extra decks included, gave SIGNOFF PASS (29 groups; setup +0.121 ns, hold +0.033 ns), so run 21 is signed off too.
 
 **Release 1.3** is release 1.2's layout with new timing models: `make views` of commit `2ccde0d` on run 22's database wrote Liberty models that carry the block's OCV, one max and one min library per mode and corner, and its check, which now fails wherever a model reads a port better than the flat block, passed; `signoff run signoff/spey_dfe.toml --release` on the same database then gave SIGNOFF PASS (29 groups passing, record among them, in 28 minutes, `runs/release_1.3.rst`). The layout and every sign-off figure are release 1.2's. **Release 1.2** is run 22's database: the `--release` run on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views came from `make views` of `9685997`, and their models read ports up to 0.291 ns better than the flat block. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
 
 **The released database** is run 22's, not a rebuild: run 18's routed database (a clean `make signoff` of `34d7d97`) after `make eco` of `9685997`. A clean `make signoff` of the release commit builds its own database, and clean runs of the same flow have not given the same one: runs 18 and 19 parted at global placement, and runs 18, 19 and 21 met setup by 0.017, 0.054 and 0.121 ns and hold by 0.031, -0.006 and 0.033 ns. A clean rebuild of `84440af` from a fresh clone, run outside these records, gave SIGNOFF PASS with setup +0.021 ns and hold +0.018 ns. A rebuild therefore passes or misses by a few tens of picoseconds and does not reproduce the released figures to the picosecond.
 
-**RTL freeze** is declared at commit `ad0e1e6`, the RTL of run 07. From there an RTL change needs a reason from a report, a review or a failing test, named in its commit. One such change followed: `1ca48d8` decodes the frame-change pulse from the state (the rtl check of run 07). The RTL has not changed since.
+**RTL freeze.** Release 1.2's RTL froze at commit `ad0e1e6`, the RTL of run 07, and one change followed with its reason (`1ca48d8`, the rtl check of run 07). Release 2.0's RTL freeze is declared at commit `6a47173`, the RTL of run 24: the area changes, each of which names the line of the area report that asked for it, with the specification and its review ahead of them. Two changes followed with their reasons from run 24's placed timing (`3713a29` withdrew the FFE change, `9047534` gave the carrier port its own cycle flag), and the outline was derived again from the result (run 25). From there an RTL change again needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from the runs named; their records are in `runs/`. Run 22 is commit `9685997` (`make eco` on run 18's routed database), run 18 commit `34d7d97`, all with RTL `1ca48d8`.
+The table gives the signed-off release 1.2 and 1.3. Figures come from the runs named; their records are in `runs/`. Run 22 is commit `9685997` (`make eco` on run 18's routed database), run 18 commit `34d7d97`, all with RTL `1ca48d8`. Release 2.0's figures so far follow the table.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,13 +47,34 @@ Figures come from the runs named; their records are in `runs/`. Run 22 is commit
 
 There is one level, so flat timing across a hierarchy does not apply.
 
+### Release 2.0 so far
+
+Main's RTL beside release 1.2's. Main's column comes from runs 25 to 27 (RTL `9047534`, flow `9505267`) unless a row names another source.
+
+| item | release 1.2 | main | source |
+|---|---|---|---|
+| cells without buffers and ties | 81,327 | 66,113 | `make area`, run 25 |
+| by unit: `dfe_terms`, `volterra`, `ffe`, `dfe_loop`, `centroid_store`, `lms`, `carrier_port`, others | 16,214, 15,331, 12,490, 10,984, 9,924, 6,651, 3,063, 6,670 | 11,249, 8,857, 12,392, 10,984, 7,964, 5,794, 2,221, 6,652 | `make area`, run 25 |
+| flip-flops | 7,346 | 6,892 | `make area`, run 25 |
+| logic area without buffers and ties | 1,041,975 um2 | 877,954 um2 | `make area`, run 25 |
+| die | 3.010 mm2 (2187.36 x 1375.92 um) | 2.685 mm2 (2064.96 x 1300.32 um) | `make outline`, run 25 |
+| cell area after the tree | 1.361 mm2 (run 23) | 1.182 mm2 | run 26 |
+| placed timing after the tree | -0.206 ns (run 18), -0.299 ns (run 23) | -0.235 ns, TNS -40.67 ns, hold +0.018 ns; passes the -0.36 ns limit | `make check-placed-timing`, run 27 |
+| global route | no overflow, 5.98 m (run 21) | no overflow, 5.55 m; the flow read setup -0.130 ns and hold +0.055 ns after its repair | run 27 |
+| bench, coverage, mutants | pass (run 22) | see the CI line below | `.ci/run` |
+| sky130 reference, mapped for area | 56,909 cells, 539,663 um2, -9.96 ns | 49,032 cells, 458,918 um2, -6.18 ns | `make sky130-ref` |
+| sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns | `make sky130-ref-timed` |
+| wire length, power, setup and hold at sign-off, IR drop | the table above | not measured, since no run has been routed | - |
+
+`.ci/run` (fresh clone, empty HOME) passed on `9505267`: 10 steps passed, 0 failed, in 29 minutes; its bench run had 16 of 16 items, coverage 3 of 3 and mutants 2 of 2, with survivors 10, 102 and 103 (`doc/design_review.rst`). The commits after `9505267` change documents only.
+
 ## Test command
 
 ```
 bash .ci/run
 ```
 
-`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It takes about 20 minutes on 15 cores.
+`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 29 minutes on 15 cores, with other runs beside it, on `9505267`.
 
 ## Tools the project needs
 
@@ -76,6 +99,10 @@ make sky130-ref     # the sky130hd reference netlist and its timing
 make sky130-ref-timed  # the same with the mapper given the 11.11 ns period
 make area           # cells, flip-flops and area by unit from the synthesized netlists
 make prove-mutants  # proofs of the two surviving control mutants (SymbiYosys)
+make check-squares  # the Volterra magnitude's folded squares against the exact sum for all 2^24 inputs (Verilator)
+make prove-scale    # the Volterra Q cube's merged addition and saturation against the separate ones (SymbiYosys, z3)
+make check-thresholds  # ring thresholds on RTL against the model for every payload MODCOD
+make outline        # DIE_AREA and CORE_AREA that the floorplan's scan netlist asks for at 53% and 1.6:1
 make miter          # volterra, dfe_terms, ffe, centroid_store, lms and carrier_port beside their release f9e9d22 on random stimulus, every output compared each cycle
 make picture        # render the final GDS to a PNG
 ```
@@ -93,15 +120,17 @@ make views          # after make signoff: build/views
 Closed:
 
 - Sign-off: SIGNOFF PASS on run 22, main's ECO on run 18's routed database, with every own check passing and its release runs (releases 1.2 and 1.3); run 21, a clean `make signoff` of `9685997`, passed too once its DRC with the extra decks had run on the kept database; run 18, one uninterrupted clean `make signoff`, passed too and gave release 1.1, and run 17 release 1.0.
-- The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it; pins, macro positions and straps are the same in runs 13, 17, 18 and 22.
+- The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it. Release 1.2's outline kept pins, macro positions and straps the same in runs 13, 17, 18 and 22; release 2.0's was derived by `make outline` from run 25's scan netlist, and the integration notes give both.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
+- Release 2.0's area work: the specification's product schedule and its review (`doc/design_review.rst`), the changed units with the locked bench, unit miters against release 1.2's units (`make miter`), an exhaustive check of the folded squares, a proof of the merged saturation and a threshold check against the model; `make outline` derives the new outline.
 - The ECO reads hold as sign-off does, one corner a session with the SDC sourced on the extracted layout, so that the port budgets count from the same reference register; it found run 19's miss on run 19's database, and `make eco` on that database then passed every timing group (run 20).
 - Hand-off views and the integration notes. The timing models carry the block's OCV, driver and load as the flat block sees them, and the views check fails wherever a model reads a port better than the flat block; release 1.2's models failed it (`runs/release_1.3.rst`).
 
 Open:
 
-- `planned_cells` (signoff/pending): 81,327 cells without buffers and ties against the requirement's about 32,000; the locked limit says 64,000. No tap count reaches the requirement's figure. `make area` puts two thirds of the cells in the product trees (`doc/spec.rst`, Cells by unit), and SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one. Sharing trees over the two cycles of a step, trimming widths and serial frame-change arithmetic are estimated from stand-alone syntheses to save about 15,500 cells; none of these changes is built yet, and the area work for release 2.0 (three attempts, a new outline, sign-off again) is open.
+- Release 2.0: main's RTL and outline have reached global routing (run 27) only. Next come detailed routing, one clean `make signoff` from a fresh clone, `make views`, and `signoff run --release`.
+- `planned_cells` (signoff/pending): 66,113 cells without buffers and ties against the requirement's about 32,000 (release 1.2: 81,327); the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one, and the specification puts the floor of this function near 50,000 cells (estimate); about 32,000 needs a smaller function.
 - Repeatable closure: the cause of the runs' parting is fixed (`45ca171`, run 23), but no clean run of the fixed flow has reached sign-off, so release 1.3 rests on run 22's database, and a rebuild of its commit does not give that database.
 
 ## Layout of the repository
@@ -119,6 +148,11 @@ Open:
 | `runs/` | run table (`runs.rst`), run records, `signoff.csv`, layout pictures |
 
 ## Known weaknesses
+
+- The shared trees take their inputs at fixed edges: `dfe_terms` relies on `cu` and `b1` being written only at the end of cycle B, `lms` on the taps being written there, and the threshold squarer on the refresh reading entry p at count 2p. The unit miters drive exactly that timing, so a later change that moves one of these edges is caught only by the bench or by a miter with new stimulus.
+- Mutant survivor 15 of the run 24 draw (no reset on `carrier_port`'s `pe_step`) is called harmless from reading the RTL, without a proof.
+- In run 26 the repair inside the clock-tree stage read the worst path at -0.045 ns, where the placed-timing check reads -0.414 ns; the cause of that gap was not analysed.
+- The centroid entries are clocked later by a fixed chain of three buffers per gate (about 0.35 ns), chosen from run 26's slacks and not measured again in each run; a change that moves the entries' outgoing paths (0.67 ns to spare in run 26) or their hold must look at it.
 
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
