@@ -62,6 +62,7 @@ Main's RTL beside release 1.2's. Main's column comes from runs 25 to 27 (RTL `90
 | placed timing after the tree | -0.206 ns (run 18), -0.299 ns (run 23) | -0.235 ns, TNS -40.67 ns, hold +0.018 ns; passes the -0.36 ns limit | `make check-placed-timing`, run 27 |
 | global route | no overflow, 5.98 m (run 21) | no overflow, 5.55 m; the flow read setup -0.130 ns and hold +0.055 ns after its repair | run 27 |
 | bench, coverage, mutants | pass (run 22) | see the CI line below | `.ci/run` |
+| sky130 reference against IHP, workload | 0 words differ (run 22's final netlist) | 0 words differ over 6,400 symbols between the sky130 and IHP synthesized netlists, both equal to the model | `make check-ref REF_IHP_NETLIST=...1_2_yosys.v`, run 27 |
 | sky130 reference, mapped for area | 56,909 cells, 539,663 um2, -9.96 ns | 49,032 cells, 458,918 um2, -6.18 ns | `make sky130-ref` |
 | sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns | `make sky130-ref-timed` |
 | wire length, power, setup and hold at sign-off, IR drop | the table above | not measured, since no run has been routed | - |
