@@ -93,4 +93,24 @@ Run 27's global routing had no overflow either (5,550,962 um of wire), and
 the flow read setup at -0.130 ns (TNS -1.33 ns) and hold at +0.055 ns after
 its repair there.
 
-Not run: detailed routing and sign-off of release 2.0's flow.
+Run 27: detailed routing
+------------------------
+
+With no overflow and the flow's setup within 0.13 ns at global routing, run
+27 went on to detailed routing (``do-5_2_route``, the stage with its antenna
+repair and the ECO). The router ended with no violations after 53 minutes,
+the antenna repair placed 15 diodes, and the ECO read the routed layout as
+sign-off does::
+
+   ECO hold as sign-off reads it: u_core/u_centroid_store/din_q[1][3]$_SDFF_PN0_/SCD 0.0157 ns
+   ECO before: setup 0.212 ns, hold 0.034 ns, setup TNS 0.00 ns
+   ECO hold: 1 delay cells
+   ECO repaired, changed nets not yet routed: setup 0.212 ns, hold 0.055 ns, setup TNS 0.00 ns
+   [INFO DRT-0199]   Number of violations = 0.
+
+Run 21, a clean run of release 1.2's flow, entered its ECO at +0.046 ns of
+setup and -0.017 ns of hold. The routed wire is about 4.24 m (run 21: 4.47 m).
+
+Not run: the finishing stages beyond the router, the whole sign-off and the
+own checks on this database. It is not a clean run of one commit either, since
+its clock-tree stage was run again on run 26's placement.

@@ -280,11 +280,11 @@ own Liberty views.
      - ``25_placement_guides.rst``
    * - 27
      - ``9505267`` (run 26's placement, clock-tree stage again)
-     - global route; ``make check-placed-timing`` passes
-     - -0.235 (after the tree, placement wires); -0.130 (flow, after global route)
-     - -40.67
-     - +0.018 (after the tree, placement wires); +0.055 (flow, after global route)
+     - detailed route and ECO; ``make check-placed-timing`` passes
+     - -0.235 (after the tree, placement wires); +0.212 (ECO on the routed layout)
+     - -40.67; 0 (ECO)
+     - +0.018 (after the tree, placement wires); +0.034, +0.055 after the ECO
      - 0
-     - not run
+     - 0 router markers; 15 antenna diodes
      - \-
      - ``25_placement_guides.rst``

@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
 
-**Status: release 1.3 is signed off; release 2.0 is in progress on main.** Main carries release 2.0's RTL and outline: the same function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2 (`doc/spec.rst`, Cells by unit and Cells and core). Runs 24 to 27 took it through the clock tree and global routing: run 27 passes the placed-timing check (-0.235 ns against the -0.36 ns limit) and routed globally without overflow. No run of it has reached detailed routing or sign-off, so main's head is not signed off. The signed-off database is release 1.3's, below. Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models).
+**Status: release 1.3 is signed off; release 2.0 is in progress on main.** Main carries release 2.0's RTL and outline: the same function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2 (`doc/spec.rst`, Cells by unit and Cells and core). Runs 24 to 27 took it through the clock tree and routing: run 27 passes the placed-timing check (-0.235 ns against the -0.36 ns limit), routed without overflow or router markers, and its ECO read setup at +0.212 ns and hold at +0.034 ns on the routed layout. No run of it has reached sign-off, so main's head is not signed off. The signed-off database is release 1.3's, below. Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models).
 
 **Release 1.2 and 1.3.** Run 22 is the database that release 1.2's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from release 1.2's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, passed its own checks, and a whole `signoff run` on its kept database, DRC with the extra decks included, gave SIGNOFF PASS (29 groups; setup +0.121 ns, hold +0.033 ns), so run 21 is signed off too.
 
@@ -61,11 +61,12 @@ Main's RTL beside release 1.2's. Main's column comes from runs 25 to 27 (RTL `90
 | cell area after the tree | 1.361 mm2 (run 23) | 1.182 mm2 | run 26 |
 | placed timing after the tree | -0.206 ns (run 18), -0.299 ns (run 23) | -0.235 ns, TNS -40.67 ns, hold +0.018 ns; passes the -0.36 ns limit | `make check-placed-timing`, run 27 |
 | global route | no overflow, 5.98 m (run 21) | no overflow, 5.55 m; the flow read setup -0.130 ns and hold +0.055 ns after its repair | run 27 |
+| detailed route and ECO | 0 markers, 4.47 m; ECO read setup +0.046 ns, hold -0.017 ns (run 21) | 0 markers, 4.24 m, 15 antenna diodes; ECO read setup +0.212 ns, hold +0.034 ns (+0.055 ns after one delay cell) | run 27 |
 | bench, coverage, mutants | pass (run 22) | see the CI line below | `.ci/run` |
 | sky130 reference against IHP, workload | 0 words differ (run 22's final netlist) | 0 words differ over 6,400 symbols between the sky130 and IHP synthesized netlists, both equal to the model | `make check-ref REF_IHP_NETLIST=...1_2_yosys.v`, run 27 |
 | sky130 reference, mapped for area | 56,909 cells, 539,663 um2, -9.96 ns | 49,032 cells, 458,918 um2, -6.18 ns | `make sky130-ref` |
 | sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns | `make sky130-ref-timed` |
-| wire length, power, setup and hold at sign-off, IR drop | the table above | not measured, since no run has been routed | - |
+| power, setup and hold at sign-off, IR drop | the table above | not measured: no sign-off run yet | - |
 
 `.ci/run` (fresh clone, empty HOME) passed on `9505267`: 10 steps passed, 0 failed, in 29 minutes; its bench run had 16 of 16 items, coverage 3 of 3 and mutants 2 of 2, with survivors 10, 102 and 103 (`doc/design_review.rst`). The commits after `9505267` change documents only.
 
@@ -130,7 +131,7 @@ Closed:
 
 Open:
 
-- Release 2.0: main's RTL and outline have reached global routing (run 27) only. Next come detailed routing, one clean `make signoff` from a fresh clone, `make views`, and `signoff run --release`.
+- Release 2.0: main's RTL and outline have reached detailed routing and the ECO (run 27), whose clock-tree stage was rerun on run 26's placement. Next come one clean `make signoff` from a fresh clone, `make views`, and `signoff run --release`.
 - `planned_cells` (signoff/pending): 66,113 cells without buffers and ties against the requirement's about 32,000 (release 1.2: 81,327); the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one, and the specification puts the floor of this function near 50,000 cells (estimate); about 32,000 needs a smaller function.
 - Repeatable closure: the cause of the runs' parting is fixed (`45ca171`, run 23), but no clean run of the fixed flow has reached sign-off, so release 1.3 rests on run 22's database, and a rebuild of its commit does not give that database.
 
