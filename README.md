@@ -68,6 +68,8 @@ Main's RTL beside release 1.2's. Main's column comes from runs 25 to 27 (RTL `90
 | sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns | `make sky130-ref-timed` |
 | power, setup and hold at sign-off, IR drop | the table above | not measured: no sign-off run yet | - |
 
+Run 27's routed layout is drawn in `runs/run27_routed.png`.
+
 `.ci/run` (fresh clone, empty HOME) passed on `9505267`: 10 steps passed, 0 failed, in 29 minutes; its bench run had 16 of 16 items, coverage 3 of 3 and mutants 2 of 2, with survivors 10, 102 and 103 (`doc/design_review.rst`). The commits after `9505267` change documents only.
 
 ## Test command
