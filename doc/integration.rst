@@ -6,32 +6,23 @@ with six SRAM macros inside. The block runs ``clk`` at 140 MHz and the register
 ring on ``ring_clk`` at 20 MHz, asynchronous to it. These notes give what the
 top needs beyond the interface document.
 
-Unless stated otherwise, every figure comes from run 22, the database of
-release 1.2: run 18's routed database (one clean ``make signoff`` of commit
-``34d7d97``, RTL ``1ca48d8``) after the ECO of commit ``9685997``
-(``runs/20_eco_signoff_hold.rst``). Run 22's figures below equal run 18's to
-the digits shown, but for setup at slow. Run 17, the database of release 1.0,
-has the same synthesis and floorplan byte for byte, so the outline, pins,
-macros and straps are the same in all three. The tables marked as
+Unless stated otherwise, every figure comes from run 28, the database of
+release 2.0: one clean ``make signoff`` of commit ``c724cd9`` (RTL
+``9047534``). Release 1.2's outline, macro boxes and figures are kept where
+the notes compare the two releases. They come from run 22, the database of
+release 1.2, which is run 18's routed database (commit ``34d7d97``, RTL
+``1ca48d8``) after the ECO of commit ``9685997``
+(``runs/20_eco_signoff_hold.rst``). The tables marked as
 generated are written by the scripts named there and are renewed by running
 them on a later final database.
 
 Outline
 -------
 
-The outline is fixed since RTL freeze, so the top can reserve it now. The
-specification derives it.
-
-==========  ==========================================  ===========
-item        corners (um)                                size (um)
-==========  ==========================================  ===========
-die         (0, 0) to (2187.36, 1375.92)                2187.36 x 1375.92, 3.010 mm2
-core        (10.08, 11.34) to (2177.28, 1364.58)        2167.20 x 1353.24
-==========  ==========================================  ===========
-
-Release 2.0 has a smaller outline, derived in the same way from the
-scan-inserted netlist of its RTL freeze (run 25). The top must reserve this
-one for release 2.0, and the one above for release 1.2 and 1.3.
+The outline of release 2.0 was derived from the scan-inserted netlist of its
+RTL freeze (run 25) and has been fixed since, so the top can reserve it. The
+specification derives it. Run 28's final database has exactly this die and
+core.
 
 ==========  ==========================================  ===========
 item        corners (um)                                size (um)
@@ -40,27 +31,26 @@ die         (0, 0) to (2064.96, 1300.32)                2064.96 x 1300.32, 2.685
 core        (10.08, 11.34) to (2054.88, 1288.98)        2044.80 x 1277.64
 ==========  ==========================================  ===========
 
+Release 1.2 and 1.3 keep the larger outline of release 1.2, derived in the
+same way. The top must reserve the one above for release 2.0 and this one for
+release 1.2 and 1.3.
+
+==========  ==========================================  ===========
+item        corners (um)                                size (um)
+==========  ==========================================  ===========
+die         (0, 0) to (2187.36, 1375.92)                2187.36 x 1375.92, 3.010 mm2
+core        (10.08, 11.34) to (2177.28, 1364.58)        2167.20 x 1353.24
+==========  ==========================================  ===========
+
 The LEF abstract has the die's size. Metal1 to Metal5 are obstructed over the
 whole die. TopMetal1 holds only the block's supply straps, which are its
 supply pins, and TopMetal2 is left free for the chip.
 
 The macros, the pins and the straps are placed from the outline by the
 floorplan, pin and grid scripts, so they stay where they are from run to run,
-whatever the netlist. The macros sit flush with the core's corners and edges:
-
-================  =====================================  ===========  ========================================
-instance          macro                                  orientation  box (um)
-================  =====================================  ===========  ========================================
-``u_dl_bank1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    R0           (10.08, 1227.61) to (712.91, 1364.58)
-``u_dl_bank0``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    MX           (10.08, 11.34) to (712.91, 148.31)
-``u_ct_bank2``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1304.00, 1245.80) to (1720.64, 1364.58)
-``u_ct_bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1760.64, 1245.80) to (2177.28, 1364.58)
-``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1304.00, 11.34) to (1720.64, 130.12)
-``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1760.64, 11.34) to (2177.28, 130.12)
-================  =====================================  ===========  ========================================
-
-In release 2.0 the same scripts place them at these boxes (floorplan of run
-25):
+whatever the netlist. The macros sit flush with the core's corners and edges.
+In release 2.0 they are at these boxes (run 28's final database, the same as
+the floorplan of run 25):
 
 ================  =====================================  ===========  ========================================
 instance          macro                                  orientation  box (um)
@@ -73,9 +63,21 @@ instance          macro                                  orientation  box (um)
 ``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1638.24, 11.34) to (2054.88, 130.12)
 ================  =====================================  ===========  ========================================
 
-The pin, strap and feed-point tables below are those of release 1.2. The
-scripts that generate them will renew them from release 2.0's final database,
-which does not exist yet.
+In release 1.2 the same scripts placed them at these boxes (run 22):
+
+================  =====================================  ===========  ========================================
+instance          macro                                  orientation  box (um)
+================  =====================================  ===========  ========================================
+``u_dl_bank1``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    R0           (10.08, 1227.61) to (712.91, 1364.58)
+``u_dl_bank0``    ``RM_IHPSG13_2P_256x32_c2_bm_bist``    MX           (10.08, 11.34) to (712.91, 148.31)
+``u_ct_bank2``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1304.00, 1245.80) to (1720.64, 1364.58)
+``u_ct_bank3``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    R0           (1760.64, 1245.80) to (2177.28, 1364.58)
+``u_ct_bank0``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1304.00, 11.34) to (1720.64, 130.12)
+``u_ct_bank1``    ``RM_IHPSG13_1P_256x32_c2_bm_bist``    MX           (1760.64, 11.34) to (2177.28, 130.12)
+================  =====================================  ===========  ========================================
+
+The pin, strap and feed-point tables below are those of release 2.0, renewed
+from run 28's final database.
 
 Pins
 ----
@@ -84,8 +86,8 @@ The signal pins sit on the die's edge on Metal3 (west and east) and Metal2
 (north and south), in four groups:
 
 - west: ``smp_*`` and ``mc_*``, and ``cr_*`` about 23 um north of them
-- north, in the gap between the delay-line memories: ``clk``, ``rst_n``,
-  ``ring_*``
+- north, in the gap between the delay-line and centroid memories: ``clk``,
+  ``rst_n``, ``ring_*``
 - east: ``sym_*``
 - south, in the same gap: ``scan_en``, ``test_mode``, ``scan_in``,
   ``scan_out``
@@ -98,152 +100,152 @@ database. To renew them::
 
 .. pin table begin
 
-Generated by scripts/pin_table.tcl from run 22 (6_final.odb): die 0.00 0.00 2187.36 1375.92 um, core 10.08 11.34 2177.28 1364.58 um.
+Generated by scripts/pin_table.tcl from run 28 (6_final.odb): die 0.00 0.00 2064.96 1300.32 um, core 10.08 11.34 2054.88 1288.98 um.
 Signal pin shapes: 91 on Metal3 0.72 x 0.20 um, 42 on Metal2 0.20 x 0.72 um. Positions are the shape centres.
 
 ====  =========  ================  ==========  ===================  ==========  ==================
 net   layer      straps            width (um)  x of the first (um)  pitch (um)  y (um)
 ====  =========  ================  ==========  ===================  ==========  ==================
-VDD   TopMetal1  28 and 1 split    2.20        61.48                75.60       11.12 to 1364.80
-VSS   TopMetal1  29 and 1 split    2.20        23.68                75.60       10.71 to 1365.21
+VDD   TopMetal1  27 and 1 split    2.20        61.48                75.60       11.12 to 1289.20
+VSS   TopMetal1  27                2.20        23.68                75.60       10.71 to 1289.61
 ====  =========  ================  ==========  ===================  ==========  ==================
 
 ========================  =========  =====  ======  ========  ========
 pin                       direction  edge   layer   x (um)    y (um)
 ========================  =========  =====  ======  ========  ========
-smp_eof                   input      west   Metal3  0.36      650.16
-smp_i[0]                  input      west   Metal3  0.36      652.68
-smp_i[1]                  input      west   Metal3  0.36      655.20
-smp_i[2]                  input      west   Metal3  0.36      657.72
-smp_i[3]                  input      west   Metal3  0.36      660.24
-smp_i[4]                  input      west   Metal3  0.36      662.76
-smp_i[5]                  input      west   Metal3  0.36      665.28
-smp_i[6]                  input      west   Metal3  0.36      667.80
-smp_i[7]                  input      west   Metal3  0.36      670.32
-smp_i[8]                  input      west   Metal3  0.36      672.84
-smp_i[9]                  input      west   Metal3  0.36      675.36
-smp_q[0]                  input      west   Metal3  0.36      677.88
-smp_q[1]                  input      west   Metal3  0.36      680.40
-smp_q[2]                  input      west   Metal3  0.36      682.92
-smp_q[3]                  input      west   Metal3  0.36      685.44
-smp_q[4]                  input      west   Metal3  0.36      687.96
-smp_q[5]                  input      west   Metal3  0.36      690.48
-smp_q[6]                  input      west   Metal3  0.36      693.00
-smp_q[7]                  input      west   Metal3  0.36      695.52
-smp_q[8]                  input      west   Metal3  0.36      698.04
-smp_q[9]                  input      west   Metal3  0.36      700.56
-smp_ready                 output     west   Metal3  0.36      703.08
-smp_sof                   input      west   Metal3  0.36      705.60
-smp_valid                 input      west   Metal3  0.36      708.12
-mc_modcod[0]              input      west   Metal3  0.36      710.64
-mc_modcod[1]              input      west   Metal3  0.36      713.16
-mc_modcod[2]              input      west   Metal3  0.36      715.68
-mc_modcod[3]              input      west   Metal3  0.36      718.20
-mc_modcod[4]              input      west   Metal3  0.36      720.72
-mc_valid                  input      west   Metal3  0.36      723.24
-cr_freeze                 input      west   Metal3  0.36      745.92
-cr_hold                   input      west   Metal3  0.36      748.44
-cr_phase_err[0]           output     west   Metal3  0.36      750.96
-cr_phase_err[1]           output     west   Metal3  0.36      753.48
-cr_phase_err[2]           output     west   Metal3  0.36      756.00
-cr_phase_err[3]           output     west   Metal3  0.36      758.52
-cr_phase_err[4]           output     west   Metal3  0.36      761.04
-cr_phase_err[5]           output     west   Metal3  0.36      763.56
-cr_phase_err[6]           output     west   Metal3  0.36      766.08
-cr_phase_err[7]           output     west   Metal3  0.36      768.60
-cr_phase_err[8]           output     west   Metal3  0.36      771.12
-cr_phase_err[9]           output     west   Metal3  0.36      773.64
-cr_phase_err[10]          output     west   Metal3  0.36      776.16
-cr_phase_err[11]          output     west   Metal3  0.36      778.68
-cr_strobe                 output     west   Metal3  0.36      781.20
-clk                       input      north  Metal2  976.80    1375.56
-rst_n                     input      north  Metal2  979.68    1375.56
-ring_clk                  input      north  Metal2  982.56    1375.56
-ring_in_data[0]           input      north  Metal2  985.44    1375.56
-ring_in_data[1]           input      north  Metal2  988.32    1375.56
-ring_in_data[2]           input      north  Metal2  991.20    1375.56
-ring_in_data[3]           input      north  Metal2  994.08    1375.56
-ring_in_data[4]           input      north  Metal2  996.96    1375.56
-ring_in_data[5]           input      north  Metal2  999.84    1375.56
-ring_in_data[6]           input      north  Metal2  1002.72   1375.56
-ring_in_data[7]           input      north  Metal2  1005.60   1375.56
-ring_in_valid             input      north  Metal2  1008.48   1375.56
-ring_out_data[0]          output     north  Metal2  1011.36   1375.56
-ring_out_data[1]          output     north  Metal2  1014.24   1375.56
-ring_out_data[2]          output     north  Metal2  1017.12   1375.56
-ring_out_data[3]          output     north  Metal2  1020.00   1375.56
-ring_out_data[4]          output     north  Metal2  1022.88   1375.56
-ring_out_data[5]          output     north  Metal2  1025.76   1375.56
-ring_out_data[6]          output     north  Metal2  1028.64   1375.56
-ring_out_data[7]          output     north  Metal2  1031.52   1375.56
-ring_out_valid            output     north  Metal2  1034.40   1375.56
-ring_rst_n                input      north  Metal2  1037.28   1375.56
-sym_first                 output     east   Metal3  2187.00   630.00
-sym_i[0]                  output     east   Metal3  2187.00   632.52
-sym_i[1]                  output     east   Metal3  2187.00   635.04
-sym_i[2]                  output     east   Metal3  2187.00   637.56
-sym_i[3]                  output     east   Metal3  2187.00   640.08
-sym_i[4]                  output     east   Metal3  2187.00   642.60
-sym_i[5]                  output     east   Metal3  2187.00   645.12
-sym_i[6]                  output     east   Metal3  2187.00   647.64
-sym_i[7]                  output     east   Metal3  2187.00   650.16
-sym_i[8]                  output     east   Metal3  2187.00   652.68
-sym_i[9]                  output     east   Metal3  2187.00   655.20
-sym_i[10]                 output     east   Metal3  2187.00   657.72
-sym_i[11]                 output     east   Metal3  2187.00   660.24
-sym_i[12]                 output     east   Metal3  2187.00   662.76
-sym_i[13]                 output     east   Metal3  2187.00   665.28
-sym_i[14]                 output     east   Metal3  2187.00   667.80
-sym_i[15]                 output     east   Metal3  2187.00   670.32
-sym_last                  output     east   Metal3  2187.00   672.84
-sym_modcod[0]             output     east   Metal3  2187.00   675.36
-sym_modcod[1]             output     east   Metal3  2187.00   677.88
-sym_modcod[2]             output     east   Metal3  2187.00   680.40
-sym_modcod[3]             output     east   Metal3  2187.00   682.92
-sym_modcod[4]             output     east   Metal3  2187.00   685.44
-sym_point[0]              output     east   Metal3  2187.00   687.96
-sym_point[1]              output     east   Metal3  2187.00   690.48
-sym_point[2]              output     east   Metal3  2187.00   693.00
-sym_point[3]              output     east   Metal3  2187.00   695.52
-sym_point[4]              output     east   Metal3  2187.00   698.04
-sym_q[0]                  output     east   Metal3  2187.00   700.56
-sym_q[1]                  output     east   Metal3  2187.00   703.08
-sym_q[2]                  output     east   Metal3  2187.00   705.60
-sym_q[3]                  output     east   Metal3  2187.00   708.12
-sym_q[4]                  output     east   Metal3  2187.00   710.64
-sym_q[5]                  output     east   Metal3  2187.00   713.16
-sym_q[6]                  output     east   Metal3  2187.00   715.68
-sym_q[7]                  output     east   Metal3  2187.00   718.20
-sym_q[8]                  output     east   Metal3  2187.00   720.72
-sym_q[9]                  output     east   Metal3  2187.00   723.24
-sym_q[10]                 output     east   Metal3  2187.00   725.76
-sym_q[11]                 output     east   Metal3  2187.00   728.28
-sym_q[12]                 output     east   Metal3  2187.00   730.80
-sym_q[13]                 output     east   Metal3  2187.00   733.32
-sym_q[14]                 output     east   Metal3  2187.00   735.84
-sym_q[15]                 output     east   Metal3  2187.00   738.36
-sym_ready                 input      east   Metal3  2187.00   740.88
-sym_valid                 output     east   Metal3  2187.00   743.40
-scan_en                   input      south  Metal2  979.68    0.36
-test_mode                 input      south  Metal2  982.56    0.36
-scan_in[0]                input      south  Metal2  985.44    0.36
-scan_in[1]                input      south  Metal2  988.32    0.36
-scan_in[2]                input      south  Metal2  991.20    0.36
-scan_in[3]                input      south  Metal2  994.08    0.36
-scan_in[4]                input      south  Metal2  996.96    0.36
-scan_in[5]                input      south  Metal2  999.84    0.36
-scan_in[6]                input      south  Metal2  1002.72   0.36
-scan_in[7]                input      south  Metal2  1005.60   0.36
-scan_in[8]                input      south  Metal2  1008.48   0.36
-scan_out[0]               output     south  Metal2  1011.36   0.36
-scan_out[1]               output     south  Metal2  1014.24   0.36
-scan_out[2]               output     south  Metal2  1017.12   0.36
-scan_out[3]               output     south  Metal2  1020.00   0.36
-scan_out[4]               output     south  Metal2  1022.88   0.36
-scan_out[5]               output     south  Metal2  1025.76   0.36
-scan_out[6]               output     south  Metal2  1028.64   0.36
-scan_out[7]               output     south  Metal2  1031.52   0.36
-scan_out[8]               output     south  Metal2  1034.40   0.36
+smp_eof                   input      west   Metal3  0.36      612.36
+smp_i[0]                  input      west   Metal3  0.36      614.88
+smp_i[1]                  input      west   Metal3  0.36      617.40
+smp_i[2]                  input      west   Metal3  0.36      619.92
+smp_i[3]                  input      west   Metal3  0.36      622.44
+smp_i[4]                  input      west   Metal3  0.36      624.96
+smp_i[5]                  input      west   Metal3  0.36      627.48
+smp_i[6]                  input      west   Metal3  0.36      630.00
+smp_i[7]                  input      west   Metal3  0.36      632.52
+smp_i[8]                  input      west   Metal3  0.36      635.04
+smp_i[9]                  input      west   Metal3  0.36      637.56
+smp_q[0]                  input      west   Metal3  0.36      640.08
+smp_q[1]                  input      west   Metal3  0.36      642.60
+smp_q[2]                  input      west   Metal3  0.36      645.12
+smp_q[3]                  input      west   Metal3  0.36      647.64
+smp_q[4]                  input      west   Metal3  0.36      650.16
+smp_q[5]                  input      west   Metal3  0.36      652.68
+smp_q[6]                  input      west   Metal3  0.36      655.20
+smp_q[7]                  input      west   Metal3  0.36      657.72
+smp_q[8]                  input      west   Metal3  0.36      660.24
+smp_q[9]                  input      west   Metal3  0.36      662.76
+smp_ready                 output     west   Metal3  0.36      665.28
+smp_sof                   input      west   Metal3  0.36      667.80
+smp_valid                 input      west   Metal3  0.36      670.32
+mc_modcod[0]              input      west   Metal3  0.36      672.84
+mc_modcod[1]              input      west   Metal3  0.36      675.36
+mc_modcod[2]              input      west   Metal3  0.36      677.88
+mc_modcod[3]              input      west   Metal3  0.36      680.40
+mc_modcod[4]              input      west   Metal3  0.36      682.92
+mc_valid                  input      west   Metal3  0.36      685.44
+cr_freeze                 input      west   Metal3  0.36      708.12
+cr_hold                   input      west   Metal3  0.36      710.64
+cr_phase_err[0]           output     west   Metal3  0.36      713.16
+cr_phase_err[1]           output     west   Metal3  0.36      715.68
+cr_phase_err[2]           output     west   Metal3  0.36      718.20
+cr_phase_err[3]           output     west   Metal3  0.36      720.72
+cr_phase_err[4]           output     west   Metal3  0.36      723.24
+cr_phase_err[5]           output     west   Metal3  0.36      725.76
+cr_phase_err[6]           output     west   Metal3  0.36      728.28
+cr_phase_err[7]           output     west   Metal3  0.36      730.80
+cr_phase_err[8]           output     west   Metal3  0.36      733.32
+cr_phase_err[9]           output     west   Metal3  0.36      735.84
+cr_phase_err[10]          output     west   Metal3  0.36      738.36
+cr_phase_err[11]          output     west   Metal3  0.36      740.88
+cr_strobe                 output     west   Metal3  0.36      743.40
+clk                       input      north  Metal2  915.36    1299.96
+rst_n                     input      north  Metal2  918.24    1299.96
+ring_clk                  input      north  Metal2  921.12    1299.96
+ring_in_data[0]           input      north  Metal2  924.00    1299.96
+ring_in_data[1]           input      north  Metal2  926.88    1299.96
+ring_in_data[2]           input      north  Metal2  929.76    1299.96
+ring_in_data[3]           input      north  Metal2  932.64    1299.96
+ring_in_data[4]           input      north  Metal2  935.52    1299.96
+ring_in_data[5]           input      north  Metal2  938.40    1299.96
+ring_in_data[6]           input      north  Metal2  941.28    1299.96
+ring_in_data[7]           input      north  Metal2  944.16    1299.96
+ring_in_valid             input      north  Metal2  947.04    1299.96
+ring_out_data[0]          output     north  Metal2  949.92    1299.96
+ring_out_data[1]          output     north  Metal2  952.80    1299.96
+ring_out_data[2]          output     north  Metal2  955.68    1299.96
+ring_out_data[3]          output     north  Metal2  958.56    1299.96
+ring_out_data[4]          output     north  Metal2  961.44    1299.96
+ring_out_data[5]          output     north  Metal2  964.32    1299.96
+ring_out_data[6]          output     north  Metal2  967.20    1299.96
+ring_out_data[7]          output     north  Metal2  970.08    1299.96
+ring_out_valid            output     north  Metal2  972.96    1299.96
+ring_rst_n                input      north  Metal2  975.84    1299.96
+sym_first                 output     east   Metal3  2064.60   592.20
+sym_i[0]                  output     east   Metal3  2064.60   594.72
+sym_i[1]                  output     east   Metal3  2064.60   597.24
+sym_i[2]                  output     east   Metal3  2064.60   599.76
+sym_i[3]                  output     east   Metal3  2064.60   602.28
+sym_i[4]                  output     east   Metal3  2064.60   604.80
+sym_i[5]                  output     east   Metal3  2064.60   607.32
+sym_i[6]                  output     east   Metal3  2064.60   609.84
+sym_i[7]                  output     east   Metal3  2064.60   612.36
+sym_i[8]                  output     east   Metal3  2064.60   614.88
+sym_i[9]                  output     east   Metal3  2064.60   617.40
+sym_i[10]                 output     east   Metal3  2064.60   619.92
+sym_i[11]                 output     east   Metal3  2064.60   622.44
+sym_i[12]                 output     east   Metal3  2064.60   624.96
+sym_i[13]                 output     east   Metal3  2064.60   627.48
+sym_i[14]                 output     east   Metal3  2064.60   630.00
+sym_i[15]                 output     east   Metal3  2064.60   632.52
+sym_last                  output     east   Metal3  2064.60   635.04
+sym_modcod[0]             output     east   Metal3  2064.60   637.56
+sym_modcod[1]             output     east   Metal3  2064.60   640.08
+sym_modcod[2]             output     east   Metal3  2064.60   642.60
+sym_modcod[3]             output     east   Metal3  2064.60   645.12
+sym_modcod[4]             output     east   Metal3  2064.60   647.64
+sym_point[0]              output     east   Metal3  2064.60   650.16
+sym_point[1]              output     east   Metal3  2064.60   652.68
+sym_point[2]              output     east   Metal3  2064.60   655.20
+sym_point[3]              output     east   Metal3  2064.60   657.72
+sym_point[4]              output     east   Metal3  2064.60   660.24
+sym_q[0]                  output     east   Metal3  2064.60   662.76
+sym_q[1]                  output     east   Metal3  2064.60   665.28
+sym_q[2]                  output     east   Metal3  2064.60   667.80
+sym_q[3]                  output     east   Metal3  2064.60   670.32
+sym_q[4]                  output     east   Metal3  2064.60   672.84
+sym_q[5]                  output     east   Metal3  2064.60   675.36
+sym_q[6]                  output     east   Metal3  2064.60   677.88
+sym_q[7]                  output     east   Metal3  2064.60   680.40
+sym_q[8]                  output     east   Metal3  2064.60   682.92
+sym_q[9]                  output     east   Metal3  2064.60   685.44
+sym_q[10]                 output     east   Metal3  2064.60   687.96
+sym_q[11]                 output     east   Metal3  2064.60   690.48
+sym_q[12]                 output     east   Metal3  2064.60   693.00
+sym_q[13]                 output     east   Metal3  2064.60   695.52
+sym_q[14]                 output     east   Metal3  2064.60   698.04
+sym_q[15]                 output     east   Metal3  2064.60   700.56
+sym_ready                 input      east   Metal3  2064.60   703.08
+sym_valid                 output     east   Metal3  2064.60   705.60
+scan_en                   input      south  Metal2  918.24    0.36
+test_mode                 input      south  Metal2  921.12    0.36
+scan_in[0]                input      south  Metal2  924.00    0.36
+scan_in[1]                input      south  Metal2  926.88    0.36
+scan_in[2]                input      south  Metal2  929.76    0.36
+scan_in[3]                input      south  Metal2  932.64    0.36
+scan_in[4]                input      south  Metal2  935.52    0.36
+scan_in[5]                input      south  Metal2  938.40    0.36
+scan_in[6]                input      south  Metal2  941.28    0.36
+scan_in[7]                input      south  Metal2  944.16    0.36
+scan_in[8]                input      south  Metal2  947.04    0.36
+scan_out[0]               output     south  Metal2  949.92    0.36
+scan_out[1]               output     south  Metal2  952.80    0.36
+scan_out[2]               output     south  Metal2  955.68    0.36
+scan_out[3]               output     south  Metal2  958.56    0.36
+scan_out[4]               output     south  Metal2  961.44    0.36
+scan_out[5]               output     south  Metal2  964.32    0.36
+scan_out[6]               output     south  Metal2  967.20    0.36
+scan_out[7]               output     south  Metal2  970.08    0.36
+scan_out[8]               output     south  Metal2  972.96    0.36
 ========================  =========  =====  ======  ========  ========
 
 .. pin table end
@@ -279,7 +281,7 @@ file                                   content
 =====================================  ====================================================
 
 The netlists equal the ones that sign-off exports from the same database, byte
-for byte on run 13.
+for byte on run 28.
 
 Parasitics. The routed database is extracted once with the kit's rules
 (OpenRCX, ``IHP_rcx_patterns.rules``), which gives the typical corner.
@@ -288,9 +290,12 @@ less at fast, and the same resistance. The views scale the coupling and ground
 capacitance by 1.12 and 0.88 with ``adjust_rc`` and write the values, so the
 files keep a plain ``C_UNIT`` of 1 pF. On run 13 the typical SPEF equalled
 sign-off's value for value, apart from the divider character and the escaping
-of the clock nets' names, and the three files hold 786.6, 881.0 and 692.2 pF
-of wire capacitance, sign-off's figures at typical, slow and fast. Note that
-``adjust_rc`` scales the extracted values, not the last adjusted ones.
+of the clock nets' names. On run 28 the three files hold 725.7, 812.8 and
+638.7 pF of net capacitance over 83,875 nets, summed from their ``*D_NET``
+totals, which are sign-off's figures at typical, slow and fast. Sign-off's
+slow and fast files hold the typical values with a ``C_UNIT`` of 1.12 and 0.88
+pF. Note that ``adjust_rc`` scales the extracted values, not the last adjusted
+ones.
 
 Timing models. The models of one mode and corner are written in an OpenROAD
 session with only that corner's Liberty and SPEF loaded, from the mode's SDC
@@ -306,7 +311,7 @@ derates and port driver in place, and writes the measured values.
   clock's latency plus the register's check, as ``write_timing_model``
   defines it. Measured without derates and driver, the same procedure gives
   ``write_timing_model``'s own values to within 0.1 ps in every model of
-  run 22, which checks the measurement.
+  run 28, which checks the measurement.
 - A clock-to-output arc is the output's arrival at the SDC's 15 fF, late in
   the max library and early in the min library. Away from 15 fF each table
   follows the nominal model's slope with load, scaled by the derate, and it is
@@ -314,8 +319,8 @@ derates and port driver in place, and writes the measured values.
 - The port driver's delay is taken off at the data pin and at the clock pin as
   the delay of the SDC's ``sg13g2_buf_4`` into the model's lumped pin
   capacitance, which is what a top that reads the model adds back. The flat
-  block's driver sees the net's resistance too and is faster: 0.179 against
-  0.196 ns on ``clk`` at slow, early (run 22).
+  block's driver sees the net's resistance too and is faster: 0.187 against
+  0.203 ns on ``clk`` at slow, early (run 28).
 - A setup arc from an input of one clock to a register of the other is
   measured without the capturing clock's latency, as the SDC's bound times
   it, but with the clock's own edge at the register (see Crossing arcs).
@@ -330,11 +335,12 @@ the LEF and the netlist.
 Constraints. The SDC files are the committed ones. They name ports and leaf
 pins only. Each budget counts from the register whose clock arrival is nearest
 the mean, which ``/opt/signoff/sdc.tcl`` picks from the layout at each corner
-and names as ``-reference_pin`` (at slow,
-``u_core/u_lms/b3_i[0]$_DFF_PN0_/CLK`` for ``clk`` and
-``u_ring_sync/request_wdata_r[25]$_DFFE_PP_/CLK`` for ``ring_clk`` on runs 18
-and 22).
-The choice follows the layout, so it differs between runs.
+and names as ``-reference_pin``. At slow on run 28 these are
+``u_core/u_dfe_loop/g_entry[15].entry[6]$_DFF_PN0_/CLK`` for ``clk`` and
+``u_ring_sync/request_wdata_r[9]$_DFFE_PP_/CLK`` for ``ring_clk``, in both
+modes. On runs 18 and 22 they were ``u_core/u_lms/b3_i[0]$_DFF_PN0_/CLK`` and
+``u_ring_sync/request_wdata_r[25]$_DFFE_PP_/CLK``. The choice follows the
+layout, so it differs between runs and between corners.
 
 Timing at the boundary
 ----------------------
@@ -369,19 +375,20 @@ point that the budgets count from, and the reference register carries the late
 and early arrival on which the port delays are set. The model columns are the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the Liberty
 models, which count from the pin with an ideal edge and nominal delays. The
-figures come from the views check on run 22 and equal sign-off's
-``clock_arrival`` figures.
+figures come from the views check on run 28 (``check/summary.txt``), and the
+means equal sign-off's ``clock_arrival`` figures. The ``shift`` models give the
+same figures at slow and fast.
 
 ======  ============  =========  ==============  ==============  ===========  ===========
 corner  clock         mean (ns)  reference late  reference       model min    model max
                                  (ns)            early (ns)      (ns)         (ns)
 ======  ============  =========  ==============  ==============  ===========  ===========
-slow    ``clk``       2.667      2.800           2.534           1.538        2.900
-typ     ``clk``       1.692      1.777           1.608           1.002        1.883
-fast    ``clk``       1.157      1.215           1.099           0.703        1.291
-slow    ``ring_clk``  0.766      0.805           0.728           0.555        0.605
-typ     ``ring_clk``  0.483      0.507           0.458           0.365        0.404
-fast    ``ring_clk``  0.323      0.339           0.306           0.258        0.285
+slow    ``clk``       2.762      2.900           2.624           1.692        3.132
+typ     ``clk``       1.752      1.839           1.664           1.090        2.035
+fast    ``clk``       1.196      1.255           1.136           0.763        1.394
+slow    ``ring_clk``  0.763      0.801           0.725           0.537        0.598
+typ     ``ring_clk``  0.480      0.504           0.456           0.353        0.398
+fast    ``ring_clk``  0.321      0.337           0.305           0.249        0.279
 ======  ============  =========  ==============  ==============  ===========  ===========
 
 The models carry the insertion delay inside their arcs. The setup and hold
@@ -408,19 +415,24 @@ slower, which the scalar setup and hold arcs do not show.
 
 The views check times the block flat, as sign-off does, and the models in a
 black-box session with the same SDC, the block's instance kept at a derate of
-1.0, and compares the slack of every port. On run 22 (``make views`` of
-``2ccde0d``) it gave, in picoseconds:
+1.0, and compares the slack of every port. On run 28 the check passed. It
+compared 127 ports in ``func`` and 128 in ``shift``, with these differences:
 
 =====  ======  ======================  ======================
 mode   corner  setup, model minus      hold, model minus
                flat (ps)               flat (ps)
 =====  ======  ======================  ======================
-func   slow    -0.014 to +0.002        -0.011 to +0.001
-func   typ     -0.010 to +0.004        -0.011 to 0.000
-func   fast    -0.011 to +0.004        -0.010 to 0.000
-shift  slow    -0.013 to +0.008        -0.011 to +0.001
-shift  fast    -0.016 to +0.004        -0.011 to 0.000
+func   slow    -0.015 to 0.000         -0.011 to 0.000
+func   typ     -0.011 to +0.004        -0.011 to 0.000
+func   fast    -0.015 to +0.001        -0.010 to +0.001
+shift  slow    -0.015 to +0.004        -0.011 to 0.000
+shift  fast    -0.019 to +0.004        -0.011 to +0.001
 =====  ======  ======================  ======================
+
+The table is computed from the port slacks that the check writes
+(``check/flat_*.txt`` and ``check/model_*.txt``), because its ``summary.txt``
+rounds them to 0.0000 ns. The flat session gave sign-off's own slack at every
+output to within 0.0001 ns.
 
 The models thus give the flat block's port slacks to within the timer's
 single-precision rounding. A positive difference means that the model reads
@@ -448,32 +460,31 @@ is the block's OCV derate on the path, which that model did not carry.
 ``make views`` therefore measures each setup arc from an input of one clock to
 a register of the other clock without the capturing clock's latency, but with
 the clock's propagated edge at the register, whose slew sets the register's
-check. On runs 17, 18 and 22 that touches one arc in each ``shift`` model
+check. On runs 17, 18, 22 and 28 that touches one arc in each ``shift`` model
 (``test_mode`` against ``ring_clk``). Run 17's views took the arc from a model
 with the capturing clock ideal (0.945 ns becoming 1.488 ns at slow), and on
-run 22 such an arc read 0.009 ns worse than the flat block at slow, from the
-ideal edge's check time. The top
-must bound these crossings the same way, by ``set_max_delay
--ignore_clock_latency``. Timed as a plain setup check against the block's
-``ring_clk`` pin, the arc is pessimistic by the ring clock's insertion delay.
-Hold arcs across the crossing are measured with the clock propagated, as
-written, because the SDC has no hold check there.
+runs 22 and 28 such an arc read 0.009 ns worse than the flat block at slow,
+from the ideal edge's check time. The top must bound these crossings the same
+way, by ``set_max_delay -ignore_clock_latency``. Timed as a plain setup check
+against the block's ``ring_clk`` pin, the arc is pessimistic by the ring
+clock's insertion delay. Hold arcs across the crossing are measured with the
+clock propagated, as written, because the SDC has no hold check there.
 
-The check passes when the difference at every compared port lies between
--0.01 and 0 ns for setup and for hold, at every model's mode and corner, and
-when its flat session gives sign-off's own slack at every output within 1 ps.
+The check passes when the difference at every compared port lies between -0.01
+and 0 ns for setup and for hold, at every model's mode and corner, and when
+its flat session gives sign-off's own slack at every output within 1 ps.
 Differences within 0.01 ps count as equal, because the timer computes in
-single precision and two sessions differ by a few fs at the ring ports'
-25 ns slacks. The lower bound lies far below the largest pessimism measured
-on run 22 (0.000016 ns) and above the 0.017 ns of a driver delay counted
-twice, the smallest systematic error met while the step was written. The clock ports,
-the ports held by case analysis (``test_mode`` and ``scan_en`` in ``func``)
-and the two resets are not compared. The check also requires an antenna area
-on every signal pin of the LEF, and the early clock-to-output of each min
-library at or below the late one of its max library. It failed on the views
-of release 1.2, on a ``func`` model written at slow without propagated
-clocks, on a LEF with one pin removed and on the LEF of run 17's first views,
-which had no antenna areas.
+single precision and two sessions differ by a few fs at the ring ports' 25 ns
+slacks. The lower bound lies far below the largest pessimism measured on run
+28 (0.000019 ns) and above the 0.017 ns of a driver delay counted twice, the
+smallest systematic error met while the step was written. The clock ports, the
+ports held by case analysis (``test_mode`` and ``scan_en`` in ``func``) and
+the two resets are not compared. The check also requires an antenna area on
+every signal pin of the LEF, and the early clock-to-output of each min library
+at or below the late one of its max library. It failed on the views of release
+1.2, on a ``func`` model written at slow without propagated clocks, on a LEF
+with one pin removed and on the LEF of run 17's first views, which had no
+antenna areas.
 
 Resets
 ~~~~~~
@@ -481,10 +492,10 @@ Resets
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released inside the
 block through two-flop synchronizers. The SDC bounds each by ``set_max_delay``
 of one ``clk`` period from the port, with no hold check, and the models carry
-no such bound. Inside the block the resets use about 0.45 ns of it at slow
-(flat slack 6.717 ns for ``rst_n`` and 6.692 ns for ``ring_rst_n``).
-The top's reset path to the pin may therefore take up to about 6.7 ns at
-slow.
+no such bound. Inside the block the resets use about 0.5 ns of the 7.14 ns
+at slow (run 28, flat slack 6.648 ns for ``rst_n`` and 6.679 ns for
+``ring_rst_n``). The top's reset path to the pin may therefore take up to
+about 6.6 ns at slow.
 
 Clocks and resets
 -----------------
@@ -508,26 +519,27 @@ The block has full scan with nine chains, stitched by location in the flow
 (``flow/scan_stitch.tcl``). No chain crosses a clock domain, so the chains need
 no lockup latch. Every chain ends on a flop with a reset, so ``scan_out`` is
 known while reset is asserted, and no chain ends on a synchronizer's first
-stage. The lengths below were traced on the final database by
-``scripts/scan_chains.tcl`` (``make check-scan``), which also shifts a pattern
-through every chain in simulation.
+stage. The lengths below were traced on run 28's final database by
+``scripts/scan_chains.tcl``. ``make check-scan`` runs the same trace and then
+shifts a pattern through every chain in simulation.
 
 =====  ============  ======  =====================================
 chain  clock         flops   pins (south edge)
 =====  ============  ======  =====================================
-0      ``clk``       889     ``scan_in[0]``, ``scan_out[0]``
-1      ``clk``       898     ``scan_in[1]``, ``scan_out[1]``
-2      ``clk``       1,014   ``scan_in[2]``, ``scan_out[2]``
-3      ``clk``       881     ``scan_in[3]``, ``scan_out[3]``
-4      ``clk``       874     ``scan_in[4]``, ``scan_out[4]``
-5      ``clk``       874     ``scan_in[5]``, ``scan_out[5]``
-6      ``clk``       876     ``scan_in[6]``, ``scan_out[6]``
-7      ``clk``       869     ``scan_in[7]``, ``scan_out[7]``
+0      ``clk``       879     ``scan_in[0]``, ``scan_out[0]``
+1      ``clk``       937     ``scan_in[1]``, ``scan_out[1]``
+2      ``clk``       821     ``scan_in[2]``, ``scan_out[2]``
+3      ``clk``       817     ``scan_in[3]``, ``scan_out[3]``
+4      ``clk``       817     ``scan_in[4]``, ``scan_out[4]``
+5      ``clk``       817     ``scan_in[5]``, ``scan_out[5]``
+6      ``clk``       819     ``scan_in[6]``, ``scan_out[6]``
+7      ``clk``       814     ``scan_in[7]``, ``scan_out[7]``
 8      ``ring_clk``  164     ``scan_in[8]``, ``scan_out[8]``
 =====  ============  ======  =====================================
 
-No chain inverts its data. The longest chain sets the shift to 1,014 cycles
-per pattern, 40.6 us at 25 MHz.
+No chain inverts its data. The longest chain sets the shift to 937 cycles per
+pattern, 37.5 us at 25 MHz. In release 1.2 the longest chain had 1,014 flops
+(40.6 us).
 
 The protocol is:
 
@@ -550,40 +562,41 @@ The block's supply pins are its TopMetal1 straps, drawn upright over the whole
 core height. The chip's TopMetal2 straps cross them and feed the block only at
 those crossings. The strap table under Pins is generated from the database.
 
-The chip's TopMetal2 straps are taken as horizontal, 100 um apart for each net,
-VDD and VSS alternating 50 um apart, with the first VDD strap 25 um above the
-block's lower edge. ``scripts/feed_points.tcl`` (``make feed-points``) places
-the feed points at every crossing of those straps with the block's straps,
-395 for VDD and 379 for VSS, and writes them into the ``[power]``
-section of ``signoff/spey_dfe.toml``. A chip grid of another pitch or offset
-needs the feed points made again (``FEED_PITCH``, ``FEED_OFFSET``) and the drop
-measured again.
+The chip's TopMetal2 straps are taken as horizontal, 100 um apart for each
+net, VDD and VSS alternating 50 um apart, with the first VDD strap 25 um above
+the block's lower edge. ``scripts/feed_points.tcl`` (``make feed-points``)
+places the feed points at every crossing of those straps with the block's
+straps, 354 for VDD and 351 for VSS (705 in all), and writes them into the
+``[power]`` section of ``signoff/spey_dfe.toml``. A chip grid of another pitch
+or offset needs the feed points made again (``FEED_PITCH``, ``FEED_OFFSET``)
+and the drop measured again.
 
 The requirement is a static drop of 3% per rail. Fed at those points, the
-block alone drops 0.14% on VDD (1.63 mV) and 0.12% on VSS (1.48 mV) at the
-workload's power, about a twentieth and a twenty-fifth of the budget (run 17:
-0.19% and 0.10%). The drop of the chip grid down to the crossings adds to it,
-so the top has 2.86% on VDD and 2.88% on VSS for its own grid.
+block alone drops 0.11% on VDD (1.29 mV) and 0.16% on VSS (1.97 mV) at the
+workload's power (run 28), both below a tenth of the budget. Release 1.2
+dropped 0.14% on VDD and 0.12% on VSS (run 22). The drop of the chip grid down
+to the crossings adds to the block's, so the top has 2.89% on VDD and 2.84% on
+VSS for its own grid.
 
 Power
 -----
 
-The block draws 92.9 mW on the workload at the typical corner (1.20 V,
-25 C), at the 7.14 ns period (run 17: 92.3 mW). The split below sums
-sign-off's power per instance (``power/instances.tsv``) by its clock-network
-and sequential groups (``power/clocks.log``):
+The block draws 91.2 mW on the workload at the typical corner (1.20 V,
+25 C), at the 7.14 ns period (run 28). Release 1.2 drew 92.9 mW (run 22). The
+split below sums sign-off's power per instance (``power/instances.tsv``) by
+its clock-network and sequential groups (``power/clocks.log``):
 
 =======================  ==========
 part                     mW
 =======================  ==========
-internal                 66.49
-switching                26.42
+internal                 63.77
+switching                27.38
 leakage                  0.02
-clock network            33.46
-sequential               31.05
-combinational            21.77
+clock network            28.95
+sequential               30.42
+combinational            25.13
 SRAM macros              6.65
-total                    92.93
+total                    91.16
 =======================  ==========
 
 The figure rests on the testbench's workload run (``+test=workload``),
@@ -611,21 +624,23 @@ reached from outside the die on their own layer, so the top keeps a channel
 along each pin group. We assume a placement halo of 10 um around the block,
 as the block keeps around its own SRAMs.
 
-Antennas. The LEF states the antenna areas that the top's router needs at
-each signal pin: ``ANTENNAGATEAREA`` for an input, the gate area of the cell
-pins that the pin's net reaches inside the block, and ``ANTENNADIFFAREA`` for
-an output, the diffusion area of its driver. ``flow/views.tcl`` sums them from
-the cells' LEFs. On runs 17, 18 and 22 the 56 inputs carry 0.109 to 2.902 um2 of gate
-(``clk`` the most) and no diode, and the 77 outputs 0.707 to 1.414 um2 of
-diffusion. The block's own metal on those nets is not stated, and the block's
-antenna check covered it. The top's antenna repair must protect each input
-net from its side, with a diode next to the pin where its wire is long.
+Antennas. The LEF states the antenna areas that the top's router needs at each
+signal pin: ``ANTENNAGATEAREA`` for an input, the gate area of the cell pins
+that the pin's net reaches inside the block, and ``ANTENNADIFFAREA`` for an
+output, the diffusion area of its driver. ``flow/views.tcl`` sums them from
+the cells' LEFs. On run 28, as on runs 17, 18 and 22, the 56 inputs carry
+0.109 to 2.902 um2 of gate (``clk`` the most) and no diode, and the 77 outputs
+0.707 to 1.414 um2 of diffusion. The block's own metal on those nets is not
+stated, and the block's antenna check covered it. The top's antenna repair
+must protect each input net from its side, with a diode next to the pin where
+its wire is long.
 
 Carrier-recovery neighbour. The carrier-recovery block must sit against the
-west edge, beside the ``cr_*`` pins (y 745.9 to 781.2 um). Its loop filter
-takes ``cr_phase_err`` combinationally within the 4.65 ns outside the block,
-and the block keeps its carrier-port registers within 40 um of that edge. The
-sample link and ``mc_*`` enter on the same edge just south of it.
+west edge, beside the ``cr_*`` pins (y 708.1 to 743.4 um, and 745.9 to 781.2
+um in release 1.2). Its loop filter takes ``cr_phase_err`` combinationally
+within the 4.65 ns outside the block, and the block keeps its carrier-port
+registers within 40 um of that edge. The sample link and ``mc_*`` enter on the
+same edge just south of it.
 
 Clocks and resets. The top delivers ``clk`` and ``ring_clk`` to the north pins
 as described under Clock insertion delay, and the resets with the lengths and
@@ -639,44 +654,54 @@ sky130 reference
 
 The same RTL, with the sky130 memory and clock-gate wrappers, is synthesized
 for sky130hd at 90 MHz as the reference of the shipping part
-(``make sky130-ref``). Its slack is read at sky130hd's slow corner
-(ss, 100 C, 1.60 V) on the synthesized netlist after its high-fanout nets
-(resets, scan enable, clock-gate enables) are buffered to the library's
-limits (``flow/sky130/report.tcl``, which writes the buffered netlist to
-``build/sky130_ref/spey_dfe_buffered.v``). The SRAM has a typical
-view only, so its delays take a further 10% (``set_timing_derate -late
-1.10``); there is no wire model. The worst path runs in ``centroid_store``
-from the coarse I input to the ring-threshold square register through a
-ripple of 15 ``fa_1`` full adders; the reference's RTL is the same, so its
-slack says that the sky130 part does not reach 90 MHz at the slow corner with
-this synthesis, not that the logic differs. The earlier figure (-314 ns) was
-taken on the unbuffered netlist and said nothing about the logic.
+(``make sky130-ref``). Its slack is read at sky130hd's slow corner (ss, 100 C,
+1.60 V) on the synthesized netlist after its high-fanout nets (resets, scan
+enable, clock-gate enables) are buffered to the library's limits
+(``flow/sky130/report.tcl``, which writes the buffered netlist to
+``build/sky130_ref/spey_dfe_buffered.v``). The SRAM has a typical view only,
+so its delays take a further 10% (``set_timing_derate -late 1.10``); there is
+no wire model. On release 1.2's RTL the worst path runs in ``centroid_store``
+from the coarse I input to the ring-threshold square register through a ripple
+of 15 ``fa_1`` full adders. The reference's RTL is the same, so its slack says
+that the sky130 part does not reach 90 MHz at the slow corner with this
+synthesis, not that the logic differs. The earlier figure (-314 ns) was taken
+on the unbuffered netlist and said nothing about the logic.
 
 That netlist was mapped for area and never timed. ``make sky130-ref-timed``
 synthesizes the same RTL with the mapper given the 11.11 ns period
 (``flow/sky130/config_timed.mk``), the script otherwise the same, and reads it
 the same way. ORFS hands abc the period as ``-D``, but Yosys puts ``-D`` only
 into its built-in scripts and never into a script file such as ORFS's, so
-ORFS's speed script (``ABC_AREA = 0``) still maps without a target: 46,387
-cells and -10.47 ns on the same ripple. The timed recipe runs ORFS's synthesis
-with an inline abc script whose mapper and sizers take 11,110 ps, and leaves
-the adders to abc. The platform's adder map fixes them as ``fa_1`` and
-``ha_1`` ripples before abc runs, and with the map kept the target changed
-nothing on the worst path (-10.46 ns). Three runs gave the same netlist.
+ORFS's speed script (``ABC_AREA = 0``) still maps without a target (46,387
+cells and -10.47 ns on the same ripple, release 1.2). The timed recipe runs
+ORFS's synthesis with an inline abc script whose mapper and sizers take 11,110
+ps, and leaves the adders to abc. The platform's adder map fixes them as
+``fa_1`` and ``ha_1`` ripples before abc runs, and with the map kept the
+target changed nothing on the worst path (-10.46 ns, release 1.2). Three runs
+gave the same netlist.
 
-==================  ======================  ======================  ===============================
-figure              sky130hd, area-mapped   sky130hd, timed         IHP SG13G2, 140 MHz
-==================  ======================  ======================  ===============================
-cells without       56,909                  51,053                  81,327 (runs 17, 18 and 22)
-buffers and ties
-area                539,663 um2 of logic    531,002 um2 of logic    1,165,654 um2 of cells in the
-                    plus 6 SRAMs            plus 6 SRAMs            scan netlist plus 390,487 um2
-                                                                    of SRAMs (run 11)
-setup slack         -9.96 ns at 11.11 ns,   -1.80 ns at 11.11 ns,   +0.114 ns at slow (run 22)
-                    slow, buffered netlist  slow, buffered netlist
-worst path          15 ``fa_1`` ripple in   8 ``maj3`` and 10 XOR   centroid store threshold
-                    the threshold square    cells in the same       select
-                                            square
-==================  ======================  ======================  ===============================
+=======  ======================  ===========  ==============================  ==================================
+release  netlist                 cells        area (um2)                      setup slack
+=======  ======================  ===========  ==============================  ==================================
+2.0      sky130hd, area-mapped   49,032       458,918 of logic                -6.18 ns at 11.11 ns, slow
+2.0      sky130hd, timed         42,015       445,906 of logic                -1.47 ns at 11.11 ns, slow
+2.0      IHP SG13G2, 140 MHz     66,113       994,222 of cells (run 25)       +0.212 ns at slow, hold +0.055 ns
+                                                                              at fast (run 28)
+1.2      sky130hd, area-mapped   56,909       539,663 of logic                -9.96 ns at 11.11 ns, slow
+1.2      sky130hd, timed         51,053       531,002 of logic                -1.80 ns at 11.11 ns, slow
+1.2      IHP SG13G2, 140 MHz     81,327       1,165,654 of cells (run 11)     +0.114 ns at slow (run 22)
+=======  ======================  ===========  ==============================  ==================================
 
-The sky130 figures are of RTL ``1ca48d8``, release 1.2's.
+The cells are counted without buffers and ties. The IHP count of release 2.0
+is that of run 28's synthesis (``scripts/area_by_unit.py``), and the count of
+release 1.2 is that of runs 17, 18 and 22. The sky130 area is that of the
+logic, and the IHP area is that of the cells in the scan-inserted netlist as
+``make outline`` reads it. Every netlist has six SRAMs besides, which take
+390,487 um2 on IHP. The sky130 slacks are read on the buffered netlist.
+
+On release 1.2 the timed sky130 netlist's worst path has 8 ``maj3`` and 10
+XOR cells in the same threshold square, and the IHP worst path was the
+centroid store's threshold select (run 22). On run 28 the IHP worst setup path
+runs from the ``step_control`` state register to a ``centroid_store`` part
+register (``u_core/u_centroid_store/part[5]``). The sky130 figures of release
+2.0 are of RTL ``9047534``, and those of release 1.2 of RTL ``1ca48d8``.
