@@ -112,7 +112,8 @@ Run 21, a clean run of release 1.2's flow, entered its ECO at +0.046 ns of
 setup and -0.017 ns of hold. The routed wire is about 4.24 m (run 21: 4.47 m).
 
 The finishing stages then wrote the GDS (``do-5_3_fillcell`` to ``do-gds``),
-and ``make picture`` drew ``runs/run27_routed.png`` from it. The flow's own
+and ``make picture`` drew ``runs/run28_routed.png`` from it (run 28 gave the
+same GDS). The flow's own
 final report, on its SDC, read setup at +0.468 ns and hold at +0.061 ns and
 62.0% utilization.
 

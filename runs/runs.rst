@@ -288,3 +288,23 @@ own Liberty views.
      - 0 router markers; 15 antenna diodes
      - \-
      - ``25_placement_guides.rst``
+   * - 28
+     - ``c724cd9`` (release 2.0), clean ``make signoff``
+     - sign-off, views and release run
+     - +0.212 (sign-off); -0.235 (after the tree, placement wires)
+     - 0 (sign-off); -40.67 (after the tree)
+     - +0.055 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 1.229
+     - ``28_clean_signoff.rst``, ``release_2.0.rst``
+   * - 29
+     - ``c724cd9``, clean ``make final`` beside run 28
+     - GDS
+     - equal to run 28 (same databases)
+     - \-
+     - \-
+     - 0
+     - not run
+     - \-
+     - ``28_clean_signoff.rst``
