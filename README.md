@@ -2,75 +2,71 @@
 
 Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-terminal demodulator, implemented on IHP SG13G2 as one flat hardened block, `spey_dfe`, with six SRAM macros. It takes T/2 samples from timing recovery, holds each frame's payload in a 512-sample delay line until frame sync returns its MODCOD, and equalizes it with a 6-tap T/2 feedforward filter, a third-order Volterra section, a ring-aware slicer and a three-tap decision-feedback filter on tracked centroids, with LMS adaptation. Soft symbols leave at one per two cycles of the 140 MHz clock (70 Mbaud). The same RTL, with sky130 wrappers, is synthesized for sky130hd at 90 MHz as the reference of the shipping part.
 
-<img src="runs/run18_routed.png" alt="routed block" width="480">
+<img src="runs/run28_routed.png" alt="routed block" width="480">
 
-The picture is the GDS of run 18 (`make picture`), from which run 22 differs only by the ECO's few cells: the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the east half.
+The picture is the GDS of run 28, release 2.0 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
 
-**Status: release 1.3 is signed off; release 2.0 is in progress on main.** Main carries release 2.0's RTL and outline: the same function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2 (`doc/spec.rst`, Cells by unit and Cells and core). Runs 24 to 27 took it through the clock tree and routing: run 27 passes the placed-timing check (-0.235 ns against the -0.36 ns limit), routed without overflow or router markers, and its ECO read setup at +0.212 ns and hold at +0.034 ns on the routed layout. No run of it has reached sign-off, so main's head is not signed off. The signed-off database is release 1.3's, below. Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models).
+**Status: release 2.0 is signed off.** Run 28, one clean `make signoff` of `c724cd9` from a fresh clone with `build/` on an empty folder, gave SIGNOFF PASS (28 groups, DRC with the kit's extra rule decks) with every own check passing and no error from make. `make views` on its database passed its check, and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/28_clean_signoff.rst`, `runs/release_2.0.rst`). Release 2.0 is release 1.2's function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2. Every figure in this README is run 28's, from commit `c724cd9`, unless a row names another run. The commits after `c724cd9` change documents and `runs/` only.
 
-**Release 1.2 and 1.3.** Run 22 is the database that release 1.2's flow gives from run 18's routed database: `make eco` of commit `9685997` ran the ECO again on run 18's saved database before its ECO (the ECO now reads hold as sign-off does and repairs setup under a 0.05 ns margin), then the finishing stages and the GDS. The whole `signoff run --record` on it gave SIGNOFF PASS (28 groups pass, DRC with the extra rule decks, LVS, antennas, routing, IR drop, power, electrical, slack, rtl, equiv, gatesim, crossings, clocks, mutants and coverage among them; lock, frozen, rebuilt, levels, faults and record do not apply), every own check passed, and `make views` passed its check. Setup meets the slow corner by 0.114 ns (run 18: 0.017 ns) and hold the fast corner by 0.031 ns. Run 18 itself is one uninterrupted clean `make signoff` of `34d7d97` that passed sign-off and every own check (`runs/18_clean_signoff.rst`); its flow differs from release 1.2's only in the ECO. Run 19, the same command beside it, missed hold by 0.006 ns at a scan input because the ECO timed the ports against the reference register saved after the clock tree; `runs/20_eco_signoff_hold.rst` gives the cause, the fix, and runs 20 to 22. Run 21, one clean `make signoff` of `9685997`, passed its own checks, and a whole `signoff run` on its kept database, DRC with the extra decks included, gave SIGNOFF PASS (29 groups; setup +0.121 ns, hold +0.033 ns), so run 21 is signed off too.
+**The released database** is run 28's, and a rebuild gives the same one. Run 29, a second clean build of `c724cd9` beside run 28, gave the same database at every stage from synthesis to the final database, and the same GDS apart from its date fields; both equal run 27's. The flow has repeated exactly at its pinned thread count since `45ca171` (`runs/23_repeatable_placement.rst`). Release 2.0 is rebuilt by a checkout of the release commit (or of `c724cd9`, whose flow inputs are the same) and `make signoff`.
 
-**Release 1.3** is release 1.2's layout with new timing models: `make views` of commit `2ccde0d` on run 22's database wrote Liberty models that carry the block's OCV, one max and one min library per mode and corner, and its check, which now fails wherever a model reads a port better than the flat block, passed; `signoff run signoff/spey_dfe.toml --release` on the same database then gave SIGNOFF PASS (29 groups passing, record among them, in 28 minutes, `runs/release_1.3.rst`). The layout and every sign-off figure are release 1.2's. **Release 1.2** is run 22's database: the `--release` run on it gave SIGNOFF PASS with 29 groups passing, record among them, in 25 minutes (`runs/release_1.2.rst`), after the `--record` run had renewed `runs/signoff.csv`; its views came from `make views` of `9685997`, and their models read ports up to 0.291 ns better than the flat block. Release 1.1 (run 18, `34d7d97`) and release 1.0 (run 17, `636ea20`) stay recorded in `runs/release_1.1.rst` and `runs/release_1.0.rst`. The figures in this README come from run 22 where a row names it, and otherwise from run 18, whose database run 22 shares up to the ECO. One row stands in `signoff/pending`: the cell count, whose locked limit misstates the requirement.
-
-**The released database** is run 22's, not a rebuild: run 18's routed database (a clean `make signoff` of `34d7d97`) after `make eco` of `9685997`. A clean `make signoff` of the release commit builds its own database, and clean runs of the same flow have not given the same one: runs 18 and 19 parted at global placement, and runs 18, 19 and 21 met setup by 0.017, 0.054 and 0.121 ns and hold by 0.031, -0.006 and 0.033 ns. A clean rebuild of `84440af` from a fresh clone, run outside these records, gave SIGNOFF PASS with setup +0.021 ns and hold +0.018 ns. A rebuild therefore passes or misses by a few tens of picoseconds and does not reproduce the released figures to the picosecond.
+**Releases 1.2 and 1.3.** Release 1.2 is run 22's database: run 18's routed database (one clean `make signoff` of `34d7d97`) after `make eco` of `9685997` (`runs/release_1.2.rst`, `runs/20_eco_signoff_hold.rst`). Its sign-off gave SIGNOFF PASS with setup +0.114 ns at slow and hold +0.031 ns at fast. Release 1.3 is the same layout with the timing models of `make views` of `2ccde0d` (`runs/release_1.3.rst`). Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models). That flow did not yet repeat, so a rebuild gives a database of its own: runs 18, 19 and 21 met setup by 0.017, 0.054 and 0.121 ns and hold by 0.031, -0.006 and 0.033 ns, and a clean rebuild of `84440af`, run outside these records, gave SIGNOFF PASS with +0.021 and +0.018 ns. Releases 1.1 (run 18, `34d7d97`) and 1.0 (run 17, `636ea20`) stay recorded in `runs/`.
 
 **RTL freeze.** Release 1.2's RTL froze at commit `ad0e1e6`, the RTL of run 07, and one change followed with its reason (`1ca48d8`, the rtl check of run 07). Release 2.0's RTL freeze is declared at commit `6a47173`, the RTL of run 24: the area changes, each of which names the line of the area report that asked for it, with the specification and its review ahead of them. Two changes followed with their reasons from run 24's placed timing (`3713a29` withdrew the FFE change, `9047534` gave the carrier port its own cycle flag), and the outline was derived again from the result (run 25). From there an RTL change again needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-The table gives the signed-off release 1.2 and 1.3. Figures come from the runs named; their records are in `runs/`. Run 22 is commit `9685997` (`make eco` on run 18's routed database), run 18 commit `34d7d97`, all with RTL `1ca48d8`. Release 2.0's figures so far follow the table.
+The table gives release 2.0, run 28 (commit `c724cd9`, RTL `9047534`). The records are in `runs/`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); goal `bench_cycles_per_symbol` met | 22 |
-| bench against the model | every symbol bit-exact | 12 runs, 16 of 16 items, on the RTL; gatesim passes on the synthesized and final netlists from three random starts and all ones | 22 |
-| coverage | 90% of lines and branches | 97.3% of lines, 94.0% of branches | 22 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 18 of 20; the two survivors are proved harmless by `make prove-mutants` (101 in part, see below) | 22 |
-| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.114 ns at slow (run 18: +0.017 ns) (centroid store threshold select); +1.112 ns at typical, +1.526 ns at fast; `shift` met | 22 |
-| hold | at every corner | worst +0.031 ns at fast (scan input of chain 6); recovery +3.475 ns at slow, removal +0.463 ns at fast | 22 |
-| placed timing | WNS no worse than -0.36 ns at slow | -0.206 ns (TNS -4.56 ns) after the tree with the slow corner's wires, `make check-placed-timing` | 18 |
-| register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes | 22 |
-| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.306 ns at slow (at most 0.5) | 22 |
-| clock tree | within the kit's fanout of 8, propagated | clocks passes; insertion 2.667 ns at slow; `make check-clocks` passes | 22 |
-| cells | about 32,000 | 81,327 without buffers and ties at `FFE_TAPS` = 6, the same synthesis in runs 17 and 18 (pending row `planned_cells`; the locked limit of 64,000 misstates the requirement, sign-off's bar is 96,000) | 18 |
-| floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.1% at 1.601:1 from the scan netlist in the fixed core; die 3.0096 mm2 (goal at most 3.03 mm2 met); 61.6% used after finishing | 18 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router markers, 4.44 m of wire, no global-route overflow; `make check-tm2` passes | 22 |
-| antennas | none | 0 (11 nets mended with 12 diodes in one round after detailed routing, run 18; none after run 22's ECO) | 18, 22 |
-| DRC, LVS | clean | both pass, DRC with the extra rule decks in 9,838 s (SRAMs as the kit's black boxes; density not checked) | 22 |
-| power | on the workload | 92.9 mW at 7.14 ns, typical corner | 22 |
-| static IR drop | 3% per rail | VDD 0.14% (1.63 mV), VSS 0.12% (1.48 mV), fed at 774 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) | 22 |
-| electrical | Liberty and SDC limits | pass, every mode and corner | 22 |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; the timing models carry the block's OCV and read no port better than the flat block at any mode and corner (model minus flat -0.016 to +0.008 ps, the timer's rounding), every LEF pin with its antenna area | 22, `2ccde0d` |
-| sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) | 22 |
-| sky130 reference | synthesized at 90 MHz | mapped for area: 56,909 cells without buffers and ties, 539,663 um2 of logic plus 6 SRAMs, setup slack -9.96 ns at 11.11 ns at slow on the netlist buffered to the library's limits (SRAM typical view with a 10% derate, no wire model; worst path a 15-adder ripple in the centroid store's threshold square); with the mapper given the period and the adders left to it: 51,053 cells, 531,002 um2, -1.80 ns (`doc/integration.rst`) | `make sky130-ref`, `make sky130-ref-timed` (RTL `1ca48d8`) |
-| kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only | - |
+| target | specification | measured |
+|---|---|---|
+| throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); goal `bench_cycles_per_symbol` met |
+| bench against the model | every symbol bit-exact | 16 of 16 items on the RTL; gatesim passes on the synthesized and final netlists (24 of 24 items) |
+| coverage | 90% of lines and branches | 97.3% of lines, 94.2% of branches |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivor 10 is caught by `make miter-volterra` on the mutated copy, and 102 and 103 are the step-control mutants that `make prove-mutants` covers, one of them in part (`doc/design_review.rst`) |
+| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.212 ns at slow (step controller to the centroid store's part select); +1.316 ns at typical, +1.652 ns at fast; `shift` met |
+| hold | at every corner | worst +0.055 ns at fast (a scan input in `dfe_terms`); recovery +3.534 ns at slow, removal +0.410 ns at fast |
+| placed timing | WNS no worse than -0.36 ns at slow | -0.235 ns (TNS -40.67 ns) after the tree with the slow corner's wires, `make check-placed-timing` (read with the kit's Liberty, see Known weaknesses) |
+| register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes |
+| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.288 ns at slow (at most 0.5) |
+| clock tree | within the kit's fanout of 8, propagated | clocks passes; insertion 2.762 ns at slow; clock slew 144.4 ps at typical (at most 150); `make check-clocks` passes |
+| cells | about 32,000 | 66,113 without buffers and ties at `FFE_TAPS` = 6 (release 1.2: 81,327; pending row `planned_cells`; the locked limit of 64,000 misstates the requirement) |
+| floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.0% at 1.600:1 from the scan netlist in the fixed core (`check_floorplan`); die 2.685 mm2 (goal at most 3.03 mm2 met); 62.0% used after finishing |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router markers, 4.24 m of wire, no global-route overflow; `make check-tm2` passes |
+| antennas | none | 0 (15 nets mended with 15 diodes in one round after detailed routing) |
+| DRC, LVS | clean | both pass, DRC with the extra rule decks in 8,026 s (SRAMs as the kit's black boxes; density not checked) |
+| power | on the workload | 91.2 mW at 7.14 ns, typical corner |
+| static IR drop | 3% per rail | VDD 0.11% (1.29 mV), VSS 0.16% (1.97 mV), fed at 705 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) |
+| electrical | Liberty and SDC limits | pass, every mode and corner |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; the timing models carry the block's OCV and read no port better than the flat block at any mode and corner (model minus flat at most 0.000019 ns pessimistic, the timer's rounding), every LEF pin with its antenna area |
+| sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) |
+| sky130 reference | synthesized at 90 MHz | mapped for area: 49,032 cells without buffers and ties, 458,918 um2 of logic plus 6 SRAMs, setup slack -6.18 ns at 11.11 ns at slow; with the mapper given the period: 42,015 cells, 445,906 um2, -1.47 ns (`make sky130-ref`, `make sky130-ref-timed`, `doc/integration.rst`) |
+| kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only |
 
 There is one level, so flat timing across a hierarchy does not apply.
 
-### Release 2.0 so far
+### Release 2.0 beside release 1.2
 
-Main's RTL beside release 1.2's. Main's column comes from runs 25 to 27 (RTL `9047534`, flow `9505267`) unless a row names another source.
+| item | release 1.2 (run 22) | release 2.0 (run 28) |
+|---|---|---|
+| cells without buffers and ties (`make area`) | 81,327 | 66,113 |
+| by unit: `dfe_terms`, `volterra`, `ffe`, `dfe_loop`, `centroid_store`, `lms`, `carrier_port`, others | 16,214, 15,331, 12,490, 10,984, 9,924, 6,651, 3,063, 6,670 | 11,249, 8,857, 12,392, 10,984, 7,964, 5,794, 2,221, 6,652 |
+| flip-flops | 7,346 | 6,892 |
+| logic area without buffers and ties | 1,041,975 um2 | 877,954 um2 |
+| cell area in the final layout, SRAMs included | 1.416 mm2 | 1.229 mm2 |
+| die | 3.010 mm2 (2187.36 x 1375.92 um) | 2.685 mm2 (2064.96 x 1300.32 um) |
+| routed wire | 4.44 m | 4.24 m |
+| power on the workload, typical | 92.9 mW | 91.2 mW |
+| setup WNS at slow | +0.114 ns | +0.212 ns |
+| hold WNS at fast | +0.031 ns | +0.055 ns |
+| static IR drop, VDD and VSS | 0.14% (1.63 mV), 0.12% (1.48 mV) | 0.11% (1.29 mV), 0.16% (1.97 mV) |
+| placed timing after the tree | -0.206 ns (run 18) | -0.235 ns |
+| sky130 reference, mapped for area | 56,909 cells, 539,663 um2, -9.96 ns | 49,032 cells, 458,918 um2, -6.18 ns |
+| sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns |
 
-| item | release 1.2 | main | source |
-|---|---|---|---|
-| cells without buffers and ties | 81,327 | 66,113 | `make area`, run 25 |
-| by unit: `dfe_terms`, `volterra`, `ffe`, `dfe_loop`, `centroid_store`, `lms`, `carrier_port`, others | 16,214, 15,331, 12,490, 10,984, 9,924, 6,651, 3,063, 6,670 | 11,249, 8,857, 12,392, 10,984, 7,964, 5,794, 2,221, 6,652 | `make area`, run 25 |
-| flip-flops | 7,346 | 6,892 | `make area`, run 25 |
-| logic area without buffers and ties | 1,041,975 um2 | 877,954 um2 | `make area`, run 25 |
-| die | 3.010 mm2 (2187.36 x 1375.92 um) | 2.685 mm2 (2064.96 x 1300.32 um) | `make outline`, run 25 |
-| cell area after the tree | 1.361 mm2 (run 23) | 1.182 mm2 | run 26 |
-| placed timing after the tree | -0.206 ns (run 18), -0.299 ns (run 23) | -0.235 ns, TNS -40.67 ns, hold +0.018 ns; passes the -0.36 ns limit | `make check-placed-timing`, run 27 |
-| global route | no overflow, 5.98 m (run 21) | no overflow, 5.55 m; the flow read setup -0.130 ns and hold +0.055 ns after its repair | run 27 |
-| detailed route and ECO | 0 markers, 4.47 m; ECO read setup +0.046 ns, hold -0.017 ns (run 21) | 0 markers, 4.24 m, 15 antenna diodes; ECO read setup +0.212 ns, hold +0.034 ns (+0.055 ns after one delay cell) | run 27 |
-| bench, coverage, mutants | pass (run 22) | see the CI line below | `.ci/run` |
-| sky130 reference against IHP, workload | 0 words differ (run 22's final netlist) | 0 words differ over 6,400 symbols between the sky130 and IHP synthesized netlists, both equal to the model | `make check-ref REF_IHP_NETLIST=...1_2_yosys.v`, run 27 |
-| sky130 reference, mapped for area | 56,909 cells, 539,663 um2, -9.96 ns | 49,032 cells, 458,918 um2, -6.18 ns | `make sky130-ref` |
-| sky130 reference, mapper given 11.11 ns | 51,053 cells, 531,002 um2, -1.80 ns | 42,015 cells, 445,906 um2, -1.47 ns | `make sky130-ref-timed` |
-| power, setup and hold at sign-off, IR drop | the table above | not measured: no sign-off run yet | - |
+The cell counts by unit come from `make area` on the synthesized netlists (release 1.2: commit `84440af`; release 2.0: run 25, the same synthesis as run 28). Release 1.2's figures are those of its release run.
 
-Run 27's routed layout is drawn in `runs/run27_routed.png`.
-
-`.ci/run` (fresh clone, empty HOME) passed on `9505267`: 10 steps passed, 0 failed, in 29 minutes; its bench run had 16 of 16 items, coverage 3 of 3 and mutants 2 of 2, with survivors 10, 102 and 103 (`doc/design_review.rst`). The commits after `9505267` change documents only.
+`.ci/run` (fresh clone, empty HOME) passed on `c724cd9`: 10 steps passed, 0 failed, in 32 minutes beside run 28's sign-off; its bench run had 16 of 16 items, coverage 3 of 3 and mutants 2 of 2, with survivors 10, 102 and 103 (`doc/design_review.rst`). The commits after `c724cd9` change documents and `runs/` only.
 
 ## Test command
 
@@ -78,7 +74,7 @@ Run 27's routed layout is drawn in `runs/run27_routed.png`.
 bash .ci/run
 ```
 
-`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 29 minutes on 15 cores, with other runs beside it, on `9505267`.
+`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 32 minutes on 15 cores, with run 28's sign-off beside it, on `c724cd9`.
 
 ## Tools the project needs
 
@@ -123,7 +119,8 @@ make views          # after make signoff: build/views
 
 Closed:
 
-- Sign-off: SIGNOFF PASS on run 22, main's ECO on run 18's routed database, with every own check passing and its release runs (releases 1.2 and 1.3); run 21, a clean `make signoff` of `9685997`, passed too once its DRC with the extra decks had run on the kept database; run 18, one uninterrupted clean `make signoff`, passed too and gave release 1.1, and run 17 release 1.0.
+- Sign-off of release 2.0: SIGNOFF PASS on run 28, one clean `make signoff` of `c724cd9`, with every own check passing, the views check and the release run. Release 1.2 passed on run 22 with its release runs (releases 1.2 and 1.3), run 21 and run 18 passed too, and runs 18 and 17 gave releases 1.1 and 1.0.
+- Repeatable closure: two clean builds of `c724cd9` (runs 28 and 29) gave the same databases and GDS, and equal run 27's, so a rebuild of release 2.0's commit gives its released database (`runs/28_clean_signoff.rst`). The cause of the earlier runs' parting, guide members ordered by memory address, was fixed in `45ca171` (`runs/23_repeatable_placement.rst`).
 - The outline is fixed in `flow/config.mk` (`DIE_AREA`, `CORE_AREA`), and the floorplan check holds the scan netlist to 53% in it. Release 1.2's outline kept pins, macro positions and straps the same in runs 13, 17, 18 and 22; release 2.0's was derived by `make outline` from run 25's scan netlist, and the integration notes give both.
 - The thin paths of run 13 were fixed where they arose: cells placed inside a guide join it before legalization (the loop's wire load), the SRAM enable gates are guided into the capture strips, the reset release trees are rebuilt after the clock tree, and the ECO puts delay cells on the last hold misses (`runs/15_guides_and_reset_tree.rst`, `runs/17_clean_pass.rst`).
 - Verification: tests for five mutant survivors of run 13, proofs for the other two, and the adaptation bound from eight seeds (`doc/design_review.rst`).
@@ -133,9 +130,7 @@ Closed:
 
 Open:
 
-- Release 2.0: main's RTL and outline have reached detailed routing and the ECO (run 27), whose clock-tree stage was rerun on run 26's placement. Next come one clean `make signoff` from a fresh clone, `make views`, and `signoff run --release`.
 - `planned_cells` (signoff/pending): 66,113 cells without buffers and ties against the requirement's about 32,000 (release 1.2: 81,327); the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. SG13G2 has no full-adder cell, so a full adder takes about 12 cells where sky130hd maps it to one, and the specification puts the floor of this function near 50,000 cells (estimate); about 32,000 needs a smaller function.
-- Repeatable closure: the cause of the runs' parting is fixed (`45ca171`, run 23), but no clean run of the fixed flow has reached sign-off, so release 1.3 rests on run 22's database, and a rebuild of its commit does not give that database.
 
 ## Layout of the repository
 
@@ -155,15 +150,14 @@ Open:
 
 - The shared trees take their inputs at fixed edges: `dfe_terms` relies on `cu` and `b1` being written only at the end of cycle B, `lms` on the taps being written there, and the threshold squarer on the refresh reading entry p at count 2p. The unit miters drive exactly that timing, so a later change that moves one of these edges is caught only by the bench or by a miter with new stimulus.
 - Mutant survivor 15 of the run 24 draw (no reset on `carrier_port`'s `pe_step`) is called harmless from reading the RTL, without a proof.
-- In run 26 the repair inside the clock-tree stage read the worst path at -0.045 ns, where the placed-timing check reads -0.414 ns; the cause of that gap was not analysed.
+- The flow and sign-off read the standard-cell Liberty in the flow's platform folder (revision 0.1.3), and `make check-placed-timing` and `make check-clocks` read the kit's own copy (revision 0.1.4), which gives each input pin a capacitance range of about 9% either side of its nominal value. On run 28's tree database the placed-timing check reads -0.235 ns with the kit's files and +0.030 ns with the flow's, so its -0.36 ns limit was set on the more pessimistic view. Timed with the kit's 0.1.4 files and sign-off's slow extraction in a session of our own, run 28's final layout misses setup at slow by 0.036 ns at one endpoint of the decision loop (TNS -0.04 ns), where sign-off reads +0.212 ns (`runs/28_clean_signoff.rst`). A top that times the block with the kit's 0.1.4 cells should expect that figure. Moving the flow and sign-off to 0.1.4 (sign-off's `[[corner]]` `lib`) is a change of corner and needs a closure of its own.
 - The centroid entries are clocked later by a fixed chain of three buffers per gate (about 0.35 ns), chosen from run 26's slacks and not measured again in each run; a change that moves the entries' outgoing paths (0.67 ns to spare in run 26) or their hold must look at it.
-
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
-- Clean runs up to `1a25758` are not bit-reproducible: they part at detailed placement, because the hooks ordered guide members by their handles' memory addresses. Runs 16 to 19 met setup by 0.045, 0.049, 0.017 and 0.054 ns and hold by 0.015, 0.040, 0.031 and -0.006 ns, and run 21 setup by 0.121 ns and hold by 0.033 ns, so a rebuild of a release commit lands a few tens of picoseconds either side of the released figures. From `45ca171` the members are in instance-id order, and two clean runs gave identical databases from synthesis through the clock tree (`runs/23_repeatable_placement.rst`); no run of that flow has reached the GDS, and its placement sits at the weaker end (-0.299 ns after the tree, run 18 -0.206 ns).
+- Clean runs up to `1a25758` are not bit-reproducible: they part at detailed placement, because the hooks ordered guide members by their handles' memory addresses, so a rebuild of release 1.2's commit lands a few tens of picoseconds either side of its released figures. From `45ca171` the flow repeats (runs 23, 28 and 29).
 - Hold at the scan inputs depends on how late the first flop of a chain is clocked against the register that the port budgets count from. The flow's stages after the tree keep the reference register that was picked on the tree's estimated wires, while sign-off picks it again on the final layout; run 19's ECO read its failing path 0.052 ns better than sign-off for that reason. The ECO now also lists hold misses in sessions that read as sign-off does (`flow/eco_hold.tcl`, `runs/20_eco_signoff_hold.rst`). The stages before the ECO still time the ports against the saved register.
-- Hold at sign-off has 0.031 ns of margin on run 22 (setup 0.114 ns), so a change to the centroid store, the loop or the flow can reopen it.
+- Hold at sign-off has 0.055 ns of margin on run 28 (setup 0.212 ns), so a change to `dfe_terms`, the loop or the flow can reopen it.
 - Running three sign-off runs side by side on this 48 GB machine ran it out of memory (run 17); one at a time, or two, fit.
 - The flow's `do-finish` step, used when a run restarts from a saved stage, writes no GDS; `make final` does (run 12).
 - The timing models' clock-to-output tables are measured at the SDC's 15 fF only and follow the nominal table's derated slope at other loads, which the views check does not test; their scalar setup and hold arcs hold for input edges as the SDC's driver gives them (`runs/release_1.3.rst`).
