@@ -7,8 +7,10 @@ set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-# Shift mode selects the scan input of every flop and holds every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# The scan protocol holds test_mode high, so the reset synchronizers are bypassed. scan_en is left free and timed
+# as a port, because its edges must reach every scan enable, clock-gate test enable and memory enable within a
+# shift period.
+set_case_analysis 1 [get_ports test_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -43,14 +45,12 @@ set_output_delay {*}$ring_arrival -max 10.0 $ring_outputs
 set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
 
 # RESETS
-# rst_n is asserted asynchronously and released through a synchronizer, so its path is bounded to one shift period.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no hold requirement because its release is resynchronized.
-set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asserted asynchronously and released through a synchronizer, so its path is bounded to one shift period.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n has no hold requirement because its release is resynchronized.
-set_false_path -hold -from [get_ports ring_rst_n]
+# With test_mode high, rst_n and ring_rst_n drive the asynchronous resets of their domains directly, so they are
+# timed as ports of this mode, recovery and removal included.
+set_input_delay {*}$clk_arrival -max 10.0 [get_ports rst_n]
+set_input_delay {*}$clk_arrival -min 0.0 [get_ports rst_n]
+set_input_delay {*}$ring_arrival -max 10.0 [get_ports ring_rst_n]
+set_input_delay {*}$ring_arrival -min 0.0 [get_ports ring_rst_n]
 
 # CLOCK CROSSINGS
 # The shift clocks come from separate tester channels, and only the reset handshakes cross between them, so the crossing is bounded to one shift period.

@@ -592,6 +592,7 @@ module centroid_store (
   logic [23:0] weight_a;
   logic [23:0] weight_b;
   logic [24:0] weight_total;
+  logic [20:0] outer_threshold;
 
   assign weight_step = th_sample && th_point >= 5'd17 && th_point <= 5'd22;
 
@@ -606,6 +607,11 @@ module centroid_store (
     end
     weight_total = 25'(weight_a) + 25'(weight_b);
   end
+
+  // The slicer tests T1 alone for the outer ring, which matches r = 0 below T0, 1 below T1, else 2 only
+  // while T0 <= T1. Holding T1 as the larger of the two gives the same rings for every pair and keeps the
+  // extra compare out of the decision loop.
+  assign outer_threshold = (21'(weight_total[24:5]) < thr0) ? thr0 : 21'(weight_total[24:5]);
 
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
@@ -626,7 +632,7 @@ module centroid_store (
         thr0 <= 21'(weight_total[23:3]);
       end
       if (finish_late) begin
-        thr1 <= 21'(weight_total[24:5]);
+        thr1 <= outer_threshold;
       end
     end
   end

@@ -169,7 +169,6 @@ module ring_sync #(
   logic [23:0] volt0_q;
   logic [23:0] volt1_q;
   logic        pending_q;
-  logic        apply_q;
   logic [14:0] applied_q;
   logic [7:0]  count_dropped_q;
   logic [7:0]  count_timeout_q;
@@ -317,11 +316,12 @@ module ring_sync #(
   assign set_v1_q = volt1_q[23:12];
 
   // FRAME STATUS
-  // A write in the cycle of the frame change missed it and stays pending.
+  // fc_pulse marks the cycle whose closing edge copies the settings and counts the frame number up, so the
+  // status changes at that edge too. A write in that cycle missed the copy and stays pending, while an
+  // earlier pending write was copied and names the new frame.
   always_ff @(posedge clk or negedge rst_an) begin
     if (!rst_an) begin
       pending_q <= 1'b0;
-      apply_q <= 1'b0;
       applied_q <= 15'd0;
     end else begin
       if (settings_write) begin
@@ -329,9 +329,8 @@ module ring_sync #(
       end else if (fc_pulse) begin
         pending_q <= 1'b0;
       end
-      apply_q <= fc_pulse && pending_q && !settings_write;
-      if (apply_q) begin
-        applied_q <= frame_num[14:0];
+      if (fc_pulse && pending_q) begin
+        applied_q <= 15'(frame_num[14:0] + 15'd1);
       end
     end
   end

@@ -270,7 +270,7 @@ module step_control
   assign wb_start = (state == S_WB) && prev_valid && !prev_pad && !last_freeze;
   assign wb_modcod = frame_modcod;
   assign ci_start = (state == S_CI);
-  assign fc_pulse = (state == S_CI);
+  assign fc_pulse = (state == S_SET);
 
   // Refresh of entry p: read in count 2p, real part in 2p + 1, imaginary part and write in 2p + 2.
   // full_read and full_real are registered from the count before, so that the centroid store's

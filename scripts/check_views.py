@@ -378,7 +378,7 @@ def session_pair(mode, corner, args, srams, wrapper, out):
     return stem, None
 
 
-def compare(mode, corner, args, out, tolerance, excluded):
+def compare(mode, corner, args, out, tolerance, excluded, required):
     stem = f"{mode}_{corner}"
     flat = read_slacks(out / f"flat_{stem}.txt")
     model = read_slacks(out / f"model_{stem}.txt")
@@ -409,7 +409,8 @@ def compare(mode, corner, args, out, tolerance, excluded):
         fail(f"{stem}: the sessions see different ports: {sorted(set(flat['port']) ^ set(model['port']))}")
         return None
     result = {"compared": 0, "skipped": [], "worst": {}, "low": {}, "high": {}, "agreement": worst_agreement,
-              "reference": flat["reference"], "bounded": {}}
+              "reference": flat["reference"], "bounded": {},
+              "compared_ports": set()}
     for side in ("max", "min"):
         result["worst"][side] = (math.inf, math.inf, "")
         result["low"][side] = (math.inf, "")
@@ -420,12 +421,13 @@ def compare(mode, corner, args, out, tolerance, excluded):
         if row["role"] != other["role"]:
             fail(f"{stem}: {port} is {row['role']} flat and {other['role']} in the model")
             continue
-        if row["role"] != "data" or port in excluded:
+        if row["role"] != "data" or (mode, port) in excluded:
             result["skipped"].append(port)
-            if port in excluded:
+            if (mode, port) in excluded:
                 result["bounded"][port] = row["max"]
             continue
         result["compared"] += 1
+        result["compared_ports"].add(port)
         for side in ("max", "min"):
             a, b = row[side], other[side]
             if math.isinf(a) or math.isinf(b):
@@ -446,6 +448,9 @@ def compare(mode, corner, args, out, tolerance, excluded):
                  f"{tolerance[side][0]:+.2f} to {tolerance[side][1]:+.2f} ns, worst: {worst}")
     if result["compared"] == 0:
         fail(f"{stem}: no port compared")
+    for required_mode, port in required:
+        if required_mode == mode and port not in result["compared_ports"]:
+            fail(f"{stem}: {port} has no timed arc to compare")
     return result
 
 
@@ -464,7 +469,10 @@ def main():
     # counted twice (0.017 ns on clk at slow) must show.
     parser.add_argument("--setup", default="-0.01,0.0", help="model minus flat setup slack allowed, ns")
     parser.add_argument("--hold", default="-0.01,0.0", help="model minus flat hold slack allowed, ns")
-    parser.add_argument("--exclude", default="rst_n ring_rst_n", help="ports bounded by set_max_delay alone")
+    parser.add_argument("--exclude", default="func:rst_n func:ring_rst_n",
+                        help="mode:port pairs bounded by set_max_delay alone")
+    parser.add_argument("--require", default="shift:scan_en",
+                        help="mode:port pairs that must be compared")
     args = parser.parse_args()
     args.cell_dir = f"{os.environ.get('PDK_ROOT', '')}/ihp-sg13g2/libs.ref/sg13g2_stdcell"
     args.sram_dir = f"{os.environ.get('PDK_ROOT', '')}/ihp-sg13g2/libs.ref/sg13g2_sram"
@@ -532,10 +540,11 @@ def main():
             if problem:
                 fail(f"{stem}: {problem}")
 
-    excluded = set(args.exclude.split())
+    excluded = set(tuple(pair.split(":", 1)) for pair in args.exclude.split())
+    must_compare = set(tuple(pair.split(":", 1)) for pair in args.require.split())
     results = {}
     for mode, corner in models:
-        result = compare(mode, corner, args, out, tolerance, excluded)
+        result = compare(mode, corner, args, out, tolerance, excluded, must_compare)
         if result:
             results[mode, corner] = result
 
@@ -563,7 +572,7 @@ def main():
     (out / "summary.txt").write_text("\n".join(table) + "\n")
     print("\n".join(table))
     note(f"tolerance, model minus flat: setup {tolerance['max'][0]:+.2f} to {tolerance['max'][1]:+.2f} ns, "
-         f"hold {tolerance['min'][0]:+.2f} to {tolerance['min'][1]:+.2f} ns; not compared: {' '.join(sorted(excluded))}, "
+         f"hold {tolerance['min'][0]:+.2f} to {tolerance['min'][1]:+.2f} ns; not compared: {' '.join(':'.join(pair) for pair in sorted(excluded))}, "
          "clock ports and ports held by case analysis")
     if failures:
         stop()

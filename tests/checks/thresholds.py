@@ -56,7 +56,9 @@ def expected(modcod, centroids):
         if unit[j] != ref[j]:
             sys.exit(f"thresholds.py: MODCOD {modcod}: the unit's sums give T{j} = {unit[j]}, "
                      f"the model {ref[j]}")
-    return tuple(ref[j] if j < used else unit[j] for j in range(2))
+    thr0, thr1 = (ref[j] if j < used else unit[j] for j in range(2))
+    # The unit holds T1 as the larger of T0 and T1 (doc/spec.rst, Slicer).
+    return thr0, max(thr0, thr1)
 
 
 def main():
