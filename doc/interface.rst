@@ -22,7 +22,7 @@ port                   dir  bits   function
 ``smp_i``, ``smp_q``   in   10     sample, two's complement
 ``smp_sof``            in   1      first header sample of a frame
 ``smp_eof``            in   1      last payload sample of a frame
-``mc_valid``           in   1      one cycle per MODCOD, always accepted outside reset
+``mc_valid``           in   1      one cycle per MODCOD, no ready (see Resets)
 ``mc_modcod``          in   5      MODCOD, numbering of the specification
 ``cr_phase_err``       out  12     phase error of the last strobed symbol
 ``cr_strobe``          out  1      one-cycle pulse per output symbol
@@ -35,7 +35,7 @@ port                   dir  bits   function
 ``sym_modcod``         out  5      MODCOD of the symbol's frame
 ``sym_first``          out  1      first symbol of a frame
 ``sym_last``           out  1      last symbol of a frame
-``ring_clk``           in   1      register-ring clock, 20 MHz, asynchronous to ``clk``
+``ring_clk``           in   1      register-ring clock, at most 20 MHz, asynchronous to ``clk``
 ``ring_rst_n``         in   1      ring reset, active low, asynchronous assertion
 ``ring_in_valid``      in   1      ring byte valid, on ``ring_clk``
 ``ring_in_data``       in   8      ring byte
@@ -65,18 +65,24 @@ last symbol of each output frame. A frame that is discarded gives no symbol.
 - while ``rst_n`` is low and until the centroid table is initialized, about
   1,040 cycles after ``rst_n`` rises;
 - while the delay line is full;
-- for an ``smp_sof`` while two frames wait in the delay line;
+- while two frames wait in the delay line, for every sample from the cycle
+  after the second one's ``smp_eof`` until the older one starts being read. A
+  frame that ends by ``smp_sof`` lets that ``smp_sof`` in, and the new frame
+  stops at its sample 179 until fewer than two frames wait;
 - for a header's sample 179 while an earlier frame waits for its MODCOD inside
-  its window. The wait ends in the cycle after the MODCOD is accepted, or after
-  the last cycle of the window.
+  its window. With ``h`` the cycle in which the waiting frame's sample 179 was
+  accepted, the next sample 179 can be accepted from cycle ``t + 2`` when the
+  MODCOD is accepted in cycle ``t``, or from cycle ``h + 323`` when the window
+  ends without one.
 
 Otherwise samples are accepted at one per cycle. ``smp_ready`` depends on no
 input combinationally.
 
 After a frame's last sample the datapath keeps stepping on zero padding, so
-with ``sym_ready`` high the frame's last symbol, with ``sym_last``, leaves at
-most 600 cycles after its ``smp_eof`` was accepted (or after its MODCOD, if
-that came later), whatever follows on the link. For a frame closed by
+with ``sym_ready`` high since ``rst_n`` was released the frame's last symbol,
+with ``sym_last``, leaves at most 600 cycles after its ``smp_eof`` was
+accepted (or after its MODCOD, if that came later), whatever follows on the
+link. For a frame closed by
 ``smp_sof`` inside its payload, the bound counts from that ``smp_sof``.
 
 With ``sym_ready`` high and the link at full rate, a frame's symbols leave
@@ -100,7 +106,8 @@ no MODCOD by ``h + 320``                frame discarded, timeout count + 1
 second MODCOD for a frame               dropped, dropped count + 1 (frame keeps its first)
 MODCOD with no frame in its window      dropped, dropped count + 1
 MODCOD in the cycle ``h`` itself        dropped (the window starts at ``h + 1``)
-``smp_eof`` on a header sample          frame discarded, malformed count + 1
+``smp_eof`` on a header sample          frame discarded, malformed count + 1, and the
+                                        frame has no MODCOD window
 odd payload                             padded with one zero sample, output with
                                         ``sym_last``, write-back skipped, malformed + 1
 ``smp_sof`` inside a payload            running frame closed at the previous sample,
@@ -159,7 +166,9 @@ before its eighth byte is dropped. A write to a read-only register has no
 effect and returns status 0x01.
 
 While ``rst_n`` is low, a packet for node 1 whose last byte arrives more than
-three ``ring_clk`` periods after ``rst_n`` fell is answered with status 0x03.
+three ``ring_clk`` periods after ``rst_n`` fell is answered with status 0x03,
+except that a packet whose last byte arrives in the last ``ring_clk`` period
+before ``rst_n`` rises may be executed after the release and answered 0x01.
 The order of ``cr_strobe`` against ``sym_valid`` is free: only the order of
 strobes among themselves is specified.
 
@@ -167,7 +176,8 @@ Registers
 ---------
 
 Registers live on ``clk``. The settings are shadow registers: a write takes
-effect at the next frame change, and a read returns the shadow.
+effect at the settings step of a frame change (step 2 of the frame-change
+sequence in the specification), and a read returns the shadow.
 
 ==========  ====  ======================================================  ===========
 address     rw    fields                                                  reset
@@ -176,19 +186,24 @@ address     rw    fields                                                  reset
 0x0001      rw    ADAPT: 4..0 ``mu_f``, 12..8 ``mu_b``, 18..16 ``mu_c``     0x0005_1211
 0x0002      rw    VOLT0: 11..0 ``v0`` I, 27..16 ``v0`` Q                     0
 0x0003      rw    VOLT1: 11..0 ``v1`` I, 27..16 ``v1`` Q                     0
-0x0004      r     FRAME: 15..0 frame number, 30..16 frame number at          0
-                  which the last written settings were applied, 31 a
-                  write is pending
+0x0004      r     FRAME: 15..0 frame number, 30..16 bits 14..0 of the        0
+                  number of the first frame that ran with the last
+                  written settings, 31 a write is pending
 0x0005      r     COUNT: 7..0 dropped MODCODs, 15..8 timeout discards,       0
                   23..16 dummy/reserved discards, 31..24 malformed
-                  frames; each saturates at 255
+                  frames; each saturates at 255. A frame adds at most
+                  1 to the malformed count. A frame discarded for its
+                  MODCOD or by timeout that is also malformed counts
+                  in both fields.
 0x8000 +    rw    CENTROID of MODCOD ``m``, point ``p``:                    ideal
 ``32m+p``         31..16 I, 15..0 Q                                         point
 ==========  ====  ======================================================  ===========
 
 The frame number counts frame-change sequences since ``rst_n``; the first
-frame after reset is frame 1. Unused bits read 0 and ignore writes. An address
-not listed gives the error status.
+frame after reset is frame 1. The three FRAME fields change at one edge, the
+end of a frame change's settings step, so a read returns them all from before
+or all from after it. Unused bits read 0 and ignore writes. An address not
+listed gives the error status.
 
 A CENTROID access reads or writes the stored table, not the working registers
 of the running frame. A frame's write-back happens in the frame change of the
@@ -206,7 +221,9 @@ delay-line write and read of one word         never happen in one cycle; a word 
                                               before it would overwrite an unread word
 two MODCODs for one window                    the first pairs, the second is dropped
 ring write to a setting while a frame runs    applied at the next frame change; FRAME reports it
-ring write during a frame change              applied at the frame change after the write completes
+ring write during a frame change              applied at that frame change if it completes before its
+                                              settings step, otherwise at the next one. FRAME reports
+                                              which
 ring access to a bank in copy-in,             waits until the bank is free, then executes
 write-back or initialization
 ring write to the running MODCOD's slot       the table takes it at once; the running frame's
@@ -223,7 +240,7 @@ Resets
 
 Both resets assert asynchronously and are released through two-flop
 synchronizers. Each must stay low for at least 4 periods of ``ring_clk`` and 4
-of ``clk`` (200 ns in normal operation).
+of ``clk`` (200 ns with ``ring_clk`` at 20 MHz).
 
 ========================  ================================================================
 case                      outcome
@@ -231,19 +248,21 @@ case                      outcome
 ``rst_n`` alone           ``clk`` side cleared: delay line emptied, frames lost, taps,
                           settings, counters and frame number at reset values, centroid
                           table initialized again with ideal points. ``smp_ready`` and
-                          ``sym_valid`` low, ``cr_strobe`` low. The ring keeps running:
-                          packets for node 1 leave with status 0x03 while the ``clk``
-                          side is in reset. A transfer between the clocks in flight is
-                          abandoned; the ring side answers it with status 0x03.
+                          ``sym_valid`` low, ``cr_strobe`` low, ``cr_phase_err`` 0 until
+                          the next strobe. The ring keeps running: packets for node 1
+                          are answered as given under Register ring. A transfer between
+                          the clocks in flight is abandoned; the ring side answers it
+                          with status 0x03.
 ``ring_rst_n`` alone      ring side cleared: ``ring_out_valid`` low, a packet being
                           received or held is lost. The datapath runs on. A transfer in
                           flight either completes on the ``clk`` side with the address and
                           data that were sent, or does not happen; it never writes a
                           partial word or another address.
 both together             both sides cleared as above; the table is initialized.
-first cycle after reset   ``smp_ready`` stays low through initialization; a ring packet
+first cycles after reset  ``smp_ready`` stays low through initialization; a ring packet
                           that starts on the first ``ring_clk`` edge after ``ring_rst_n``
-                          rises is received normally.
+                          rises is received normally. A MODCOD in the first five ``clk``
+                          cycles after ``rst_n`` rises may be ignored.
 ========================  ================================================================
 
 While a domain is in reset, no port behind it accepts a transfer.

@@ -333,8 +333,10 @@ sequence runs, in this order:
    except entries that the ring wrote since that frame's copy-in. Skipped when
    ``cr_freeze`` was sampled high at the previous frame's last symbol, when that
    frame had an odd payload, or when there was no previous frame since reset.
-2. Settings: the shadow settings (``mu_f``, ``mu_b``, ``mu_c``, ``v0``, ``v1``)
-   become active, and the frame number counts up.
+2. Settings: at the edge that ends this step the shadow settings (``mu_f``,
+   ``mu_b``, ``mu_c``, ``v0``, ``v1``) become active and the frame number
+   counts up. A settings write executed in the same cycle stays pending for
+   the next frame change.
 3. Copy-in: the 32 centroids of the new MODCOD's slot go to the working
    registers.
 4. Thresholds from the copied-in centroids.
@@ -362,9 +364,12 @@ Two rules keep the pairing unambiguous and the delay line bounded:
 - While a stored frame still waits for its MODCOD inside its window,
   ``smp_ready`` is low for the next frame's sample 179. At most one frame waits
   for a MODCOD, so a lost MODCOD can shift no later frame, however short the
-  frames. Payloads of 140 samples or more never meet this stall at full rate.
+  frames. Payloads of 143 samples or more never meet this stall at full rate.
 - At most two frames wait in the delay line (stored and not yet being read).
-  While two wait, ``smp_ready`` is low for the next ``smp_sof``.
+  While two wait, ``smp_ready`` is low for every sample from the cycle after
+  the second one's ``smp_eof`` until the older one starts being read. A frame
+  that ends by ``smp_sof`` lets that ``smp_sof`` in, and the new frame stops at
+  its sample 179 until fewer than two frames wait.
 
 ``smp_ready`` is also low while the delay line is full, during reset and
 during the table initialization.
@@ -508,9 +513,11 @@ symbols 0 to 2 is zero and no refresh is written for a decision before the
 frame's symbol 0. In the frame change the ``T3`` trees take ``b1`` times each
 entry read into ``rd``, two cycles an entry, so the full refresh still takes
 64 cycles of products. The same reads feed the threshold squarer. ``T0`` is
-loaded at refresh count 47 and ``T1`` at count 67, the cycle at which both
-were loaded in release 1.2, and the first decision that reads them comes at
-least 20 cycles later. ``pe_step`` is registered at the same edge as in
+loaded at refresh count 47 and ``T1`` at count 67 as the larger of ``T1``
+and ``T0``, so the slicer, which tests ``T1`` alone for the outer ring, gives
+the rings of the rule above for every pair. Release 1.2 loaded them at the
+same counts, and the first decision that reads them comes at least 20 cycles
+later. ``pe_step`` is registered at the same edge as in
 release 1.2, so ``cr_strobe`` and ``cr_phase_err`` keep their cycle.
 
 The shared trees need their inputs at the same edges as before. In particular
