@@ -457,30 +457,25 @@ them at every mode and corner (``runs/release_1.3.rst``).
 Crossing arcs
 ~~~~~~~~~~~~~
 
-In ``shift``, ``test_mode`` is timed against ``clk`` but also reaches the
-registers of ``ring_clk``: it bypasses the ring reset synchronizer and drives
-the reset pins of ``u_ring_node``. That path crosses from ``clk`` to
-``ring_clk``, and the SDC bounds it by ``set_max_delay -ignore_clock_latency``
-of one shift period, so the capturing register's tree delay does not count.
-A plain model folds that tree delay into the setup arc, as it does for every
-arc against a clock pin. The first views of run 17 were built that way, and
-the model read ``test_mode`` 0.668 ns better than the flat block at slow
-(26.176 against 25.507 ns), which failed the check. Of the 0.668 ns,
-0.543 ns is the ``ring_clk`` tree delay to those registers, and about 0.1 ns
-is the block's OCV derate on the path, which that model did not carry.
+In ``shift``, ``scan_en`` is timed against ``clk`` but also reaches the
+registers of ``ring_clk``, whose scan enables it drives in chain 8. That path
+crosses from ``clk`` to ``ring_clk``, and the SDC bounds it by
+``set_max_delay -ignore_clock_latency`` of one shift period, so the capturing
+register's tree delay does not count. A plain model folds that tree delay into
+the setup arc, as it does for every arc against a clock pin, and then reads the
+port better than the flat block by the ``ring_clk`` tree delay and the block's
+OCV derate on the path (0.668 ns at slow on run 17, for ``test_mode``, which
+took this path while it was timed in ``shift``).
 
 ``make views`` therefore measures each setup arc from an input of one clock to
 a register of the other clock without the capturing clock's latency, but with
 the clock's propagated edge at the register, whose slew sets the register's
-check. On runs 17, 18, 22 and 28 that touches one arc in each ``shift`` model
-(``test_mode`` against ``ring_clk``). Run 17's views took the arc from a model
-with the capturing clock ideal (0.945 ns becoming 1.488 ns at slow), and on
-runs 22 and 28 such an arc read 0.009 ns worse than the flat block at slow,
-from the ideal edge's check time. The top must bound these crossings the same
-way, by ``set_max_delay -ignore_clock_latency``. Timed as a plain setup check
-against the block's ``ring_clk`` pin, the arc is pessimistic by the ring
-clock's insertion delay. Hold arcs across the crossing are measured with the
-clock propagated, as written, because the SDC has no hold check there.
+check. In each ``shift`` model that touches the arcs of ``scan_en`` against
+``ring_clk``. The top must bound these crossings the same way, by
+``set_max_delay -ignore_clock_latency``. Timed as a plain setup check against
+the block's ``ring_clk`` pin, the arc is pessimistic by the ring clock's
+insertion delay. Hold arcs across the crossing are measured with the clock
+propagated, as written, because the SDC has no hold check there.
 
 The check passes when the difference at every compared port lies between -0.01
 and 0 ns for setup and for hold, at every model's mode and corner, and when
@@ -490,8 +485,9 @@ single precision and two sessions differ by a few fs at the ring ports' 25 ns
 slacks. The lower bound lies far below the largest pessimism measured on run
 28 (0.000019 ns) and above the 0.017 ns of a driver delay counted twice, the
 smallest systematic error met while the step was written. The clock ports, the
-ports held by case analysis (``test_mode`` and ``scan_en`` in ``func``) and
-the two resets are not compared. The check also requires an antenna area on
+ports held by case analysis (``test_mode`` and ``scan_en`` in ``func``,
+``test_mode`` in ``shift``) and the two resets in ``func`` are not compared,
+and the check fails when ``scan_en`` is not compared in ``shift``. The check also requires an antenna area on
 every signal pin of the LEF, and the early clock-to-output of each min library
 at or below the late one of its max library. It failed on the views of release
 1.2, on a ``func`` model written at slow without propagated clocks, on a LEF
@@ -502,12 +498,21 @@ Resets
 ~~~~~~
 
 ``rst_n`` and ``ring_rst_n`` assert asynchronously and are released inside the
-block through two-flop synchronizers. The SDC bounds each by ``set_max_delay``
-of one ``clk`` period from the port, with no hold check, and the models carry
-no such bound. Inside the block the resets use about 0.5 ns of the 7.14 ns
-at slow (run 28, flat slack 6.648 ns for ``rst_n`` and 6.679 ns for
-``ring_rst_n``). The top's reset path to the pin may therefore take up to
-about 6.6 ns at slow.
+block through two-flop synchronizers. In ``func`` the SDC bounds each by
+``set_max_delay`` of one ``clk`` period from the port, with no hold check, and
+the models carry no such bound. Inside the block the resets use about 0.5 ns
+of the 7.14 ns at slow (run 28, flat slack 6.648 ns for ``rst_n`` and
+6.679 ns for ``ring_rst_n``). The top's reset path to the pin may therefore
+take up to about 6.6 ns at slow.
+
+In ``shift`` the scan protocol holds ``test_mode`` high, which bypasses the
+synchronizers, so each reset drives the reset pins of its domain directly. The
+``shift`` SDC gives both the mode's 10 ns input budget against their own clock,
+with recovery and removal checked, and the ``shift`` models carry these arcs.
+``scan_en`` has the same budget against ``clk``. Its edge must reach every scan
+enable, clock-gate test enable and memory enable of both domains within the
+shift period, and the chain on ``ring_clk`` makes it a crossing arc as
+described above.
 
 Clocks and resets
 -----------------
@@ -522,7 +527,8 @@ Clocks and resets
   of each case is in the interface document.
 - After ``rst_n`` rises, ``smp_ready`` stays low for about 1,040 cycles while
   the centroid table is initialized.
-- In normal operation ``test_mode`` and ``scan_en`` are held low.
+- In normal operation ``test_mode`` and ``scan_en`` are held low. In ``shift``
+  ``test_mode`` is held high.
 
 Scan
 ----
