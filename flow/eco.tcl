@@ -100,17 +100,71 @@ proc eco_hold_pins { margin signoff_hold } {
   return $pins
 }
 
+# SRAM PINS
+# The macros allow 0.5952 ns of slew at an input and 64 fF on an output at slow (their Liberty), while the repairs
+# before routing read estimated wires and hold nets to the flow's 0.75 ns. Run 38's routed wires put A_WEN of bank 2
+# at 0.617 ns and A_DOUT[16] of banks 1 and 3 at 76.6 and 74.8 fF. A pin past 90% of its limit on the extracted
+# wires gets a buffer beside it: an input's buffer drives that pin alone, and an output's buffer takes every load
+# of the pin, so the long wire moves to the buffer's far side.
+set sram_slew_limit 0.5952
+set sram_load_limit 64e-15
+set sram_share 0.9
+set sram_scene [sta::find_scene slow]
+set sram_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [string match *CLK [get_property $pin lib_pin_name]] } {
+      continue
+    }
+    if { [get_property $pin direction] eq "input" } {
+      set value [get_property $pin slew_max]
+      set limit $sram_slew_limit
+    } else {
+      set value [sta::Net_capacitance $net $sram_scene max]
+      set limit $sram_load_limit
+    }
+    if { $value > $sram_share * $limit } {
+      lappend sram_pins $pin
+      puts [format "ECO SRAM pin: %s %s at %.1f%% of its limit" [get_full_name $pin] \
+        [get_property $pin direction] [expr {100.0 * $value / $limit}]]
+    }
+  }
+}
+puts "ECO SRAM pins: [llength $sram_pins] past [expr {round(100 * $sram_share)}]% of their limit"
+
 # One round only, since the routed database can't be extracted again in this session. The result is judged by
 # the finishing stage's report and by sign-off.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_before [report_eco "before"]
 set hold_pins [eco_hold_pins $hold_margin $signoff_hold]
-if { $setup_before < $setup_margin || [llength $hold_pins] > 0 } {
+if { $setup_before < $setup_margin || [llength $hold_pins] > 0 || [llength $sram_pins] > 0 } {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3
 
   remove_fillers
   global_route -start_incremental
+
+  set inserted 0
+  foreach pin $sram_pins {
+    set loads $pin
+    if { [get_property $pin direction] ne "input" } {
+      set loads {}
+      foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+        if { [$iterm getIoType] eq "INPUT" } {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_sram_$inserted \
+      -net_name eco_sram_net_$inserted]
+    set cell [sta::sta_to_db_inst $buffer]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    incr inserted
+  }
+  puts "ECO SRAM pins: $inserted buffers"
   if { $setup_before < $setup_margin } {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
       -skip_buffer_removal -verbose

@@ -6,6 +6,11 @@ set dbu [$block getDbUnitsPerMicron]
 # Flops are swapped here because scan_replace fails once the power grid exists.
 source [file join $flow_dir scan_replace.tcl]
 
+# The swap makes new flop instances, and an exception keeps the instances that it named when it was read, so the
+# two-cycle update paths of the functional SDC left this stage with empty lists (run 40's 2_floorplan.sdc) and
+# global and detailed placement timed them in one cycle. The constraints are read again onto the swapped flops.
+source $::env(TREE_SDC)
+
 # CORE
 set core [$block getCoreArea]
 set core_lx [expr {double([$core xMin]) / $dbu}]
