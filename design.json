@@ -66,7 +66,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=frame_errors",
-      "+test=short_frames",
+      "+test=short_frames +then=frame_register",
       "+test=drain",
       "+test=ring +seed=3",
       "+test=carrier",

@@ -16,6 +16,29 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # A second post-cursor, two symbols after the main path, drives b2 Q past 96 into its upper Booth digits
 SECOND_POSTCURSOR = DEFAULT_ECHOES + (0.09j,)
 
+# Ring operation placement in ring.hex word 0, bits 30..28
+HELD = 0        # at the first symbol of its frame, with the output held until it returns
+TIMED = 1       # last byte a set number of cycles before the MODCOD that starts the next frame's change
+FOLLOWING = 2   # sent as soon as the operation before it returns
+FREE = 3        # at the first symbol of its frame, output running
+
+ADAPT_OFF = 0x00071F1F
+
+
+class PlacedOp(RingOp):
+    def __init__(self, sync, write, address, data, mode, lead=0):
+        super().__init__(sync, write, 1, address, data)
+        self.mode = mode
+        self.lead = lead
+
+    def words(self):
+        words = super().words()
+        words[0] |= (self.mode << 28) | (self.lead << 16)
+        return words
+
+    def copy(self):
+        return PlacedOp(self.sync, self.write, self.address, self.data, self.mode, self.lead)
+
 
 class Case:
     def __init__(self, name, seed, snr_db=20.0, ffe_taps=6):
@@ -28,6 +51,7 @@ class Case:
         self.controls = []
         self.sent = []
         self.ring_ops = []
+        self.figures_shown = True
 
     def frame(self, modcod, length, events=None, gap=0, idle=None, control=None,
               header_eof=None, cut=None, echoes=None, outside=0):
@@ -68,6 +92,17 @@ class Case:
         write = int(data is not None)
         self.ring_ops.append(RingOp(sync, write, node, address, data or 0, data_mask, status_mask))
 
+    def free(self, frame, address, data=None):
+        self.ring_ops.append(PlacedOp(frame, int(data is not None), address, data or 0, FREE))
+
+    def timed(self, frame, lead, address, data=None):
+        """The model runs the operation before the change of output frame `frame` and, as the
+        alternative, right after it."""
+        self.ring_ops.append(PlacedOp(frame - 1, int(data is not None), address, data or 0, TIMED, lead))
+
+    def following(self, frame, address, data=None):
+        self.ring_ops.append(PlacedOp(frame, int(data is not None), address, data or 0, FOLLOWING))
+
     def build(self):
         released, _ = parse_link(self.samples, self.events)
         control = []
@@ -78,12 +113,68 @@ class Case:
         symbols, frames, model = run_case(self.samples, self.events, control, self.ring_ops,
                                           self.ffe_taps, trace_frame="all")
         self.symbols, self.frames, self.model, self.control = symbols, frames, model, control
+        self.alternatives()
+
+    def alternatives(self):
+        """For each timed operation, the ring answers and symbols that change when it lands after
+        its frame change instead of before. Each may depend on one timed operation only."""
+        self.op_trial = [0] * len(self.ring_ops)
+        self.op_other = [0] * len(self.ring_ops)
+        self.symbol_trial = [0] * len(self.symbols)
+        self.symbol_other = [(0, 0)] * len(self.symbols)
+        self.trials = 0
+        for index, op in enumerate(self.ring_ops):
+            if getattr(op, "mode", HELD) != TIMED:
+                continue
+            self.trials += 1
+            moved = op.copy()
+            moved.sync += 1
+            others = [other.copy() if isinstance(other, PlacedOp) else
+                      RingOp(other.sync, other.write, other.node, other.address, other.data,
+                             other.data_mask, other.status_mask) for other in self.ring_ops]
+            others[index] = None
+            ops = [moved] + [other for other in others if other is not None]
+            symbols, _, _ = run_case(self.samples, self.events, self.control, ops, self.ffe_taps)
+            if len(symbols) != len(self.symbols):
+                raise ValueError("timed operation %d changes the symbol count" % index)
+            answers = {id(moved): index}
+            answers.update({id(other): k for k, other in enumerate(others) if other is not None})
+            changed_reads = 0
+            changed_symbols = 0
+            for other in ops:
+                k = answers[id(other)]
+                base = self.ring_ops[k]
+                if (other.expected & other.data_mask, other.status) == \
+                        (base.expected & base.data_mask, base.status):
+                    continue
+                if other.status != base.status or self.op_trial[k]:
+                    raise ValueError("ring operation %d depends on timed operation %d and another" % (k, index))
+                self.op_trial[k] = index + 1
+                self.op_other[k] = other.expected & other.data_mask
+                changed_reads += 1
+            for n, (mine, base) in enumerate(zip(symbols, self.symbols)):
+                if mine.exp_words() == base.exp_words():
+                    continue
+                if self.symbol_trial[n]:
+                    raise ValueError("symbol %d depends on timed operation %d and another" % (n, index))
+                self.symbol_trial[n] = index + 1
+                self.symbol_other[n] = tuple(mine.exp_words())
+                changed_symbols += 1
+            if not changed_reads or (op.write and not changed_symbols):
+                raise ValueError("timed operation %d changes %d ring answers and %d symbols"
+                                 % (index, changed_reads, changed_symbols))
 
     def write(self):
         folder = CASES / self.name
         folder.mkdir(parents=True, exist_ok=True)
-        write_hex(folder / "meta.hex", [len(self.samples), len(self.events), len(self.ring_ops),
-                                        len(self.symbols), len(self.frames)])
+        meta = [len(self.samples), len(self.events), len(self.ring_ops), len(self.symbols), len(self.frames)]
+        if self.trials:
+            meta.append(self.trials)
+            words = [w for pair in zip(self.op_trial, self.op_other) for w in pair]
+            for trial, other in zip(self.symbol_trial, self.symbol_other):
+                words.extend((trial,) + other)
+            write_hex(folder / "alt.hex", words)
+        write_hex(folder / "meta.hex", meta)
         write_hex(folder / "smp.hex", [(idle << 24) | (sof << 21) | (eof << 20)
                                        | ((si & 0x3FF) << 10) | (sq & 0x3FF)
                                        for idle, sof, eof, si, sq in self.samples])
@@ -334,6 +425,55 @@ def case_reset_table():
     return case
 
 
+def frozen_last(n, count):
+    return (0, int(n == count - 1))
+
+
+def case_frame_register():
+    case = Case("frame_register", 1111)
+    case.figures_shown = False
+    volt0 = (0x0B500384, 0x02BC0A24)
+    volt1 = (pack_coefficient((-200, 300)), pack_coefficient((250, -150)))
+
+    # A long frame, then a short one that waits 150 cycles for its MODCOD, so that the MODCOD
+    # starts its frame change. The short frame's write-back is skipped, so that both outcomes of
+    # a timed write leave the same table behind.
+    def pair(writes=(), short=20):
+        case.frame(4, 100, events=[(1, 4)])
+        long_frame = len(case.events) - 1
+        case.free(long_frame, ADDRESS_FRAME)
+        for address, value in writes:
+            case.free(long_frame, address, value)
+        case.frame(13, short, events=[(150, 13)], gap=255, control=frozen_last)
+        return long_frame + 1
+
+    case.ring(SYNC_START, ADDRESS_ADAPT, ADAPT_OFF)
+    case.ring(SYNC_START, ADDRESS_VOLT0, volt0[0])
+
+    # settings write at the settings step
+    for trial, lead in enumerate(range(18, 3, -1)):
+        short = pair()
+        case.timed(short, lead, ADDRESS_VOLT0, volt0[(trial + 1) % 2])
+
+    # second write while a pending one is copied
+    for trial, lead in enumerate(range(16, 3, -1)):
+        short = pair([(ADDRESS_VOLT1, volt1[trial % 2])], short=200)
+        case.timed(short, lead, ADDRESS_VOLT0, volt0[trial % 2])
+        case.following(short, ADDRESS_FRAME)
+
+    # FRAME read across the frame change
+    pair([(ADDRESS_VOLT1, volt1[0])])
+    for trial, lead in enumerate(range(18, 1, -1)):
+        short = pair([(ADDRESS_VOLT1, volt1[(trial + 1) % 2])])
+        case.timed(short, lead, ADDRESS_FRAME)
+
+    case.frame(4, 100, events=[(1, 4)])
+    case.free(len(case.events) - 1, ADDRESS_FRAME)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    case.ring(SYNC_END, ADDRESS_COUNT)
+    return case
+
+
 BUILDERS = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -344,6 +484,7 @@ BUILDERS = {
     "carrier": case_carrier,
     "backpressure": case_backpressure,
     "reset_table": case_reset_table,
+    "frame_register": case_frame_register,
 }
 
 
@@ -367,7 +508,7 @@ def main():
         print("%-13s %6d samples %3d frames in, %3d out, %6d symbols, %2d ring ops"
               % (name, len(case.samples), len(case.events), len(case.frames),
                  len(case.symbols), len(case.ring_ops)))
-        for modcod, count, ser, gain, drift in case.figures():
+        for modcod, count, ser, gain, drift in case.figures() if case.figures_shown else []:
             print("    MODCOD %2d  %5d symbols  SER %.4f  mean |y| outer %4.0f  centroid drift %3.0f"
                   % (modcod, count, ser, gain, drift))
     return 0

@@ -19,6 +19,12 @@ module spey_dfe_tb;
   localparam logic [15:0] SyncStart = 16'hFFFF;
   localparam logic [15:0] SyncEnd = 16'hFFFE;
 
+  // Placement of a ring operation, ring.hex word 0 bits 30..28
+  localparam int Held = 0;        // at the first symbol of its frame, output held until it returns
+  localparam int Timed = 1;       // last byte a set number of cycles before the MODCOD of the next frame
+  localparam int Following = 2;   // right after the operation before it
+  localparam int Free = 3;        // at the first symbol of its frame, output running
+
   logic [31:0] meta_mem [0:7];
   logic [31:0] smp_mem [0:MaxSamples-1];
   logic [31:0] mc_mem [0:4*MaxFrames-1];
@@ -26,12 +32,14 @@ module spey_dfe_tb;
   logic [31:0] ring_mem [0:6*MaxRingOps-1];
   logic [31:0] exp_mem [0:2*MaxSymbols-1];
   logic [31:0] ideal_mem [0:1023];
+  logic [31:0] alt_mem [0:2*MaxRingOps+3*MaxSymbols-1];
 
   int sample_count;
   int frame_count;
   int ring_op_count;
   int symbol_count;
   int out_frame_count;
+  int timed_count;
 
   // DUT
   logic clk = 1'b0;
@@ -213,6 +221,7 @@ module spey_dfe_tb;
     for (int i = 0; i < 6 * MaxRingOps; i++) ring_mem[i] = Unloaded;
     for (int i = 0; i < 2 * MaxSymbols; i++) exp_mem[i] = Unloaded;
     for (int i = 0; i < 1024; i++) ideal_mem[i] = Unloaded;
+    for (int i = 0; i < 2 * MaxRingOps + 3 * MaxSymbols; i++) alt_mem[i] = 32'h0;
 
     $readmemh({base, "meta.hex"}, meta_mem);
     for (int i = 0; i < 5; i++) begin
@@ -226,6 +235,7 @@ module spey_dfe_tb;
     ring_op_count = int'(meta_mem[2]);
     symbol_count = int'(meta_mem[3]);
     out_frame_count = int'(meta_mem[4]);
+    timed_count = file_word_loaded(meta_mem[5]) ? int'(meta_mem[5]) : 0;
     if (sample_count < 1 || sample_count > MaxSamples || frame_count > MaxFrames || ring_op_count > MaxRingOps ||
         symbol_count > MaxSymbols || out_frame_count > MaxFrames) begin
       report($sformatf("%smeta.hex sizes out of range: %0d samples, %0d frames, %0d ring operations, %0d symbols, %0d frames out",
@@ -248,6 +258,10 @@ module spey_dfe_tb;
     if (ring_op_count > 0) begin
       $readmemh({base, "ring.hex"}, ring_mem);
       if (!file_word_loaded(ring_mem[6 * ring_op_count - 6])) report($sformatf("%sring.hex holds fewer than %0d operations", base, ring_op_count));
+    end
+    if (timed_count > 0) begin
+      $readmemh({base, "alt.hex"}, alt_mem);
+      if (!file_word_loaded(alt_mem[2 * ring_op_count + 3 * symbol_count - 1])) report($sformatf("%salt.hex is missing or short", base));
     end
     $readmemh("tests/cases/ideal.hex", ideal_mem);
     if (!file_word_loaded(ideal_mem[1023]) && !file_word_loaded(ideal_mem[0])) report("tests/cases/ideal.hex is missing");
@@ -299,6 +313,7 @@ module spey_dfe_tb;
       end
     end
     drain_mapping_ok = released == out_frame_count;
+    load_placed_ops();
 
     // Output frames in the expected data
     begin
@@ -328,6 +343,7 @@ module spey_dfe_tb;
   bit direct_on = 1'b0;        // link driven by a task of its own
   int pass_epoch = 0;
   longint cycle = 0;
+  realtime last_clk_edge = 0.0;
   longint last_progress = 0;
   bit checks_on = 1'b0;
   bit ring_checks_on = 1'b0;
@@ -364,6 +380,10 @@ module spey_dfe_tb;
   int sync_frame = 0;
   int sync_epoch = 0;
   int sym_stall_left = 0;
+
+  int free_queue [0:MaxFrames-1];
+  int free_head = 0;
+  int free_tail = 0;
 
   task automatic abort_pass();
     pass_on = 1'b0;
@@ -444,7 +464,10 @@ module spey_dfe_tb;
     if (drive_on && rst_n && !smp_offered && smp_index < sample_count) begin
       if (smp_wait < 0) smp_wait = int'(smp_mem[smp_index][31:24]) + sample_stall();
       if (smp_wait > 0) smp_wait--;
-      else if (header_end_frame[smp_index] < 0 || header_may_end()) smp_offered = 1'b1;
+      else if (header_end_frame[smp_index] < 0 || header_may_end()) begin
+        if (header_end_frame[smp_index] >= 0 && timed_unplanned(header_end_frame[smp_index])) smp_wait = plan_timed(header_end_frame[smp_index]);
+        else smp_offered = 1'b1;
+      end
     end
     if (stray_offered) begin
       smp_valid = 1'b1;
@@ -502,6 +525,7 @@ module spey_dfe_tb;
     logic [31:0] w0;
     logic [31:0] w1;
     string diff;
+    bit consistent;
     int n;
     n = sym_count;
     last_progress = cycle;
@@ -513,6 +537,7 @@ module spey_dfe_tb;
     end
     w0 = exp_mem[2 * n];
     w1 = exp_mem[2 * n + 1];
+    consistent = judge_symbol(n, w0, w1);
     diff = "";
     if (sym_i !== w1[31:16]) diff = {diff, $sformatf(" sym_i %h/%h", sym_i, w1[31:16])};
     if (sym_q !== w1[15:0]) diff = {diff, $sformatf(" sym_q %h/%h", sym_q, w1[15:0])};
@@ -520,13 +545,17 @@ module spey_dfe_tb;
     if (sym_modcod !== w0[29:25]) diff = {diff, $sformatf(" sym_modcod %0d/%0d", sym_modcod, w0[29:25])};
     if (sym_first !== w0[31]) diff = {diff, $sformatf(" sym_first %0d/%0d", sym_first, w0[31])};
     if (sym_last !== w0[30]) diff = {diff, $sformatf(" sym_last %0d/%0d", sym_last, w0[30])};
-    if (diff != "") begin
+    if (diff != "" && consistent) begin
       report($sformatf("%s, got/expected:%s", symbol_place(n), diff));
     end
     if (w0[31]) begin
       int frame;
       frame = frame_of_symbol[n];
       out_first_cycle[frame] = cycle;
+      if (free_ops_at(frame) > 0) begin
+        free_queue[free_tail % MaxFrames] = frame;
+        free_tail++;
+      end
       if (sync_ops_at(frame) > 0) begin
         sync_hold = 1'b1;
         sync_frame = frame;
@@ -548,7 +577,7 @@ module spey_dfe_tb;
     if (strobe_count >= symbol_count) begin
       report($sformatf("cr_strobe %0d beyond the %0d expected", strobe_count, symbol_count));
     end else begin
-      expected = exp_mem[2 * strobe_count][11:0];
+      expected = judge_phase(strobe_count, cr_phase_err);
       if (cr_phase_err !== expected) begin
         report($sformatf("%s, cr_phase_err got/expected %h/%h", symbol_place(strobe_count), cr_phase_err, expected));
       end
@@ -558,6 +587,7 @@ module spey_dfe_tb;
 
   always @(posedge clk) begin
     cycle++;
+    last_clk_edge = $realtime;
 
     // Assertions
     if (checks_on) begin
@@ -628,6 +658,7 @@ module spey_dfe_tb;
   logic [63:0] ring_rx_shift = '0;
   logic [63:0] ring_rx_packet = '0;
   longint ring_cycle = 0;
+  realtime last_ring_edge = 0.0;
 
   always @(negedge ring_rst_n) begin
     ring_reset_epoch++;
@@ -637,6 +668,7 @@ module spey_dfe_tb;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
+    last_ring_edge = $realtime;
     if (!ring_rst_n) begin
       if (ring_checks_on && ring_out_valid !== 1'b0) report("ring_out_valid not low while ring_rst_n is low");
       ring_rx_bytes = 0;
@@ -750,7 +782,7 @@ module spey_dfe_tb;
     int count;
     count = 0;
     for (int op = 0; op < ring_op_count; op++)
-      if (ring_mem[6 * op][31] && ring_mem[6 * op][15:0] == frame[15:0]) count++;
+      if (ring_mem[6 * op][31] && ring_mem[6 * op][15:0] == frame[15:0] && op_mode(op) == Held) count++;
     return count;
   endfunction
 
@@ -762,7 +794,7 @@ module spey_dfe_tb;
     logic [7:0] status_mask;
     bit returned;
     for (int op = 0; op < ring_op_count; op++) begin
-      if (!ring_mem[6 * op][31] || ring_mem[6 * op][15:0] != sync_point) continue;
+      if (!ring_mem[6 * op][31] || ring_mem[6 * op][15:0] != sync_point || op_mode(op) != Held) continue;
       ring_lock();
       if (epoch != pass_epoch) begin
         ring_unlock();
@@ -796,6 +828,281 @@ module spey_dfe_tb;
     if (sync_epoch == pass_epoch) sync_hold = 1'b0;
   end
 
+  // PLACED RING OPERATIONS
+  int free_ops [0:MaxFrames-1];            // by output frame
+  int timed_op_of [0:MaxFrames-1];         // by input frame
+  int trial_outcome [0:MaxRingOps-1];      // -1 open, 0 before the frame change, 1 after it
+  string trial_witness [0:MaxRingOps-1];
+  bit placed_done [0:MaxRingOps-1];
+  bit timed_planned [0:MaxRingOps-1];
+  longint timed_last_edge [0:MaxRingOps-1];
+  longint timed_header_end [0:MaxRingOps-1];
+  longint timed_byte_cycle [0:MaxRingOps-1];
+  int timed_queue [0:MaxRingOps-1];
+  int timed_head = 0;
+  int timed_tail = 0;
+
+  function automatic int op_mode(int op);
+    return int'(ring_mem[6 * op][30:28]);
+  endfunction
+
+  function automatic int op_lead(int op);
+    return int'(ring_mem[6 * op][25:16]);
+  endfunction
+
+  function automatic int op_frame(int op);
+    return int'(ring_mem[6 * op][15:0]) + (op_mode(op) == Timed ? 1 : 0);
+  endfunction
+
+  function automatic int free_ops_at(int frame);
+    return frame < MaxFrames ? free_ops[frame] : 0;
+  endfunction
+
+  function automatic logic [63:0] placed_packet(int op);
+    return ring_packet(ring_mem[6 * op + 1][31], ring_mem[6 * op + 1][29:24], ring_mem[6 * op + 1][15:0], ring_mem[6 * op + 2]);
+  endfunction
+
+  function automatic string op_name(int op);
+    string kind;
+    kind = ring_mem[6 * op + 1][31] ? "write" : "read";
+    return $sformatf("ring operation %0d (%s %h)", op, kind, ring_mem[6 * op + 1][15:0]);
+  endfunction
+
+  function automatic void load_placed_ops();
+    for (int j = 0; j < MaxFrames; j++) begin
+      free_ops[j] = 0;
+      timed_op_of[j] = -1;
+    end
+    for (int op = 0; op < ring_op_count; op++) begin
+      int frame;
+      frame = op_frame(op);
+      case (op_mode(op))
+        Held: ;
+        Free: begin
+          if (frame < out_frame_count) free_ops[frame]++;
+          else report($sformatf("%s: output frame %0d does not exist", op_name(op), frame));
+        end
+        Timed: begin
+          if (frame >= out_frame_count || !drain_mapping_ok) begin
+            report($sformatf("%s: output frame %0d does not exist", op_name(op), frame));
+          end else begin
+            if (timed_op_of[out_frame_source[frame]] >= 0) report($sformatf("%s: output frame %0d has a timed operation already", op_name(op), frame));
+            timed_op_of[out_frame_source[frame]] = op;
+          end
+        end
+        Following: if (op == 0 || op_mode(op - 1) != Timed && op_mode(op - 1) != Following)
+          report($sformatf("%s follows no timed operation", op_name(op)));
+        default: report($sformatf("%s: placement %0d unknown", op_name(op), op_mode(op)));
+      endcase
+    end
+  endfunction
+
+  function automatic void clear_placed_ops();
+    for (int op = 0; op < ring_op_count; op++) begin
+      trial_outcome[op] = -1;
+      trial_witness[op] = "";
+      placed_done[op] = 1'b0;
+      timed_planned[op] = 1'b0;
+      timed_byte_cycle[op] = -1;
+    end
+  endfunction
+
+  // OUTCOMES OF TIMED OPERATIONS
+  // A timed operation may land before or after its frame change. The first answer or symbol that tells the two
+  // apart decides which, and every later one must agree.
+  function automatic string side(int outcome);
+    return outcome == 1 ? "after" : "before";
+  endfunction
+
+  function automatic void decide(int op, int outcome, string place);
+    if (trial_outcome[op] < 0) begin
+      trial_outcome[op] = outcome;
+      trial_witness[op] = place;
+    end else if (trial_outcome[op] != outcome) begin
+      report($sformatf("%s fits %s landing %s the change of output frame %0d, but %s fits it landing %s",
+                       place, op_name(op), side(outcome), op_frame(op), trial_witness[op], side(trial_outcome[op])));
+    end
+  endfunction
+
+  function automatic bit symbol_fits(logic [31:0] w0, logic [31:0] w1);
+    return {sym_i, sym_q} === w1 && sym_point === w0[24:20] && sym_modcod === w0[29:25] &&
+           sym_first === w0[31] && sym_last === w0[30];
+  endfunction
+
+  // Returns 0 when the symbol contradicts an outcome already decided; w0 and w1 become the words of the outcome.
+  function automatic bit judge_symbol(int n, inout logic [31:0] w0, inout logic [31:0] w1);
+    int base;
+    int op;
+    bit fits_early;
+    bit fits_late;
+    base = 2 * ring_op_count + 3 * n;
+    if (alt_mem[base] == 0) return 1'b1;
+    op = int'(alt_mem[base]) - 1;
+    fits_early = symbol_fits(w0, w1);
+    fits_late = symbol_fits(alt_mem[base + 1], alt_mem[base + 2]);
+    if (fits_early != fits_late) begin
+      if (trial_outcome[op] >= 0 && trial_outcome[op] != int'(fits_late)) begin
+        decide(op, int'(fits_late), symbol_place(n));
+        return 1'b0;
+      end
+      decide(op, int'(fits_late), symbol_place(n));
+    end
+    if (trial_outcome[op] == 1) begin
+      w0 = alt_mem[base + 1];
+      w1 = alt_mem[base + 2];
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [11:0] judge_phase(int n, logic [11:0] phase);
+    int base;
+    int op;
+    logic [11:0] early;
+    logic [11:0] late;
+    base = 2 * ring_op_count + 3 * n;
+    early = exp_mem[2 * n][11:0];
+    if (alt_mem[base] == 0) return early;
+    op = int'(alt_mem[base]) - 1;
+    late = alt_mem[base + 1][11:0];
+    if ((phase === early) != (phase === late)) decide(op, int'(phase === late), $sformatf("cr_phase_err of %s", symbol_place(n)));
+    return trial_outcome[op] == 1 ? late : early;
+  endfunction
+
+  function automatic void judge_placed(int op, logic [63:0] answer, bit returned);
+    logic [31:0] mask;
+    logic [31:0] data;
+    logic [31:0] early;
+    logic [31:0] late;
+    logic [7:0] status_mask;
+    placed_done[op] = 1'b1;
+    if (!returned) begin
+      report($sformatf("%s lost", op_name(op)));
+      return;
+    end
+    if (answer[63:40] !== placed_packet(op)[63:40])
+      report($sformatf("%s: header came back as %h", op_name(op), answer[63:40]));
+    mask = ring_mem[6 * op + 4];
+    status_mask = ring_mem[6 * op + 5][15:8];
+    data = answer[39:8] & mask;
+    early = ring_mem[6 * op + 3] & mask;
+    if (alt_mem[2 * op] != 0) begin
+      int trial;
+      trial = int'(alt_mem[2 * op]) - 1;
+      late = alt_mem[2 * op + 1] & mask;
+      if ((data === early) != (data === late))
+        decide(trial, int'(data === late), $sformatf("%s with data %h", op_name(op), data));
+      else if (data !== early)
+        report($sformatf("%s: data %h, expected %h with %s landing before the change of output frame %0d or %h after it",
+                         op_name(op), data, early, op_name(trial), op_frame(trial), late));
+    end else if (data !== early) begin
+      report($sformatf("%s at output frame %0d: data got/expected %h/%h", op_name(op), op_frame(op), data, early));
+    end
+    if ((answer[7:0] & status_mask) !== (ring_mem[6 * op + 5][7:0] & status_mask))
+      report($sformatf("%s: status got/expected %h/%h", op_name(op), answer[7:0], ring_mem[6 * op + 5][7:0]));
+  endfunction
+
+  // FREE AND TIMED OPERATIONS
+  task automatic run_free_ops(input int frame, input int epoch);
+    logic [63:0] answer;
+    bit returned;
+    for (int op = 0; op < ring_op_count; op++) begin
+      if (op_mode(op) != Free || op_frame(op) != frame) continue;
+      ring_lock();
+      if (epoch != pass_epoch) begin
+        ring_unlock();
+        return;
+      end
+      ring_exchange(placed_packet(op), 1'b0, answer, returned);
+      ring_unlock();
+      judge_placed(op, answer, returned);
+    end
+  endtask
+
+  always begin
+    wait (free_head != free_tail);
+    run_free_ops(free_queue[free_head % MaxFrames], pass_epoch);
+    free_head++;
+  end
+
+  function automatic bit timed_unplanned(int frame);
+    return frame < MaxFrames && timed_op_of[frame] >= 0 && !timed_planned[timed_op_of[frame]];
+  endfunction
+
+  // Called at the negedge before header sample 179 of the input frame would be offered. Returns the cycles by which
+  // the sample is held, so that a ring edge falls exactly the operation's lead before the frame's MODCOD. The ring
+  // period is 7.0028 clk periods, so one of eight successive holds always fits.
+  function automatic int plan_timed(int frame);
+    int op;
+    op = timed_op_of[frame];
+    timed_planned[op] = 1'b1;
+    for (int step = 10; step < 200; step++) begin
+      realtime at;
+      longint byte_cycle;
+      longint hold;
+      at = last_ring_edge + real'(step) * 2.0 * RingHalfNs;
+      byte_cycle = cycle + longint'($floor((at - last_clk_edge) / period_ns));
+      hold = byte_cycle + longint'(op_lead(op)) - (cycle + 2 + longint'(release_delay[frame]));
+      if (hold >= 0 && hold < 8) begin
+        timed_last_edge[op] = ring_cycle + longint'(step);
+        timed_header_end[op] = cycle + 2 + hold;
+        timed_queue[timed_tail % MaxRingOps] = op;
+        timed_tail++;
+        return int'(hold);
+      end
+    end
+    report($sformatf("%s: no ring edge falls %0d cycles before the MODCOD of output frame %0d", op_name(op), op_lead(op), op_frame(op)));
+    return 0;
+  endfunction
+
+  task automatic send_timed(input int op, input int epoch);
+    logic [63:0] answer;
+    bit returned;
+    wait (ring_cycle >= timed_last_edge[op] - 8 || epoch != pass_epoch);
+    if (epoch != pass_epoch) return;
+    if (ring_busy) report($sformatf("%s: ring still busy when its first byte was due", op_name(op)));
+    ring_lock();
+    fork
+      ring_exchange(placed_packet(op), 1'b0, answer, returned);
+      begin
+        wait (ring_cycle >= timed_last_edge[op]);
+        timed_byte_cycle[op] = cycle;
+      end
+    join
+    judge_placed(op, answer, returned);
+    for (int next = op + 1; next < ring_op_count && op_mode(next) == Following; next++) begin
+      ring_exchange(placed_packet(next), 1'b0, answer, returned);
+      judge_placed(next, answer, returned);
+    end
+    ring_unlock();
+  endtask
+
+  always begin
+    wait (timed_head != timed_tail);
+    send_timed(timed_queue[timed_head % MaxRingOps], pass_epoch);
+    timed_head++;
+  end
+
+  task automatic check_placed_ops();
+    for (int op = 0; op < ring_op_count; op++) begin
+      int source;
+      longint lead;
+      if (op_mode(op) == Held) continue;
+      if (!placed_done[op]) report($sformatf("%s at output frame %0d never ran", op_name(op), op_frame(op)));
+      if (op_mode(op) != Timed || !placed_done[op]) continue;
+      source = out_frame_source[op_frame(op)];
+      lead = header_end_cycle[source] + longint'(release_delay[source]) - timed_byte_cycle[op];
+      if (header_end_cycle[source] != timed_header_end[op])
+        report($sformatf("%s: header of input frame %0d ended in cycle %0d, planned %0d", op_name(op), source, header_end_cycle[source], timed_header_end[op]));
+      if (lead != longint'(op_lead(op)))
+        report($sformatf("%s: last byte %0d cycles before the MODCOD, planned %0d", op_name(op), lead, op_lead(op)));
+      if (trial_outcome[op] < 0)
+        report($sformatf("%s: no answer or symbol told whether it landed before or after its frame change", op_name(op)));
+      else
+        $display("%s, last byte %0d cycles before the MODCOD of output frame %0d: %s the frame change (%s)",
+                 op_name(op), lead, op_frame(op), side(trial_outcome[op]), trial_witness[op]);
+    end
+  endtask
+
   // PASS CONTROL
   task automatic wait_table_ready(input string after, output longint waited);
     longint start;
@@ -820,6 +1127,10 @@ module spey_dfe_tb;
     strobe_count = 0;
     sync_hold = 1'b0;
     sync_request = 1'b0;
+    free_head = 0;
+    free_tail = 0;
+    timed_head = 0;
+    timed_tail = 0;
     first_sample_cycle = -1;
     stall_cycles = 0;
     for (int j = 0; j < MaxFrames; j++) begin
@@ -828,6 +1139,7 @@ module spey_dfe_tb;
       header_end_cycle[j] = -1;
       close_cycle[j] = -1;
     end
+    clear_placed_ops();
     pass_epoch++;
     epoch = pass_epoch;
     pass_on = 1'b1;
@@ -843,6 +1155,7 @@ module spey_dfe_tb;
     run_ring_ops(SyncEnd, epoch);
     repeat (20) @(posedge clk);
     if (epoch != pass_epoch) return;
+    check_placed_ops();
     if (sym_count != symbol_count) report($sformatf("%0d soft symbols received, %0d expected", sym_count, symbol_count));
     if (strobe_count != sym_count) report($sformatf("%0d cr_strobe pulses for %0d soft symbols", strobe_count, sym_count));
     drive_on = 1'b0;
@@ -1445,34 +1758,24 @@ module spey_dfe_tb;
   endtask
 
   // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 1.0 || period_ns > 1000.0) period_ns = 7.14;
-    if ($value$plusargs("seed=%d", seed)) begin
-      has_seed = 1'b1;
-      rng_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
-      if (rng_state == 0) rng_state = 1;
-    end
-
+  function automatic bit choose_case();
     case (test_name)
-      "workload", "mixed", "frame_errors", "short_frames", "drain", "ring", "carrier", "backpressure": case_name = test_name;
+      "workload", "mixed", "frame_errors", "short_frames", "drain", "ring", "carrier", "backpressure",
+      "frame_register": case_name = test_name;
       "reset_clk", "reset_ring", "reset_both": case_name = "mixed";
-      default: begin
-        report($sformatf("unknown test %s", test_name));
-        finish_run();
-      end
+      default: return 1'b0;
     endcase
     check_spacing = test_name == "workload";
-    smp_stalls = has_seed && test_name != "backpressure";
-    sym_stalls = has_seed;
+    // Random stalls would move the timed ring operations off their cycles.
+    smp_stalls = has_seed && test_name != "backpressure" && test_name != "frame_register";
+    sym_stalls = has_seed && test_name != "frame_register";
     long_sym_stalls = has_seed && test_name == "backpressure";
     if (has_seed) $display("test %s, case %s, clk %0.3f ns, seed %0d", test_name, case_name, period_ns, seed);
     else $display("test %s, case %s, clk %0.3f ns, no random stalls", test_name, case_name, period_ns);
+    return 1'b1;
+  endfunction
 
-    load_case();
-    if (error_count != 0) finish_run();
-    power_on_reset();
-
+  task automatic run_test();
     case (test_name)
       "reset_clk": scenario_reset_clk();
       "reset_ring": scenario_reset_ring();
@@ -1489,6 +1792,40 @@ module spey_dfe_tb;
     if (test_name == "workload" && spacing_errors != 0) report($sformatf("%0d symbols not two cycles after the one before", spacing_errors));
     if (test_name inside {"workload", "frame_errors", "short_frames", "drain"}) check_drain();
     if (test_name == "backpressure" && stall_cycles == 0) report("the sample link never stalled, so the delay line never filled");
+  endtask
+
+  initial begin
+    string next_test;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns < 1.0 || period_ns > 1000.0) period_ns = 7.14;
+    if ($value$plusargs("seed=%d", seed)) begin
+      has_seed = 1'b1;
+      rng_state = seed * 32'h9E37_79B9 + 32'h7F4A_7C15;
+      if (rng_state == 0) rng_state = 1;
+    end
+
+    if (!choose_case()) begin
+      report($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    load_case();
+    if (error_count != 0) finish_run();
+    power_on_reset();
+    run_test();
+
+    // Sign-off takes twelve runs at most, so a run may carry a second test. It starts from its own power-on reset.
+    if ($value$plusargs("then=%s", next_test)) begin
+      $display("%0d cycles, %0.1f us simulated", cycle, $realtime / 1000.0);
+      test_name = next_test;
+      if (!choose_case()) begin
+        report($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+      load_case();
+      if (error_count != 0) finish_run();
+      power_on_reset();
+      run_test();
+    end
     $display("%0d cycles, %0.1f us simulated", cycle, $realtime / 1000.0);
     finish_run();
   end
