@@ -69,7 +69,7 @@
       "+test=short_frames +then=frame_register",
       "+test=drain",
       "+test=ring +seed=3",
-      "+test=carrier",
+      "+test=carrier +then=slicer_rings",
       "+test=backpressure +seed=4",
       "+test=reset_clk +seed=5",
       "+test=reset_ring +seed=6",

@@ -7,9 +7,10 @@ from pathlib import Path
 import numpy as np
 
 from channel import DEFAULT_ECHOES, Channel, outer_points
-from spey_model import (ADDRESS_ADAPT, ADDRESS_CENTROID, ADDRESS_COUNT, ADDRESS_FRAME, ADDRESS_ID,
-                        ADDRESS_VOLT0, ADDRESS_VOLT1, HEADER, IDEAL, SYNC_END, SYNC_START, RingOp,
-                        pack_coefficient, pack_pair, parse_link, points, run_case, write_hex)
+from spey_model import (ADAPT_RESET, ADDRESS_ADAPT, ADDRESS_CENTROID, ADDRESS_COUNT, ADDRESS_FRAME,
+                        ADDRESS_ID, ADDRESS_VOLT0, ADDRESS_VOLT1, HEADER, IDEAL, SYNC_END, SYNC_START,
+                        RingOp, pack_coefficient, pack_pair, parse_link, points, rnd, rsh, run_case,
+                        thresholds, unit_vector, write_hex)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -51,10 +52,11 @@ class Case:
         self.controls = []
         self.sent = []
         self.ring_ops = []
+        self.check = None
         self.figures_shown = True
 
     def frame(self, modcod, length, events=None, gap=0, idle=None, control=None,
-              header_eof=None, cut=None, echoes=None, outside=0):
+              header_eof=None, cut=None, echoes=None, outside=0, payload=None):
         """Appends one frame to the link.
 
         events: (delay, MODCOD) pairs, by default one at a random delay of 20 to 300 cycles.
@@ -63,10 +65,14 @@ class Case:
         header_eof: header sample that carries smp_eof. cut: payload samples sent before the
         next frame's smp_sof interrupts this one (no smp_eof).
         echoes: echo profile of this frame's channel instead of the case's.
-        outside: samples sent after smp_eof, outside any frame, with no idle cycle between."""
+        outside: samples sent after smp_eof, outside any frame, with no idle cycle between.
+        payload: samples that replace the channel's payload, with no sent points."""
         shape = modcod if 1 <= modcod <= 28 else 1
         channel = self.channel if echoes is None else Channel(self.channel.snr_db, echoes)
         samples, sent = channel.frame(self.rng, shape, length)
+        if payload is not None:
+            samples = samples[:HEADER] + list(payload)
+            sent = []
         if header_eof is not None:
             samples = samples[:header_eof + 1]
         elif cut is not None:
@@ -198,7 +204,7 @@ class Case:
             sent = self.sent[frame.index]
             errors = sum(1 for s, p in zip(symbols, sent) if s.point != p)
             outer = set(outer_points(frame.modcod).tolist())
-            gains = [math.hypot(*s.trace["y"]) for s, p in zip(symbols, sent) if p in outer]
+            gains = [math.hypot(*s.trace["y"]) for s, p in zip(symbols, sent) if p in outer] or [0.0]
             drift = max(math.hypot(c[0] - a[0], c[1] - a[1])
                         for c, a in zip(frame.centroids, IDEAL[frame.modcod][:points(frame.modcod)]))
             rows.append((frame.modcod, count, errors / count, float(np.mean(gains)), drift))
@@ -474,6 +480,91 @@ def case_frame_register():
     return case
 
 
+def ring_points(radius, first, step, count):
+    units = [unit_vector(first + step * k) for k in range(count)]
+    return [(rnd(radius * ui, 14), rnd(radius * uq, 14)) for ui, uq in units]
+
+
+def spread_points(rng, limits, count):
+    """Slicer inputs t = rsh(z, 6) at random angles, a quarter each with |t|2 below, between and above the
+    two thresholds, and the rest on the last value below and the first value at or above each threshold."""
+    low, high = sorted(limits)
+    pairs = {}
+    for i in range(-64, 64):
+        for q in range(-64, 64):
+            pairs.setdefault(i * i + q * q, []).append((i, q))
+    reachable = sorted(pairs)
+    edges = [max(m for m in reachable if m < limit) for limit in (low, high)]
+    edges += [min(m for m in reachable if m >= limit) for limit in (low, high)]
+    targets = [int(v) for v in rng.integers(0, low, count // 4)]
+    targets += [int(v) for v in rng.integers(low, high, count // 4)]
+    targets += [int(v) for v in rng.integers(high, 7800, count // 4)]
+    targets = [min(m for m in reachable if m >= target) for target in targets]
+    targets += [edges[k % 4] for k in range(count - len(targets))]
+    chosen = [pairs[target][int(rng.integers(0, len(pairs[target])))] for target in targets]
+    return [chosen[k] for k in rng.permutation(len(chosen))]
+
+
+def slicer_payload(rng, limits, count):
+    """With the taps and the Volterra coefficients at reset, each even sample s gives z = 8 s."""
+    payload = []
+    for ti, tq in spread_points(rng, limits, count):
+        payload.append((8 * ti + int(rng.integers(0, 8)), 8 * tq + int(rng.integers(0, 8))))
+        payload.append((0, 0))
+    return payload
+
+
+def case_slicer_rings():
+    case = Case("slicer_rings", 1212)
+    case.check = check_slicer_rings
+    case.figures_shown = False
+    rng = case.rng
+
+    # The inner ring lies outside the outer one, so T0 comes above T1
+    inverted = {24: ring_points(4000, 6, 12, 4) + ring_points(1800, 2, 4, 12) + ring_points(3200, 0, 3, 16),
+                27: ring_points(4200, 6, 12, 4) + ring_points(900, 2, 4, 12) + ring_points(2600, 0, 3, 16)}
+    limits = {24: thresholds(24, inverted[24]), 25: thresholds(25, IDEAL[25]), 27: thresholds(27, inverted[27])}
+
+    # With both tap steps at 31 no tap moves, so the last frame still starts from the reset taps
+    case.ring(SYNC_START, ADDRESS_ADAPT, ADAPT_OFF)
+    for modcod, values in inverted.items():
+        for point, value in enumerate(values):
+            case.ring(SYNC_START, centroid(modcod, point), pack_pair(value))
+    for modcod in (24, 25, 27):
+        case.frame(modcod, 240, events=[(5, modcod)], payload=slicer_payload(rng, limits[modcod], 120),
+                   control=frozen_last)
+
+    # Settings and taps at reset values for the last frame, which opens with z = (-2040, 2040)
+    case.ring(2, ADDRESS_ADAPT, ADAPT_RESET)
+    qpsk = [(-255, 255)] + [(int(rng.choice((-255, 255))), int(rng.choice((-255, 255)))) for _ in range(99)]
+    case.frame(24, 100, events=[(5, 24)], payload=qpsk)
+    case.ring(SYNC_END, ADDRESS_FRAME)
+    return case
+
+
+def check_slicer_rings(case):
+    """The first three frames reach every ring region and both sides of each threshold."""
+    orders = [frame.start["thresholds"][0] > frame.start["thresholds"][1] for frame in case.frames]
+    if orders != [True, False, True, True]:
+        raise ValueError("slicer_rings: threshold orders %s" % orders)
+    position = 0
+    for frame in case.frames[:3]:
+        count = (len(frame.payload) + 1) // 2
+        low, high = sorted(frame.start["thresholds"])
+        symbols = case.symbols[position:position + count]
+        magnitudes = [rsh(s.z[0], 6) ** 2 + rsh(s.z[1], 6) ** 2 for s in symbols]
+        regions = [sum(1 for m in magnitudes if (m >= low) + (m >= high) == r) for r in range(3)]
+        near = [sum(1 for m in magnitudes if limit - 40 <= m < limit) for limit in (low, high)]
+        near += [sum(1 for m in magnitudes if limit <= m < limit + 40) for limit in (low, high)]
+        if min(regions) < 10 or min(near) < 1:
+            raise ValueError("slicer_rings frame %d: %s symbols by region, %s by threshold"
+                             % (frame.index, regions, near))
+        position += count
+    first = case.symbols[position]
+    if first.z != (-2040, 2040) or first.point != 1 or case.frames[3].start["thresholds"] != (2378, 1661):
+        raise ValueError("slicer_rings: last frame opens with z %s, point %d" % (first.z, first.point))
+
+
 BUILDERS = {
     "workload": case_workload,
     "mixed": case_mixed,
@@ -485,6 +576,7 @@ BUILDERS = {
     "backpressure": case_backpressure,
     "reset_table": case_reset_table,
     "frame_register": case_frame_register,
+    "slicer_rings": case_slicer_rings,
 }
 
 
@@ -504,6 +596,8 @@ def main():
         case = BUILDERS[name]()
         case.ffe_taps = args.ffe_taps
         case.build()
+        if case.check:
+            case.check(case)
         case.write()
         print("%-13s %6d samples %3d frames in, %3d out, %6d symbols, %2d ring ops"
               % (name, len(case.samples), len(case.events), len(case.frames),

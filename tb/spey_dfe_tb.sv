@@ -1761,7 +1761,7 @@ module spey_dfe_tb;
   function automatic bit choose_case();
     case (test_name)
       "workload", "mixed", "frame_errors", "short_frames", "drain", "ring", "carrier", "backpressure",
-      "frame_register": case_name = test_name;
+      "frame_register", "slicer_rings": case_name = test_name;
       "reset_clk", "reset_ring", "reset_both": case_name = "mixed";
       default: return 1'b0;
     endcase
