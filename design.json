@@ -66,10 +66,10 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=frame_errors",
-      "+test=short_frames",
+      "+test=short_frames +then=frame_register",
       "+test=drain",
       "+test=ring +seed=3",
-      "+test=carrier",
+      "+test=carrier +then=slicer_rings",
       "+test=backpressure +seed=4",
       "+test=reset_clk +seed=5",
       "+test=reset_ring +seed=6",
