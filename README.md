@@ -14,7 +14,7 @@ The picture is the GDS of run 28, release 2.0 (`make picture`): the delay-line S
 
 **Releases 1.2 and 1.3.** Release 1.2 is run 22's database: run 18's routed database (one clean `make signoff` of `34d7d97`) after `make eco` of `9685997` (`runs/release_1.2.rst`, `runs/20_eco_signoff_hold.rst`). Its sign-off gave SIGNOFF PASS with setup +0.114 ns at slow and hold +0.031 ns at fast. Release 1.3 is the same layout with the timing models of `make views` of `2ccde0d` (`runs/release_1.3.rst`). Release 1.2 is rebuilt from its own commit: a checkout of `9685997`, then `make signoff` (and `make views` of `2ccde0d` for release 1.3's models). That flow did not yet repeat, so a rebuild gives a database of its own: runs 18, 19 and 21 met setup by 0.017, 0.054 and 0.121 ns and hold by 0.031, -0.006 and 0.033 ns, and a clean rebuild of `84440af`, run outside these records, gave SIGNOFF PASS with +0.021 and +0.018 ns. Releases 1.1 (run 18, `34d7d97`) and 1.0 (run 17, `636ea20`) stay recorded in `runs/`.
 
-**RTL freeze.** Release 1.2's RTL froze at commit `ad0e1e6`, the RTL of run 07, and one change followed with its reason (`1ca48d8`, the rtl check of run 07). Release 2.0's RTL freeze is declared at commit `6a47173`, the RTL of run 24: the area changes, each of which names the line of the area report that asked for it, with the specification and its review ahead of them. Two changes followed with their reasons from run 24's placed timing (`3713a29` withdrew the FFE change, `9047534` gave the carrier port its own cycle flag), and the outline was derived again from the result (run 25). From there an RTL change again needs a reason from a report, a review or a failing test, named in its commit. Since then one change has followed: `22b8604` registers `step_control`'s `full_read` and `full_real` one count ahead, with run 28's worst sign-off path (from `u_step_control/state[4]` into the centroid store's row select) as its reason; the bench, `make miter-step-control` (0 mismatching cycles in 250,000 against release `f9e9d22`'s unit) and `make check-ref` (0 words differ) pass on it. Two more follow for release 2.1, each with its reason: `48b4b3f` registers the decision one-hot for the tap-two select, for run 34's worst sign-off path (from `u_core/u_dfe_loop/point[4]` through the select's decode into `u_core/u_dfe_terms/near_rows[221]`, -0.184 ns at slow), and `ba0fbbd` splits that register into one-hot codes of `point[1:0]` and `point[4:2]`, for run 36's placed path from the slicer into the 32-bit register (-0.743 ns). The bench (16 of 16) and `make miter-dfe-terms` (0 mismatching cycles in 250,000 against release `f9e9d22`'s unit) pass on both. `0d3effc` names the centroid update's step enable in `eq_core` and asserts that `z` is stable in every cycle that writes an update, for the multicycle path that run 37's global route asked for (-0.317 ns on `g_entry[31].entry_q[14]` from `z`); the bench, `make check-update-hold` and `make miter-step-control` pass on it.
+**RTL freeze.** Release 1.2's RTL froze at commit `ad0e1e6`, the RTL of run 07, and one change followed with its reason (`1ca48d8`, the rtl check of run 07). Release 2.0's RTL freeze is declared at commit `6a47173`, the RTL of run 24: the area changes, each of which names the line of the area report that asked for it, with the specification and its review ahead of them. Two changes followed with their reasons from run 24's placed timing (`3713a29` withdrew the FFE change, `9047534` gave the carrier port its own cycle flag), and the outline was derived again from the result (run 25). From there an RTL change again needs a reason from a report, a review or a failing test, named in its commit. Since then one change has followed: `22b8604` registers `step_control`'s `full_read` and `full_real` one count ahead, with run 28's worst sign-off path (from `u_step_control/state[4]` into the centroid store's row select) as its reason; the bench, `make miter-step-control` (0 mismatching cycles in 250,000 against release `f9e9d22`'s unit) and `make check-ref` (0 words differ) pass on it. Two more follow for release 2.1, each with its reason: `48b4b3f` registers the decision one-hot for the tap-two select, for run 34's worst sign-off path (from `u_core/u_dfe_loop/point[4]` through the select's decode into `u_core/u_dfe_terms/near_rows[221]`, -0.184 ns at slow), and `ba0fbbd` splits that register into one-hot codes of `point[1:0]` and `point[4:2]`, for run 36's placed path from the slicer into the 32-bit register (-0.743 ns). The bench (16 of 16) and `make miter-dfe-terms` (0 mismatching cycles in 250,000 against release `f9e9d22`'s unit) pass on both. `0d3effc` names the centroid update's step enable in `eq_core` and asserts that `z` is stable in every cycle that writes an update, for the multicycle path that run 37's global route asked for (-0.317 ns on `g_entry[31].entry_q[14]` from `z`); the bench, `make check-update-hold` and `make miter-step-control` pass on it. `cf7ba23` mends two faults found against the interface document and the specification, each with a bench test that fails on the RTL before it (`frame_register` and `slicer_rings`, `174dbf0` and `7314db0`): FRAME's three fields now change at the one edge that copies the settings, and the ring thresholds' unit loads T1 as the larger of T1 and T0, so that the slicer follows the three-ring rule when T0 lies above T1. The bench (16 of 16), `make check-thresholds` and `make check-update-hold` pass on it; `make miter-centroid-store` and `make miter-step-control` now differ from release `f9e9d22`'s units by these changes, as listed under Known weaknesses.
 
 ## Targets and results
 
@@ -186,6 +186,8 @@ Open:
 - The centroid entries are clocked later by a fixed chain of buffers per gate, three in release 2.0 and four on `main`, chosen from measured slacks (run 26 on 0.1.3; runs 28, 31, 34 and 37 on 0.1.4) and not measured again in each run; run 38's final layout read -0.209 ns into the entries (from `rd`) and 0.121 ns out of them with four. A change that moves the entries' paths or their hold must look at it (`scripts/entry_clocks.tcl`).
 - The multicycle path from `z` into the centroid entries rests on `eq_core`'s assertion, which `make check-update-hold` checks in five bench tests on the RTL. The sign-off bench builds without assertions, and the netlists are not checked against it; a change to the step enables must run that check.
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
+- `make miter-centroid-store` and `make miter-step-control` fail since `cf7ba23`, by the intended changes alone: the threshold unit's T1 where T0 lies above it, and `fc_pulse` one cycle earlier (first mismatching cycles 1151 and 8 in 250,000, seed 1). The miters compare with release `f9e9d22`'s units, so they no longer cover `centroid_store` and `step_control`; the bench, `make check-thresholds` and the unit proofs do.
+- `frame_register` tries each offset of a ring write or read against the frame change once, with one phase of `ring_clk` against `clk`; an edge within about 60 ps of a `clk` edge moves the `clk` side's latency by a cycle, so one point of a sweep can be missed without a report. It sweeps only frame changes that the MODCOD starts, and it runs without random stalls. The bench has room for twelve runs, so `frame_register` and `slicer_rings` run as second tests inside the `short_frames` and `carrier` runs (`+then=`), each from its own reset.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
 - Clean runs up to `1a25758` are not bit-reproducible: they part at detailed placement, because the hooks ordered guide members by their handles' memory addresses, so a rebuild of release 1.2's commit lands a few tens of picoseconds either side of its released figures. From `45ca171` the flow repeats (runs 23, 28 and 29).
