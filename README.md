@@ -186,7 +186,7 @@ Open:
 - The centroid entries are clocked later by a fixed chain of buffers per gate, three in release 2.0 and four on `main`, chosen from measured slacks (run 26 on 0.1.3; runs 28, 31, 34 and 37 on 0.1.4) and not measured again in each run; run 38's final layout read -0.209 ns into the entries (from `rd`) and 0.121 ns out of them with four. A change that moves the entries' paths or their hold must look at it (`scripts/entry_clocks.tcl`).
 - The multicycle path from `z` into the centroid entries rests on `eq_core`'s assertion, which `make check-update-hold` checks in five bench tests on the RTL. The sign-off bench builds without assertions, and the netlists are not checked against it; a change to the step enables must run that check.
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
-- `make miter-centroid-store` and `make miter-step-control` fail since `cf7ba23`, by the intended changes alone: the threshold unit's T1 where T0 lies above it, and `fc_pulse` one cycle earlier (first mismatching cycles 1151 and 8 in 250,000, seed 1). The miters compare with release `f9e9d22`'s units, so they no longer cover `centroid_store` and `step_control`; the bench, `make check-thresholds` and the unit proofs do.
+- `make miter-centroid-store` and `make miter-step-control` fail since `cf7ba23`, by the intended changes alone: the threshold unit's T1 where T0 lies above it, and `fc_pulse` one cycle earlier (first mismatching cycles 1151 and 8 in 250,000, seed 1). The miters compare with release `f9e9d22`'s units, so they no longer cover `centroid_store` and `step_control`; the bench and `make check-thresholds` still do.
 - `frame_register` tries each offset of a ring write or read against the frame change once, with one phase of `ring_clk` against `clk`; an edge within about 60 ps of a `clk` edge moves the `clk` side's latency by a cycle, so one point of a sweep can be missed without a report. It sweeps only frame changes that the MODCOD starts, and it runs without random stalls. The bench has room for twelve runs, so `frame_register` and `slicer_rings` run as second tests inside the `short_frames` and `carrier` runs (`+then=`), each from its own reset.
 - The I and Q halves of the filters, the Volterra section and the centroid update are written out once per component, with the same saturation code in several modules. Folding them into shared functions waits for the next RTL change with a bench run.
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
