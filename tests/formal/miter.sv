@@ -162,7 +162,8 @@ module miter
 
   // PROPERTY (b): where the kinds differ, and in the cycle after, which dfe_loop sees through its
   // kind register, the enables that use the kind are off. tok_valid[9] is left out: it holds the
-  // last symbol of the previous frame through the frame change.
+  // last symbol of the previous frame through the frame change. fc_pulse is left out too: it marks
+  // S_SET, where the mutant's kind can differ, and only ring_sync's FRAME status takes it.
   logic kind_differed = 1'b0;                            // the kinds differed in the last cycle
 
   always_ff @(posedge clk) begin
@@ -171,7 +172,7 @@ module miter
 
   always_comb begin
     if (o.frame_kind != m.frame_kind) begin
-      assert (!o.adv_a && !o.adv_b && !o.eg_push && !o.fc_pulse && !o.ci_start && !o.wb_start);
+      assert (!o.adv_a && !o.adv_b && !o.eg_push && !o.ci_start && !o.wb_start);
       assert (!o.full_mode && !o.full_read && !o.full_real && !o.full_write);
       assert (!o.th_start && !o.th_finish);
       assert (o.tok_valid[8:0] == '0);
