@@ -114,9 +114,10 @@ export OR_SEED = 7
 
 # ECO
 # The repair on the extracted wires aims a little above the setup and hold limits, since the changed nets are
-# routed again.
+# routed again. Each round is judged on a new extraction.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
+export ECO_ROUNDS = 2
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -26,5 +26,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGI
   incr count
 }
 close $out
+puts [format "ECO timing: %s at %s, setup %.4f ns (TNS %.2f ns), hold %.4f ns" [file tail $::env(ECO_HOLD_SDC)] $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 file rename -force $::env(ECO_HOLD_OUT).part $::env(ECO_HOLD_OUT)
 puts "ECO hold list: [file tail $::env(ECO_HOLD_SDC)] at $corner, $count pins under $::env(ECO_HOLD_MARGIN) ns, worst [format %.4f [sta::worst_slack -min]] ns"
