@@ -117,7 +117,7 @@ export OR_SEED = 7
 # routed again. Each round is judged on a new extraction.
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.03
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 4
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

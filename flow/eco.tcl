@@ -141,15 +141,18 @@ proc sram_pins_near_limit { } {
 
 # WEAK DRIVERS
 # Most cells of the kit come in one size, so sizing can't speed a single-size gate that drives a long wire. On run
-# 41's extracted wires the worst path at slow (-0.24 ns at sign-off) spent 0.79 ns in an a22oi_1 of the tap-one
+# 41's extracted wires the worst path at slow (-0.24 ns at sign-off) spent 0.79 ns in an a22oi_1 of the tap-two
 # select driving 66 fF at a slew of 0.88 ns. A driver on a setup path under the margin whose output slew and load
-# exceed these limits gets a buffer beside it that takes every load of the net.
+# exceed these limits gets a buffer beside it that takes every load of the net. Several paths to each endpoint
+# are read, since the 32 entries meet in one select: run 42's second round found entry 24's path to the endpoint
+# that the first round had mended from entry 0, at -0.285 ns.
 set weak_slew 0.4
 set weak_load 30e-15
 proc weak_drivers { margin slew_limit load_limit } {
   set scene [sta::find_scene slow]
   set drivers {}
-  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 2000 -endpoint_path_count 8 \
+                  -unique_paths_to_endpoint] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if { [get_property $pin direction] ne "output" } { continue }
