@@ -408,3 +408,43 @@ own Liberty views.
      - not run
      - \-
      - ``36_tap_two_select.rst``
+   * - 40
+     - ``cf7ba23``, ``make signoff`` from a fresh clone (FRAME, slicer rings, shift SDC)
+     - GDS, sign-off
+     - -0.039 (sign-off, 3 endpoints); +0.050 (ECO's own reading); -0.315 (global route repair); -0.381 (after the tree, placement wires)
+     - -0.09 (sign-off)
+     - +0.008 (sign-off)
+     - 0
+     - DRC passes; antenna fails on 2 nets; electrical fails at 2 SRAM pins
+     - 1.260
+     - ``40_frame_slicer_shift.rst``
+   * - 41
+     - ``ca384e1``, ``make signoff`` from a fresh clone (multicycle objects after the scan swap, SRAM pin buffers)
+     - GDS, sign-off
+     - -0.241 (sign-off, 12 endpoints); +0.044 (ECO's own reading); -0.473 (global route repair); -0.453 (after the tree, placement wires)
+     - -0.63 (sign-off)
+     - +0.026 (sign-off)
+     - 0
+     - DRC, LVS, antenna and electrical pass
+     - 1.260
+     - ``40_frame_slicer_shift.rst``
+   * - 42
+     - ``763516f``, ``make eco`` on run 41's routed database (two extracted rounds)
+     - GDS
+     - -0.108 (after round 2, extracted); -0.285 (after round 1, extracted)
+     - -0.12 (after round 2)
+     - +0.032 (after round 2, extracted)
+     - 0
+     - not run
+     - \-
+     - ``40_frame_slicer_shift.rst``
+   * - 43
+     - ``1241c54``, ``make eco`` on run 41's routed database (four extracted rounds); sign-off at ``031a3de``
+     - GDS, sign-off, views
+     - +0.005 (sign-off); +0.018 (after round 4, extracted)
+     - 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - SIGNOFF PASS: DRC, LVS, antenna and electrical pass
+     - 1.261
+     - ``40_frame_slicer_shift.rst``
