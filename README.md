@@ -2,13 +2,15 @@
 
 Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-terminal demodulator, implemented on IHP SG13G2 as one flat hardened block, `spey_dfe`, with six SRAM macros. It takes T/2 samples from timing recovery, holds each frame's payload in a 512-sample delay line until frame sync returns its MODCOD, and equalizes it with a 6-tap T/2 feedforward filter, a third-order Volterra section, a ring-aware slicer and a three-tap decision-feedback filter on tracked centroids, with LMS adaptation. Soft symbols leave at one per two cycles of the 140 MHz clock (70 Mbaud). The same RTL, with sky130 wrappers, is synthesized for sky130hd at 90 MHz as the reference of the shipping part.
 
-<img src="runs/run28_routed.png" alt="routed block" width="480">
+<img src="runs/run43_routed.png" alt="routed block" width="480">
 
-The picture is the GDS of run 28, release 2.0 (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
+The picture is the GDS of run 43, `main`'s layout (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
 
-**Status: release 2.0 is signed off; release 2.1 is not.** Release 2.0 was signed off on the platform folder's copy of the standard-cell Liberty (revision 0.1.3). Run 28, one clean `make signoff` of `c724cd9` from a fresh clone with `build/` on an empty folder, gave SIGNOFF PASS (28 groups, DRC with the kit's extra rule decks) with every own check passing and no error from make. `make views` on its database passed its check, and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/28_clean_signoff.rst`, `runs/release_2.0.rst`). Release 2.0 is release 1.2's function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2.
+**Status: `main` passes sign-off on the kit's 0.1.4 library; release 2.0 is the last release.** Run 43 is run 41's routed database, from a clean `make signoff` of `ca384e1` in a fresh clone with `build/` on an empty folder, after `make eco` of `1241c54`, whose ECO works in rounds judged on new extractions. Its sign-off at `031a3de` gave SIGNOFF PASS (29 groups, DRC with the kit's extra rule decks) with setup +0.005 ns at slow and hold +0.035 ns at fast. The own checks on it pass except `make check-placed-timing` on run 41's tree, and `make views` wrote every view but fails its check on one port by 0.00001 ns (Closed and open). Every figure in the table below is run 43's unless a row names another run; the commits after `031a3de` change documents and run records only (`runs/40_frame_slicer_shift.rst`).
 
-**Release 2.1** moves the block to the kit's own standard-cell views (`libs.ref/sg13g2_stdcell`, Liberty revision 0.1.4) at every corner, on release 2.0's outline, because a top times the block with the kit's current library and release 2.0's layout misses setup on it by 0.036 ns. From `9193d8e` synthesis, every flow stage, the ECO, the views, the own checks and sign-off read those files (`doc/spec.rst`, Standard-cell library). The closure on 0.1.4 is in progress and release 2.1 is not signed off. Run 34 missed setup at sign-off by 0.184 ns on the tap-two select. Since then the select is driven from two registered one-hot codes of the decision (`ba0fbbd`), the paths from `z` into the centroid entries have two cycles under an SDC exception that an RTL assertion and `make check-update-hold` hold the design to (`0d3effc`), and the select's registers sit in the loop square (`ce602a9`). Run 38, one step before `main`, routed and its sign-off without DRC gave SIGNOFF FAIL: setup -0.567 ns at slow on 50 endpoints (first in `volterra`), hold +0.034 ns at fast, and three SRAM pins over their slew or load limits (`signoff/pending`). Run 39, `main`'s flow, passes `make check-placed-timing` (-0.247 ns) and read -0.048 ns after the repair at global route; it was not routed. DRC with the kit's decks has not been run on a 0.1.4 layout. The figures are runs 34, 38 and 39's (`runs/30_kit_library.rst`, `runs/36_tap_two_select.rst`); the flow inputs of `main` are those of run 39 (`ce602a9`); the later commits change own checks, the IR feed points and documents.
+**Release 2.1** moves the block to the kit's own standard-cell views (`libs.ref/sg13g2_stdcell`, Liberty revision 0.1.4) at every corner, on release 2.0's outline, because a top times the block with the kit's current library and release 2.0's layout misses setup on it by 0.036 ns. From `9193d8e` synthesis, every flow stage, the ECO, the views, the own checks and sign-off read those files (`doc/spec.rst`, Standard-cell library). Run 34 missed setup at sign-off by 0.184 ns on the tap-two select, and run 38 by 0.567 ns in `volterra` with three SRAM pins over their limits. Since then the select is driven from two registered one-hot codes of the decision (`ba0fbbd`), the paths from `z` into the centroid entries have two cycles under an SDC exception that an RTL assertion and `make check-update-hold` hold the design to (`0d3effc`), the select's registers sit in the loop square (`ce602a9`), the exception survives the scan swap and the ECO buffers SRAM pins near their limits (`ca384e1`), and the ECO buffers weak drivers in rounds (`763516f`, `1241c54`). Release 2.1 is not cut: the release run and a second clean build have not been run on `main` (Closed and open).
+
+**Release 2.0** was signed off on the platform folder's copy of the standard-cell Liberty (revision 0.1.3). Run 28, one clean `make signoff` of `c724cd9` from a fresh clone with `build/` on an empty folder, gave SIGNOFF PASS (28 groups, DRC with the kit's extra rule decks) with every own check passing and no error from make. `make views` on its database passed its check, and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/28_clean_signoff.rst`, `runs/release_2.0.rst`). Release 2.0 is release 1.2's function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2.
 
 **The released database** is run 28's, and a rebuild gives the same one. Run 29, a second clean build of `c724cd9` beside run 28, gave the same database at every stage from synthesis to the final database, and the same GDS apart from its date fields; both equal run 27's. The flow has repeated exactly at its pinned thread count since `45ca171` (`runs/23_repeatable_placement.rst`). Release 2.0 is rebuilt from its own commit, not from `main`: a checkout of `c724cd9` (or of the release commit `fda5308`, whose flow inputs are the same), `build/` on an empty folder, and `make signoff`. Every figure in the release 2.0 tables below is run 28's, from commit `c724cd9`, unless a row names another run.
 
@@ -18,31 +20,31 @@ The picture is the GDS of run 28, release 2.0 (`make picture`): the delay-line S
 
 ## Targets and results
 
-The table gives release 2.0, run 28 (commit `c724cd9`, RTL `9047534`). The records are in `runs/`.
+The table gives `main`'s layout, run 43: run 41's routed database (a clean `make signoff` of `ca384e1`) after `make eco` of `1241c54`, signed off at `031a3de` (SIGNOFF PASS, 29 groups). Release 2.0's figures (run 28) are in the tables below. The records are in `runs/`.
 
 | target | specification | measured |
 |---|---|---|
 | throughput | 2.0 cycles per symbol at most | 2.000 (`FIGURE cycles_per_symbol`, worst frame); goal `bench_cycles_per_symbol` met |
-| bench against the model | every symbol bit-exact | 16 of 16 items on the RTL; gatesim passes on the synthesized and final netlists (24 of 24 items) |
-| coverage | 90% of lines and branches | 97.3% of lines, 94.2% of branches |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 and 18 of 20; survivor 10 is caught by `make miter-volterra` on the mutated copy, and 102 and 103 are the step-control mutants that `make prove-mutants` covers, one of them in part (`doc/design_review.rst`) |
-| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.212 ns at slow (step controller to the centroid store's part select); +1.316 ns at typical, +1.652 ns at fast; `shift` met |
-| hold | at every corner | worst +0.055 ns at fast (a scan input in `dfe_terms`); recovery +3.534 ns at slow, removal +0.410 ns at fast |
-| placed timing | WNS no worse than -0.36 ns at slow | -0.235 ns (TNS -40.67 ns) after the tree with the slow corner's wires, `make check-placed-timing` (read with the kit's Liberty, see Known weaknesses) |
+| bench against the model | every symbol bit-exact | 16 of 16 items on the RTL, `frame_register` and `slicer_rings` among them; gatesim passes on the synthesized and final netlists (24 of 24 items) |
+| coverage | 90% of lines and branches | 97.5% of lines, 94.5% of branches |
+| mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivor 10 is caught by `make miter-volterra` on the mutated copy, and 102 and 103 are the step-control mutants that `make prove-mutants` covers, one of them in part (`doc/design_review.rst`) |
+| main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.005 ns at slow (a centroid entry through the tap-two select into `near_rows[215]`); +1.166 ns at typical, +1.550 ns at fast; `shift` met, `scan_en` +21.363 ns against its 10 ns budget |
+| hold | at every corner | worst +0.035 ns at fast (a scan input in `ffe`); recovery +3.372 ns at slow, removal +0.051 ns at fast in `shift` (`ring_rst_n`) and +0.295 ns in `func` |
+| placed timing | WNS no worse than -0.26 ns at slow after the tree | -0.453 ns (TNS -33.09 ns) on run 41's tree, `make check-placed-timing` fails (Closed and open) |
 | register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes |
-| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.288 ns at slow (at most 0.5) |
-| clock tree | within the kit's fanout of 8, propagated | clocks passes; insertion 2.762 ns at slow; clock slew 144.4 ps at typical (at most 150); `make check-clocks` passes |
-| cells | about 32,000 | 66,113 without buffers and ties at `FFE_TAPS` = 6 (release 1.2: 81,327; pending row `planned_cells`; the locked limit of 64,000 misstates the requirement) |
-| floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.0% at 1.600:1 from the scan netlist in the fixed core (`check_floorplan`); die 2.685 mm2 (goal at most 3.03 mm2 met); 62.0% used after finishing |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router markers, 4.24 m of wire, no global-route overflow; `make check-tm2` passes |
-| antennas | none | 0 (15 nets mended with 15 diodes in one round after detailed routing) |
-| DRC, LVS | clean | both pass, DRC with the extra rule decks in 8,026 s (SRAMs as the kit's black boxes; density not checked) |
-| power | on the workload | 91.2 mW at 7.14 ns, typical corner |
-| static IR drop | 3% per rail | VDD 0.11% (1.29 mV), VSS 0.16% (1.97 mV), fed at 705 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) |
-| electrical | Liberty and SDC limits | pass, every mode and corner |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; the timing models carry the block's OCV and read no port better than the flat block at any mode and corner (model minus flat at most 0.000019 ns pessimistic, the timer's rounding), every LEF pin with its antenna area |
-| sky130 reference against IHP | bit-identical on the workload | 0 words differ over 6,400 symbols between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) |
-| sky130 reference | synthesized at 90 MHz | mapped for area: 49,032 cells without buffers and ties, 458,918 um2 of logic plus 6 SRAMs, setup slack -6.18 ns at 11.11 ns at slow; with the mapper given the period: 42,015 cells, 445,906 um2, -1.47 ns (`make sky130-ref`, `make sky130-ref-timed`, `doc/integration.rst`) |
+| uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.445 ns at slow (at most 0.5) |
+| clock tree | within the kit's fanout of 8, propagated | clocks passes; mean insertion 2.674 ns at slow; clock slew 123.5 ps at typical (at most 150); `make check-clocks` passes |
+| cells | about 32,000 | 65,903 without buffers and ties at `FFE_TAPS` = 6 (`make area` on run 41's synthesis; release 1.2: 81,327; pending row `planned_cells`; the locked limit of 64,000 misstates the requirement) |
+| floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.0% at 1.600:1 from the scan netlist in the fixed core (`check_floorplan`); die 2.685 mm2 (goal at most 3.03 mm2 met) |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router violations, 4.62 m of wire, no global-route overflow; `make check-tm2` passes |
+| antennas | none | 0 nets over the rule at sign-off |
+| DRC, LVS | clean | both pass, DRC with the extra rule decks (862 rules) in 5,270 s (SRAMs as the kit's black boxes; density not checked) |
+| power | on the workload | 94.7 mW at 7.14 ns, typical corner |
+| static IR drop | 3% per rail | VDD 0.118% (1.41 mV), VSS 0.133% (1.60 mV), fed at 705 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) |
+| electrical | Liberty and SDC limits | pass, every mode and corner, the SRAM pins included |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check fails on one port by the timer's rounding: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat (Closed and open); every other port and arc, `scan_en` and the resets in `shift` among them, reads no better in the model than flat |
+| sky130 reference against IHP | bit-identical on the workload | 0 words differ between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) |
+| sky130 reference | synthesized at 90 MHz | mapped for area: 47,888 cells without buffers and ties, 456,142 um2 of logic plus 6 SRAMs, setup slack -5.68 ns at 11.11 ns at slow (`make sky130-ref`, run 43's checks); the mapper given the period was last run for release 2.0 (42,015 cells, -1.47 ns) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -72,24 +74,24 @@ The cell counts by unit come from `make area` on the synthesized netlists (relea
 
 ### Release 2.1 on the kit's library
 
-Release 2.0 as signed off, its layout timed with the kit's 0.1.4 files in a session of our own with sign-off's extraction, run 34 (built from run 31's placed database, `runs/30_kit_library.rst`) and run 38 (`3c54748`, a clean `make final`, `runs/36_tap_two_select.rst`). The sign-offs of runs 34 and 38 ran every group but DRC. Run 39, `main`'s flow, reached global routing only.
+Release 2.0 as signed off, its layout timed with the kit's 0.1.4 files in a session of our own with sign-off's extraction, run 34 (built from run 31's placed database, `runs/30_kit_library.rst`) and run 38 (`3c54748`, a clean `make final`, `runs/36_tap_two_select.rst`). The sign-offs of runs 34 and 38 ran every group but DRC, and run 39 reached global routing only. Run 43 (`runs/40_frame_slicer_shift.rst`) is `main`'s layout, with every sign-off group.
 
-| item | release 2.0 on 0.1.3 (run 28, signed off) | release 2.0's layout on 0.1.4 | run 34 on 0.1.4 | run 38 on 0.1.4 |
-|---|---|---|---|---|
-| setup WNS at slow | +0.212 ns | -0.036 ns (TNS -0.04 ns) | -0.184 ns (TNS -0.76 ns, 10 endpoints) | -0.567 ns (TNS -14.35 ns, 50 endpoints) |
-| worst setup path | step controller to the centroid store's part select | decision loop (`g_half[1].stage[31]`) | decision register to the tap-two rows (`near_rows`) | Volterra cube to its scaled operand (`operand[39]`) |
-| setup at typical and fast | +1.316 and +1.652 ns | not read | +1.049 and +1.481 ns | +1.087 and +1.503 ns |
-| hold WNS at fast | +0.055 ns | +0.014 ns | +0.027 ns | +0.034 ns |
-| placed timing after the tree | -0.235 ns (read with 0.1.4) | \- | -0.449 ns (limit now -0.26 ns) | -0.400 ns (run 39: -0.247 ns, passes) |
-| cells without buffers and ties | 66,113 | 66,113 | 66,119 | 66,026 |
-| cell area in the final layout | 1.229 mm2 | \- | 1.259 mm2 | 1.254 mm2 |
-| routed wire | 4.24 m | \- | 4.53 m (Metal4 0.97 m, Metal5 0.95 m) | 4.46 m (Metal4 0.95 m, Metal5 0.92 m) |
-| power on the workload, typical | 91.2 mW | \- | 94.1 mW | 94.2 mW |
-| static IR drop, VDD and VSS | 0.11%, 0.16% | \- | 0.11%, 0.14% | 0.115%, 0.153% |
-| clock slew at typical, registers | 144.4 ps | \- | 101.4 ps (140.0 ps at slow) | 81.8 ps |
-| LVS, routing, antennas | pass | \- | pass | pass; electrical fails at three SRAM pins |
-| DRC | pass | \- | not run | not run |
-| views and their check | pass | \- | not run | pass (0.1.4 models) |
+| item | release 2.0 on 0.1.3 (run 28, signed off) | release 2.0's layout on 0.1.4 | run 34 on 0.1.4 | run 38 on 0.1.4 | run 43 on 0.1.4 (`main`) |
+|---|---|---|---|---|---|
+| setup WNS at slow | +0.212 ns | -0.036 ns (TNS -0.04 ns) | -0.184 ns (TNS -0.76 ns, 10 endpoints) | -0.567 ns (TNS -14.35 ns, 50 endpoints) | +0.005 ns |
+| worst setup path | step controller to the centroid store's part select | decision loop (`g_half[1].stage[31]`) | decision register to the tap-two rows (`near_rows`) | Volterra cube to its scaled operand (`operand[39]`) | centroid entry through the tap-two select (`near_rows[215]`) |
+| setup at typical and fast | +1.316 and +1.652 ns | not read | +1.049 and +1.481 ns | +1.087 and +1.503 ns | +1.166 and +1.550 ns |
+| hold WNS at fast | +0.055 ns | +0.014 ns | +0.027 ns | +0.034 ns | +0.035 ns |
+| placed timing after the tree | -0.235 ns (read with 0.1.4) | \- | -0.449 ns (limit now -0.26 ns) | -0.400 ns (run 39: -0.247 ns, passes) | -0.453 ns (run 41's tree) |
+| cells without buffers and ties | 66,113 | 66,113 | 66,119 | 66,026 | 65,903 |
+| cell area in the final layout | 1.229 mm2 | \- | 1.259 mm2 | 1.254 mm2 | 1.261 mm2 |
+| routed wire | 4.24 m | \- | 4.53 m (Metal4 0.97 m, Metal5 0.95 m) | 4.46 m (Metal4 0.95 m, Metal5 0.92 m) | 4.62 m (Metal4 0.95 m, Metal5 0.93 m) |
+| power on the workload, typical | 91.2 mW | \- | 94.1 mW | 94.2 mW | 94.7 mW |
+| static IR drop, VDD and VSS | 0.11%, 0.16% | \- | 0.11%, 0.14% | 0.115%, 0.153% | 0.118%, 0.133% |
+| clock slew at typical, registers | 144.4 ps | \- | 101.4 ps (140.0 ps at slow) | 81.8 ps | 123.5 ps |
+| LVS, routing, antennas | pass | \- | pass | pass; electrical fails at three SRAM pins | pass; electrical passes |
+| DRC | pass | \- | not run | not run | pass |
+| views and their check | pass | \- | not run | pass (0.1.4 models) | written; check fails on one port by 0.00001 ns |
 
 ## Test command
 
@@ -97,7 +99,7 @@ Release 2.0 as signed off, its layout timed with the kit's 0.1.4 files in a sess
 bash .ci/run
 ```
 
-`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 19 minutes on 15 cores, with a sign-off run beside it, on `ce602a9`.
+`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 23 minutes on 15 cores, with an ECO run beside it, on `1241c54` (10 passed, 0 failed).
 
 ## Tools the project needs
 
@@ -157,12 +159,15 @@ Closed:
 - `make check-placed-timing` reads the flow's Liberty, and its limit (-0.26 ns) is derived from run 34's tree and sign-off readings (`doc/spec.rst`, Timing repair); `make check-clocks` reads every corner and mode on the final layout, where run 34's register clock pins stay within 150 ps at slow (140.0 ps), typical and fast.
 - Run 34's worst path, the decode of the decision into the tap-two select, is gone: the select is driven from registered one-hot codes (`ba0fbbd`), and the centroid update's paths from `z` have their two cycles (`0d3effc`, `doc/spec.rst`, Centroid update).
 - The full adder's cost is measured (`make adder-cost`) and the floor of the function corrected to about 50,000 cells (`doc/spec.rst`).
+- Sign-off of `main` on the kit's 0.1.4 library: SIGNOFF PASS on run 43 at `031a3de` (setup +0.005 ns at slow, hold +0.035 ns at fast), after run 41's sign-off missed setup by 0.241 ns. The ECO now works in rounds, each judged on a new extraction, and buffers weak single-size drivers on paths under its margin (`763516f`, `1241c54`); the SRAM pins stay within the macros' slew and load limits (`ca384e1`); the two-cycle update paths keep their registers through the scan swap (`ca384e1`).
+- FRAME's frame number, pending bit and applied field change at the one edge that copies the settings, and the three-ring slicer follows the specification for every pair of thresholds (`cf7ba23`, bench tests `frame_register` and `slicer_rings`). `scan_en` is timed in `shift` with its 10 ns budget (+21.363 ns at slow on run 43), `test_mode` is held at its scan value there, and the resets in `shift` have input delays against their clocks in place of the old exceptions; the `shift` models carry the `scan_en` arcs, and the views check compares them.
 
 Open:
 
-- Release 2.1 is not signed off. Run 38's sign-off without DRC misses setup at slow by 0.567 ns on 50 endpoints, in `volterra`'s cube to its scaled operand and in the tap-two select's registers behind the late decision, and three SRAM pins exceed the macro's slew (0.595 ns) or load (64 fF) limits; all are in `signoff/pending`. Run 39, `main`'s flow, puts the select's registers in the loop square and read -0.048 ns after the repair at global route (TNS -13.4 ns), but was not routed. The next work is one clean `make signoff` of `main`, a fix for the SRAM pin nets if run 39's layout shows them too (the registers that drive SRAM pins are outside the capture strips, and the repairs hold nets to the flow's 0.75 ns), then the release run, `make views` and a second clean build.
-- DRC with the kit's decks was not run on any 0.1.4 layout. On run 38's final database `make views` and its check passed with the 0.1.4 models, and the own checks passed except placed timing (run 38's tree), the feed points (three VDD points 0.7 um apart from the configuration, now written again from run 39's database) and the reset check, which stopped at the new assertion; it now leaves assertions out and then passed on the RTL and run 38's final netlist (`runs/36_tap_two_select.rst`).
-- `planned_cells` (signoff/pending): 66,026 cells without buffers and ties in the synthesis of `main`'s RTL on the kit's 0.1.4 Liberty (run 38; run 31: 66,119; release 2.0: 66,113; release 1.2: 81,327) against the requirement's about 32,000; the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells from release 1.2; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. The specification's earlier figure of about 12 cells per full adder was measured again: the flow's synthesis maps one to 11.7 cells (`make adder-cost`), but that is ORFS's abc script, not the library, since abc's `&nf` and `map -a` mappers take 6. With `&nf` the whole block synthesizes to 50,141 cells (run 32), which the specification now takes as the floor of this function on SG13G2; that netlist placed 0.75 ns worse than the flow's and would leave the fixed outline below its 53% starting utilization, so the flow keeps its mapper. About 32,000 needs a smaller function.
+- Release 2.1 is not cut. `main`'s layout passes sign-off (run 43), but the release run (`signoff run --release`), a second clean build and a clean `make signoff` of the commit that gives run 43's flow have not been run. Run 43 is `make eco` of `1241c54` on run 41's routed database, and run 41 is a clean `make signoff` of `ca384e1`, whose flow inputs before the ECO are those of `main`; that a clean build of `main` gives run 43's database follows from the flow's repeatability (runs 28 and 29) and was not checked.
+- `make views` on run 43 fails its check on one port: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat, 0.00001 ns better in the model, where the check allows nothing. It is the timer's rounding (release 2.0's models read at most 0.000019 ns worse than flat), and it stays a listed miss. Every other port and arc passes, `scan_en` and the resets in `shift` among them (`runs/40_frame_slicer_shift.rst`).
+- `make check-placed-timing` fails on run 41's tree: -0.453 ns (TNS -33.09 ns) against its -0.26 ns limit, and -0.381 ns on run 40's (`runs/40_frame_slicer_shift.rst`). The limit was derived from run 34; the ECO rounds now make up the difference after routing.
+- `planned_cells` (signoff/pending): 65,903 cells without buffers and ties in the synthesis of `main`'s RTL on the kit's 0.1.4 Liberty (run 41, `make area`; run 38: 66,026; run 31: 66,119; release 2.0: 66,113; release 1.2: 81,327) against the requirement's about 32,000; the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells from release 1.2; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. The specification's earlier figure of about 12 cells per full adder was measured again: the flow's synthesis maps one to 11.7 cells (`make adder-cost`), but that is ORFS's abc script, not the library, since abc's `&nf` and `map -a` mappers take 6. With `&nf` the whole block synthesizes to 50,141 cells (run 32), which the specification now takes as the floor of this function on SG13G2; that netlist placed 0.75 ns worse than the flow's and would leave the fixed outline below its 53% starting utilization, so the flow keeps its mapper. About 32,000 needs a smaller function.
 
 ## Layout of the repository
 
@@ -182,8 +187,9 @@ Open:
 
 - The shared trees take their inputs at fixed edges: `dfe_terms` relies on `cu` and `b1` being written only at the end of cycle B, `lms` on the taps being written there, and the threshold squarer on the refresh reading entry p at count 2p. The unit miters drive exactly that timing, so a later change that moves one of these edges is caught only by the bench or by a miter with new stimulus.
 - Mutant survivor 15 of the run 24 draw (no reset on `carrier_port`'s `pe_step`) is called harmless from reading the RTL, without a proof.
-- Release 2.0 was signed off on the platform folder's Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) gives each input pin a capacitance range of about 9% either side of its nominal value, and timed with it and sign-off's slow extraction in a session of our own, release 2.0's final layout misses setup at slow by 0.036 ns at one endpoint of the decision loop (TNS -0.04 ns) and keeps 0.014 ns of hold at fast, where sign-off read +0.212 and +0.055 ns (`runs/28_clean_signoff.rst`). A top that times release 2.0 with the kit's 0.1.4 cells should expect those figures. `main` reads 0.1.4 everywhere; release 2.1 is not yet signed off on it.
-- The centroid entries are clocked later by a fixed chain of buffers per gate, three in release 2.0 and four on `main`, chosen from measured slacks (run 26 on 0.1.3; runs 28, 31, 34 and 37 on 0.1.4) and not measured again in each run; run 38's final layout read -0.209 ns into the entries (from `rd`) and 0.121 ns out of them with four. A change that moves the entries' paths or their hold must look at it (`scripts/entry_clocks.tcl`).
+- Release 2.0 was signed off on the platform folder's Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) gives each input pin a capacitance range of about 9% either side of its nominal value, and timed with it and sign-off's slow extraction in a session of our own, release 2.0's final layout misses setup at slow by 0.036 ns at one endpoint of the decision loop (TNS -0.04 ns) and keeps 0.014 ns of hold at fast, where sign-off read +0.212 and +0.055 ns (`runs/28_clean_signoff.rst`). A top that times release 2.0 with the kit's 0.1.4 cells should expect those figures. `main` reads 0.1.4 everywhere, and its layout passes sign-off on it (run 43).
+- The centroid entries are clocked later by a fixed chain of buffers per gate, three in release 2.0 and four on `main`, chosen from measured slacks (run 26 on 0.1.3; runs 28, 31, 34 and 37 on 0.1.4) and not measured again in each run; run 38's final layout read -0.209 ns into the entries (from `rd`) and 0.121 ns out of them with four. On run 41's final layout the worst paths at sign-off ran out of the entries into the tap-two rows (-0.241 ns), through the select gates that run 43's ECO buffered. A change that moves the entries' paths or their hold must look at it (`scripts/entry_clocks.tcl`).
+- The ECO's sizing reads its own result better than it is, because the resizer drops the extracted wires of each net that it changes. Each round is judged on a new extraction instead, and the pass after the last round only reports, so a miss left after four rounds reaches sign-off without stopping the flow. The weak-driver rule (a slew over 0.4 ns into more than 30 fF) was set from run 41's paths (`flow/eco.tcl`, `runs/40_frame_slicer_shift.rst`).
 - The multicycle path from `z` into the centroid entries rests on `eq_core`'s assertion, which `make check-update-hold` checks in five bench tests on the RTL. The sign-off bench builds without assertions, and the netlists are not checked against it; a change to the step enables must run that check.
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - `make miter-centroid-store` and `make miter-step-control` fail since `cf7ba23`, by the intended changes alone: the threshold unit's T1 where T0 lies above it, and `fc_pulse` one cycle earlier (first mismatching cycles 1151 and 8 in 250,000, seed 1). The miters compare with release `f9e9d22`'s units, so they no longer cover `centroid_store` and `step_control`; the bench and `make check-thresholds` still do.
@@ -192,7 +198,7 @@ Open:
 - The check of the odd-payload pad, the reset race on the SRAM pins and the scan path rest on the RTL bench; the race itself is not visible in zero-delay simulation.
 - Clean runs up to `1a25758` are not bit-reproducible: they part at detailed placement, because the hooks ordered guide members by their handles' memory addresses, so a rebuild of release 1.2's commit lands a few tens of picoseconds either side of its released figures. From `45ca171` the flow repeats (runs 23, 28 and 29).
 - Hold at the scan inputs depends on how late the first flop of a chain is clocked against the register that the port budgets count from. The flow's stages after the tree keep the reference register that was picked on the tree's estimated wires, while sign-off picks it again on the final layout; run 19's ECO read its failing path 0.052 ns better than sign-off for that reason. The ECO now also lists hold misses in sessions that read as sign-off does (`flow/eco_hold.tcl`, `runs/20_eco_signoff_hold.rst`). The stages before the ECO still time the ports against the saved register.
-- Hold at sign-off has 0.055 ns of margin on run 28 (setup 0.212 ns), so a change to `dfe_terms`, the loop or the flow can reopen it.
+- `main`'s layout meets setup at sign-off by 0.005 ns and hold by 0.035 ns (run 43; release 2.0: 0.212 and 0.055 ns), so a change to `dfe_terms`, the centroid entries, the loop or the flow can reopen either.
 - Running three sign-off runs side by side on this 48 GB machine ran it out of memory (run 17); one at a time, or two, fit.
 - The flow's `do-finish` step, used when a run restarts from a saved stage, writes no GDS; `make final` does (run 12).
 - The timing models' clock-to-output tables are measured at the SDC's 15 fF only and follow the nominal table's derated slope at other loads, which the views check does not test; their scalar setup and hold arcs hold for input edges as the SDC's driver gives them (`runs/release_1.3.rst`).
