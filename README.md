@@ -6,7 +6,7 @@ Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-termina
 
 The picture is the GDS of run 43, `main`'s layout (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
 
-**Status: `main` passes sign-off on the kit's 0.1.4 library; release 2.0 is the last release.** Run 43 is run 41's routed database, from a clean `make signoff` of `ca384e1` in a fresh clone with `build/` on an empty folder, after `make eco` of `1241c54`, whose ECO works in rounds judged on new extractions. Its sign-off at `031a3de` gave SIGNOFF PASS (29 groups, DRC with the kit's extra rule decks) with setup +0.005 ns at slow and hold +0.035 ns at fast. The own checks on it pass except `make check-placed-timing` on run 41's tree, and `make views` wrote every view but fails its check on one port by 0.00001 ns (Closed and open). Every figure in the table below is run 43's unless a row names another run; the commits after `031a3de` change documents and run records only (`runs/40_frame_slicer_shift.rst`).
+**Status: `main` passes sign-off on the kit's 0.1.4 library; release 2.0 is the last release.** Run 43 is run 41's routed database, from a clean `make signoff` of `ca384e1` in a fresh clone with `build/` on an empty folder, after `make eco` of `1241c54`, whose ECO works in rounds judged on new extractions. Its sign-off at `031a3de` gave SIGNOFF PASS (29 groups, DRC with the kit's extra rule decks) with setup +0.005 ns at slow and hold +0.035 ns at fast. The own checks on it pass except `make check-placed-timing` on run 41's tree, and `make views` wrote every view but fails its check on one port by 0.00001 ns (Closed and open). Every figure in the table below is run 43's unless a row names another run; the commits after `031a3de` change documents, run records and the wording of a pending row only (`runs/40_frame_slicer_shift.rst`).
 
 **Release 2.1** moves the block to the kit's own standard-cell views (`libs.ref/sg13g2_stdcell`, Liberty revision 0.1.4) at every corner, on release 2.0's outline, because a top times the block with the kit's current library and release 2.0's layout misses setup on it by 0.036 ns. From `9193d8e` synthesis, every flow stage, the ECO, the views, the own checks and sign-off read those files (`doc/spec.rst`, Standard-cell library). Run 34 missed setup at sign-off by 0.184 ns on the tap-two select, and run 38 by 0.567 ns in `volterra` with three SRAM pins over their limits. Since then the select is driven from two registered one-hot codes of the decision (`ba0fbbd`), the paths from `z` into the centroid entries have two cycles under an SDC exception that an RTL assertion and `make check-update-hold` hold the design to (`0d3effc`), the select's registers sit in the loop square (`ce602a9`), the exception survives the scan swap and the ECO buffers SRAM pins near their limits (`ca384e1`), and the ECO buffers weak drivers in rounds (`763516f`, `1241c54`). Release 2.1 is not cut: the release run and a second clean build have not been run on `main` (Closed and open).
 
