@@ -1,8 +1,9 @@
-# ECO RERUN
-# Runs the routing stage's last part again on the saved routed database, 5_2_route_pre_eco.odb (detailed routing
-# and the post-route antenna rounds done, the ECO not yet), for a change in eco.tcl or eco_hold.tcl. It loads the
-# database as the routing stage does (ORFS detail_route.tcl), with the same router arguments and thread count,
-# sources the same post-route hook and writes 5_2_route.odb; 'make eco' then runs the finishing stages again.
+# ECO STAGE
+# Loads the routed database that the routing stage saved before the ECO, 5_2_route_pre_eco.odb (detailed routing
+# and the post-route antenna rounds done), as ORFS's detail_route.tcl loads its input, builds the router's arguments
+# as that script does, runs the post-route antenna rounds and the ECO (eco.tcl), and writes 5_2_route.odb. make
+# route and make final run it after the routing stage, and make eco runs it again on a saved routing stage after a
+# change in eco.tcl or eco_hold.tcl; make then runs the finishing stages.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 erase_non_stage_variables route
@@ -28,7 +29,9 @@ set all_args [concat [list \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $arguments]
 
-source $::env(POST_DETAIL_ROUTE_TCL)
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir antennas.tcl]
+source [file join $flow_dir eco.tcl]
 
 check_antennas -report_file $env(REPORTS_DIR)/drt_antennas.log
 if { ![design_is_routed] } {
@@ -36,6 +39,6 @@ if { ![design_is_routed] } {
 }
 report_design_area
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-set done [open $::env(RESULTS_DIR)/5_2_route_eco_rerun.done w]
-puts $done "5_2_route.odb written by eco_rerun.tcl"
+set done [open $::env(RESULTS_DIR)/5_2_route_eco.done w]
+puts $done "5_2_route.odb written by the ECO stage (eco_rerun.tcl)"
 close $done

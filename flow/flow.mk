@@ -40,16 +40,22 @@ VIEW_MAKE = $(FLOW_MAKE) run NUM_CORES=1 RUN_SCRIPT=$(FLOW_DIR)/views.tcl VIEWS_
 
 .PHONY: cts route final views eco
 
-# ECO RERUN
-# Runs the ECO again on the saved routed database (5_2_route_pre_eco.odb) after a change in eco.tcl or
-# eco_hold.tcl, then the finishing stages and the GDS, without routing the block again.
+# ECO
+# The routing stage ends at the routed database before the ECO (flow/post_route.tcl saves it as
+# 5_2_route_pre_eco.odb). The ECO runs in a session of its own on that database (flow/eco_rerun.tcl), which writes
+# 5_2_route.odb and then 5_2_route_eco.done; route runs it when the stamp is missing or older than the saved
+# database. make eco runs it again on the saved database after a change in eco.tcl or eco_hold.tcl, then the
+# finishing stages and the GDS, without routing the block again. Both run the same session on the same input.
+ECO_PRE_ODB = $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+ECO_DONE = $(FLOW_RESULTS)/5_2_route_eco.done
+ECO_SESSION = $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+ECO_CHECK = test -f $(ECO_DONE) || { echo "ECO: the session wrote no 5_2_route.odb, see 5_2_route_eco.log"; exit 1; }
+
 eco:
-	@test -f $(FLOW_RESULTS)/5_2_route_pre_eco.odb || \
-	  { echo "eco: no 5_2_route_pre_eco.odb in $(FLOW_RESULTS), run make route first"; exit 1; }
-	rm -f $(FLOW_RESULTS)/5_2_route_eco_rerun.done
-	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_DIR)/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_route_eco_rerun
-	@test -f $(FLOW_RESULTS)/5_2_route_eco_rerun.done || \
-	  { echo "eco: the rerun wrote no 5_2_route.odb, see 5_2_route_eco_rerun.log"; exit 1; }
+	@test -f $(ECO_PRE_ODB) || { echo "eco: no 5_2_route_pre_eco.odb in $(FLOW_RESULTS), run make route first"; exit 1; }
+	rm -f $(ECO_DONE)
+	$(ECO_SESSION)
+	@$(ECO_CHECK)
 	$(FLOW_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report \
 	  do-gds elapsed
 
@@ -57,9 +63,12 @@ cts:
 	$(FLOW_MAKE) cts
 
 route:
-	$(FLOW_MAKE) route
+	$(FLOW_MAKE) 5_2_route
+	@test -f $(ECO_PRE_ODB) || { echo "route: the routing stage saved no 5_2_route_pre_eco.odb"; exit 1; }
+	if [ ! -f $(ECO_DONE) ] || [ $(ECO_PRE_ODB) -nt $(ECO_DONE) ]; then rm -f $(ECO_DONE); $(ECO_SESSION); fi
+	@$(ECO_CHECK)
 
-final:
+final: route
 	$(FLOW_MAKE) finish
 
 # The views are written from the final database as it stands. Through 'final', ORFS would rebuild a copied or
