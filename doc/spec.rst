@@ -767,14 +767,15 @@ each driving only the next, on paths that then missed setup by up to 0.7 ns
 (run 11). Such a run only adds delay, so after the repairs at the tree and at
 global route every run is cut back to its first buffer.
 
-After detailed routing the ECO works in up to four rounds. Each round
-extracts the routed wires with the same corner factors in a process of its
-own and reads setup and hold as sign-off does. On the paths that are less than
-0.05 ns above the limit it puts a buffer beside each driver whose slew exceeds
-0.4 ns into more than 30 fF, because most cells of the kit come in one size,
-and then sizes cells and swaps pins. It also buffers SRAM pins past 90% of
-their limits and adds delay cells at hold misses. The changed nets are routed
-again in the same session, because the router can't restart on the saved
-routes, and the next round judges the result on a new extraction, since the
-resizer's own reading after a change is optimistic. The database before the
-ECO is kept.
+The routing stage ends after detailed routing and its antenna rounds, and
+saves its database. The ECO then runs in a session of its own that loads that
+database, in a clean build as in ``make eco``, and works in up to four rounds.
+Each round extracts the routed wires with the same corner factors in a process
+of its own and reads setup and hold as sign-off does. On the paths that are
+less than 0.05 ns above the limit it puts a buffer beside each driver whose
+slew exceeds 0.4 ns into more than 30 fF, because most cells of the kit come
+in one size, and then sizes cells and swaps pins. It also buffers SRAM pins
+past 90% of their limits and adds delay cells at hold misses. The changed nets
+are routed again in the ECO's session, and the next round judges the result on
+a new extraction, since the resizer's own reading after a change is
+optimistic.

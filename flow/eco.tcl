@@ -3,8 +3,8 @@
 # sign-off applies, and setup paths under ECO_SETUP_MARGIN are repaired by sizing cells, swapping pins and
 # buffering weak drivers. The repair ran only on a miss until run 18, which met setup by 0.017 ns here and at
 # sign-off alike, while run 19's repair took -0.020 to +0.055 ns and sign-off read +0.054 ns; so it now runs under
-# the margin. The changed nets are routed again in this session, because the router read saved routes on SRAM
-# pins as non-orthogonal wires when it was restarted on the routed database (DRT-1010, run 09).
+# the margin. The ECO's session loads the routing stage's saved database (eco_rerun.tcl) and routes the changed
+# nets again itself.
 # The resizer's own buffering needs global routes in the session, which a routing session doesn't hold (RSZ-0074,
 # run 10), so buffers are placed here by rule. Hold misses left after routing (run 14: two scan hops between
 # clock-gate branches, -0.038 ns at fast) get a delay cell each at the failing pin. The global router follows

@@ -448,3 +448,23 @@ own Liberty views.
      - SIGNOFF PASS: DRC, LVS, antenna and electrical pass
      - 1.261
      - ``40_frame_slicer_shift.rst``
+   * - 44
+     - ``feb7785``, ``make signoff`` from a fresh clone (the ECO in a session of its own)
+     - GDS, sign-off
+     - +0.005 (sign-off); +0.018 (after round 4, ECO session)
+     - 0 (sign-off)
+     - +0.035 (sign-off)
+     - 0
+     - SIGNOFF PASS: DRC, LVS, antenna and electrical pass
+     - 1.261
+     - ``44_eco_session.rst``
+   * - 45
+     - ``6e98a98``, ``make final`` from a fresh clone (the ECO in the routing session)
+     - GDS
+     - -0.0118 (after round 4, sessions reading as sign-off); +0.050 (ECO session)
+     - -0.01 (after round 4)
+     - +0.035 (after round 4, sessions reading as sign-off)
+     - 0
+     - not run
+     - \-
+     - ``44_eco_session.rst``

@@ -2,13 +2,13 @@
 
 Spey-DFE is the decision-feedback equalizer of a 32APSK satellite ground-terminal demodulator, implemented on IHP SG13G2 as one flat hardened block, `spey_dfe`, with six SRAM macros. It takes T/2 samples from timing recovery, holds each frame's payload in a 512-sample delay line until frame sync returns its MODCOD, and equalizes it with a 6-tap T/2 feedforward filter, a third-order Volterra section, a ring-aware slicer and a three-tap decision-feedback filter on tracked centroids, with LMS adaptation. Soft symbols leave at one per two cycles of the 140 MHz clock (70 Mbaud). The same RTL, with sky130 wrappers, is synthesized for sky130hd at 90 MHz as the reference of the shipping part.
 
-<img src="runs/run43_routed.png" alt="routed block" width="480">
+<img src="runs/run44_routed.png" alt="routed block" width="480">
 
-The picture is the GDS of run 43, `main`'s layout (`make picture`): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
+The picture is the GDS of run 44, `main`'s layout (`make picture`, the same file as run 43's picture): the delay-line SRAMs in the west corners, the centroid SRAMs along the north and south edges of the east half, each with its pins facing the logic, and the loop square in the middle of the die.
 
-**Status: `main` passes sign-off on the kit's 0.1.4 library; release 2.0 is the last release.** Run 43 is run 41's routed database, from a clean `make signoff` of `ca384e1` in a fresh clone with `build/` on an empty folder, after `make eco` of `1241c54`, whose ECO works in rounds judged on new extractions. Its sign-off at `031a3de` gave SIGNOFF PASS (29 groups, DRC with the kit's extra rule decks) with setup +0.005 ns at slow and hold +0.035 ns at fast. The own checks on it pass except `make check-placed-timing` on run 41's tree, and `make views` wrote every view but fails its check on one port by 0.00001 ns (Closed and open). Every figure in the table below is run 43's unless a row names another run; the commits after `031a3de` change documents, run records and the wording of a pending row only (`runs/40_frame_slicer_shift.rst`).
+**Status: `main` passes sign-off on the kit's 0.1.4 library; release 2.0 is the last release.** Run 44 is a clean `make signoff` of `feb7785` in a fresh clone with `build/` on an empty folder: SIGNOFF PASS (30 groups, DRC with the kit's extra rule decks) with setup +0.005 ns at slow and hold +0.035 ns at fast. The flow runs the ECO in a session of its own on the routed database that the routing stage saves, in a clean build as in `make eco`, and run 44 repeats run 43's layout (`make eco` of `1241c54` on run 41's routed database) with the same figures. The own checks on run 44 pass except `make check-placed-timing` (pending row `check-placed-timing`); `make views` was last run on run 43, where it wrote every view but failed its check on one port by 0.00001 ns (Closed and open). Every figure in the table below is run 44's unless a row names another run; the commits after `feb7785` change documents, run records, comments in `flow/eco.tcl` and the pending list only (`runs/44_eco_session.rst`).
 
-**Release 2.1** moves the block to the kit's own standard-cell views (`libs.ref/sg13g2_stdcell`, Liberty revision 0.1.4) at every corner, on release 2.0's outline, because a top times the block with the kit's current library and release 2.0's layout misses setup on it by 0.036 ns. From `9193d8e` synthesis, every flow stage, the ECO, the views, the own checks and sign-off read those files (`doc/spec.rst`, Standard-cell library). Run 34 missed setup at sign-off by 0.184 ns on the tap-two select, and run 38 by 0.567 ns in `volterra` with three SRAM pins over their limits. Since then the select is driven from two registered one-hot codes of the decision (`ba0fbbd`), the paths from `z` into the centroid entries have two cycles under an SDC exception that an RTL assertion and `make check-update-hold` hold the design to (`0d3effc`), the select's registers sit in the loop square (`ce602a9`), the exception survives the scan swap and the ECO buffers SRAM pins near their limits (`ca384e1`), and the ECO buffers weak drivers in rounds (`763516f`, `1241c54`). Release 2.1 is not cut: the release run and a second clean build have not been run on `main` (Closed and open).
+**Release 2.1** moves the block to the kit's own standard-cell views (`libs.ref/sg13g2_stdcell`, Liberty revision 0.1.4) at every corner, on release 2.0's outline, because a top times the block with the kit's current library and release 2.0's layout misses setup on it by 0.036 ns. From `9193d8e` synthesis, every flow stage, the ECO, the views, the own checks and sign-off read those files (`doc/spec.rst`, Standard-cell library). Run 34 missed setup at sign-off by 0.184 ns on the tap-two select, and run 38 by 0.567 ns in `volterra` with three SRAM pins over their limits. Since then the select is driven from two registered one-hot codes of the decision (`ba0fbbd`), the paths from `z` into the centroid entries have two cycles under an SDC exception that an RTL assertion and `make check-update-hold` hold the design to (`0d3effc`), the select's registers sit in the loop square (`ce602a9`), the exception survives the scan swap and the ECO buffers SRAM pins near their limits (`ca384e1`), the ECO buffers weak drivers in rounds (`763516f`, `1241c54`), and it runs in a session of its own in a clean build as in `make eco` (`feb7785`). Release 2.1 is not cut: the release run and a second clean build of `main` have not been run (Closed and open).
 
 **Release 2.0** was signed off on the platform folder's copy of the standard-cell Liberty (revision 0.1.3). Run 28, one clean `make signoff` of `c724cd9` from a fresh clone with `build/` on an empty folder, gave SIGNOFF PASS (28 groups, DRC with the kit's extra rule decks) with every own check passing and no error from make. `make views` on its database passed its check, and `signoff run signoff/spey_dfe.toml --release` then gave SIGNOFF PASS (`runs/28_clean_signoff.rst`, `runs/release_2.0.rst`). Release 2.0 is release 1.2's function, bit for bit at the ports, in 66,113 cells without buffers and ties where release 1.2 has 81,327, on a 2.685 mm2 die where release 1.2 has 3.010 mm2.
 
@@ -20,7 +20,7 @@ The picture is the GDS of run 43, `main`'s layout (`make picture`): the delay-li
 
 ## Targets and results
 
-The table gives `main`'s layout, run 43: run 41's routed database (a clean `make signoff` of `ca384e1`) after `make eco` of `1241c54`, signed off at `031a3de` (SIGNOFF PASS, 29 groups). Release 2.0's figures (run 28) are in the tables below. The records are in `runs/`.
+The table gives `main`'s layout, run 44: a clean `make signoff` of `feb7785` (SIGNOFF PASS, 30 groups), which repeats run 43's layout and figures. Release 2.0's figures (run 28) are in the tables below. The records are in `runs/`.
 
 | target | specification | measured |
 |---|---|---|
@@ -30,7 +30,7 @@ The table gives `main`'s layout, run 43: run 41's routed database (a clean `make
 | mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30 and 18 of 20; survivor 10 is caught by `make miter-volterra` on the mutated copy, and 102 and 103 are the step-control mutants that `make prove-mutants` covers, one of them in part (`doc/design_review.rst`) |
 | main clock | 140 MHz (7.14 ns) at slow, 1.08 V, 125 C, 5% OCV | setup WNS +0.005 ns at slow (a centroid entry through the tap-two select into `near_rows[215]`); +1.166 ns at typical, +1.550 ns at fast; `shift` met, `scan_en` +21.363 ns against its 10 ns budget |
 | hold | at every corner | worst +0.035 ns at fast (a scan input in `ffe`); recovery +3.372 ns at slow, removal +0.051 ns at fast in `shift` (`ring_rst_n`) and +0.295 ns in `func` |
-| placed timing | WNS no worse than -0.26 ns at slow after the tree | -0.453 ns (TNS -33.09 ns) on run 41's tree, `make check-placed-timing` fails (Closed and open) |
+| placed timing | WNS no worse than -0.26 ns at slow after the tree | -0.453 ns (TNS -33.09 ns) on run 44's tree, `make check-placed-timing` fails (pending row `check-placed-timing`) |
 | register-ring clock | 20 MHz, asynchronous | ring paths met; crossings check passes with the listed schemes |
 | uncertainty, port budgets, drivers, loads | 0.2/0.05 ns; the port table | sdc, constrained and exceptions pass; port skew 0.445 ns at slow (at most 0.5) |
 | clock tree | within the kit's fanout of 8, propagated | clocks passes; mean insertion 2.674 ns at slow; clock slew 123.5 ps at typical (at most 150); `make check-clocks` passes |
@@ -38,13 +38,13 @@ The table gives `main`'s layout, run 43: run 41's routed database (a clean `make
 | floorplan | about 1.6:1 at 53% starting utilization, fixed outline | 53.0% at 1.600:1 from the scan netlist in the fixed core (`check_floorplan`); die 2.685 mm2 (goal at most 3.03 mm2 met) |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, no TopMetal2 | 0 router violations, 4.62 m of wire, no global-route overflow; `make check-tm2` passes |
 | antennas | none | 0 nets over the rule at sign-off |
-| DRC, LVS | clean | both pass, DRC with the extra rule decks (862 rules) in 5,270 s (SRAMs as the kit's black boxes; density not checked) |
+| DRC, LVS | clean | both pass, DRC with the extra rule decks (862 rules) in 4,867 s (SRAMs as the kit's black boxes; density not checked) |
 | power | on the workload | 94.7 mW at 7.14 ns, typical corner |
 | static IR drop | 3% per rail | VDD 0.118% (1.41 mV), VSS 0.133% (1.60 mV), fed at 705 points where the chip's TopMetal2 straps cross (`doc/integration.rst`) |
 | electrical | Liberty and SDC limits | pass, every mode and corner, the SRAM pins included |
-| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views`; its check fails on one port by the timer's rounding: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat (Closed and open); every other port and arc, `scan_en` and the resets in `shift` among them, reads no better in the model than flat |
+| hand-off views | GDS, netlists, SPEF, SDC, LEF, Liberty | all written by `make views` on run 43 (not run on run 44); its check fails on one port by the timer's rounding: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat (Closed and open); every other port and arc, `scan_en` and the resets in `shift` among them, reads no better in the model than flat |
 | sky130 reference against IHP | bit-identical on the workload | 0 words differ between the sky130 synthesized and IHP final netlists, and both equal the model (`make check-ref`) |
-| sky130 reference | synthesized at 90 MHz | mapped for area: 47,888 cells without buffers and ties, 456,142 um2 of logic plus 6 SRAMs, setup slack -5.68 ns at 11.11 ns at slow (`make sky130-ref`, run 43's checks); the mapper given the period was last run for release 2.0 (42,015 cells, -1.47 ns) |
+| sky130 reference | synthesized at 90 MHz | mapped for area: 47,888 cells without buffers and ties, 456,142 um2 of logic plus 6 SRAMs, setup slack -5.68 ns at 11.11 ns at slow (`make sky130-ref`, run 44's checks); the mapper given the period was last run for release 2.0 (42,015 cells, -1.47 ns) |
 | kit-specific RTL | only in memory and clock-gate wrappers | `rtl/ihp` and `rtl/sky130` only |
 
 There is one level, so flat timing across a hierarchy does not apply.
@@ -99,7 +99,7 @@ Release 2.0 as signed off, its layout timed with the kit's 0.1.4 files in a sess
 bash .ci/run
 ```
 
-`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 23 minutes on 15 cores, with an ECO run beside it, on `1241c54` (10 passed, 0 failed).
+`.ci/run` installs what it uses and runs: the model's unit tests, the adaptation check, the mutant proofs, the exhaustive check of the Volterra squares and the proof of its merged saturation, a check that the committed cases are current, `signoff run signoff/spey_dfe.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check. It took 26 minutes on 15 cores, beside run 44's sign-off and own checks, on `feb7785` (10 passed, 0 failed).
 
 ## Tools the project needs
 
@@ -159,14 +159,14 @@ Closed:
 - `make check-placed-timing` reads the flow's Liberty, and its limit (-0.26 ns) is derived from run 34's tree and sign-off readings (`doc/spec.rst`, Timing repair); `make check-clocks` reads every corner and mode on the final layout, where run 34's register clock pins stay within 150 ps at slow (140.0 ps), typical and fast.
 - Run 34's worst path, the decode of the decision into the tap-two select, is gone: the select is driven from registered one-hot codes (`ba0fbbd`), and the centroid update's paths from `z` have their two cycles (`0d3effc`, `doc/spec.rst`, Centroid update).
 - The full adder's cost is measured (`make adder-cost`) and the floor of the function corrected to about 50,000 cells (`doc/spec.rst`).
-- Sign-off of `main` on the kit's 0.1.4 library: SIGNOFF PASS on run 43 at `031a3de` (setup +0.005 ns at slow, hold +0.035 ns at fast), after run 41's sign-off missed setup by 0.241 ns. The ECO now works in rounds, each judged on a new extraction, and buffers weak single-size drivers on paths under its margin (`763516f`, `1241c54`); the SRAM pins stay within the macros' slew and load limits (`ca384e1`); the two-cycle update paths keep their registers through the scan swap (`ca384e1`).
+- Sign-off of `main` on the kit's 0.1.4 library: SIGNOFF PASS on run 44, a clean `make signoff` of `feb7785` (setup +0.005 ns at slow, hold +0.035 ns at fast), as on run 43, after run 41's sign-off missed setup by 0.241 ns. A clean build runs the ECO in a session of its own on the saved routed database, as `make eco` does; run 45, a clean build of `6e98a98` that ran the ECO in the routing session from the same routed database, read -0.0118 ns at slow after its ECO in the sessions that read as sign-off does (run 45 was not signed off; `runs/44_eco_session.rst`). The ECO now works in rounds, each judged on a new extraction, and buffers weak single-size drivers on paths under its margin (`763516f`, `1241c54`); the SRAM pins stay within the macros' slew and load limits (`ca384e1`); the two-cycle update paths keep their registers through the scan swap (`ca384e1`).
 - FRAME's frame number, pending bit and applied field change at the one edge that copies the settings, and the three-ring slicer follows the specification for every pair of thresholds (`cf7ba23`, bench tests `frame_register` and `slicer_rings`). `scan_en` is timed in `shift` with its 10 ns budget (+21.363 ns at slow on run 43), `test_mode` is held at its scan value there, and the resets in `shift` have input delays against their clocks in place of the old exceptions; the `shift` models carry the `scan_en` arcs, and the views check compares them.
 
 Open:
 
-- Release 2.1 is not cut. `main`'s layout passes sign-off (run 43), but the release run (`signoff run --release`), a second clean build and a clean `make signoff` of the commit that gives run 43's flow have not been run. Run 43 is `make eco` of `1241c54` on run 41's routed database, and run 41 is a clean `make signoff` of `ca384e1`, whose flow inputs before the ECO are those of `main`; that a clean build of `main` gives run 43's database follows from the flow's repeatability (runs 28 and 29) and was not checked.
-- `make views` on run 43 fails its check on one port: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat, 0.00001 ns better in the model, where the check allows nothing. It is the timer's rounding (release 2.0's models read at most 0.000019 ns worse than flat), and it stays a listed miss. Every other port and arc passes, `scan_en` and the resets in `shift` among them (`runs/40_frame_slicer_shift.rst`).
-- `make check-placed-timing` fails on run 41's tree: -0.453 ns (TNS -33.09 ns) against its -0.26 ns limit, and -0.381 ns on run 40's (`runs/40_frame_slicer_shift.rst`). The limit was derived from run 34; the ECO rounds now make up the difference after routing.
+- Release 2.1 is not cut. `main`'s layout passes sign-off from a clean build (run 44), but the release run (`signoff run --release`) and a second clean build of `main` have not been run. Run 45, a clean build of `6e98a98` beside run 44, gave the same databases up to the ECO, and its own ECO then differed (`runs/44_eco_session.rst`).
+- `make views` on run 43 (not run on run 44) fails its check on one port: `scan_in[2]` in `shift` at fast reads 29.161757 ns of setup slack in the model and 29.161747 ns flat, 0.00001 ns better in the model, where the check allows nothing. It is the timer's rounding (release 2.0's models read at most 0.000019 ns worse than flat), and it stays a listed miss. Every other port and arc passes, `scan_en` and the resets in `shift` among them (`runs/40_frame_slicer_shift.rst`).
+- `make check-placed-timing` fails on run 44's tree: -0.453 ns (TNS -33.09 ns) against its -0.26 ns limit, as on run 41's, and -0.381 ns on run 40's (`runs/40_frame_slicer_shift.rst`). It stands in `signoff/pending`. The limit was derived from run 34; the ECO rounds now make up the difference after routing.
 - `planned_cells` (signoff/pending): 65,903 cells without buffers and ties in the synthesis of `main`'s RTL on the kit's 0.1.4 Liberty (run 41, `make area`; run 38: 66,026; run 31: 66,119; release 2.0: 66,113; release 1.2: 81,327) against the requirement's about 32,000; the locked limit says 64,000. Sharing the product trees over the two cycles of a step, trimming widths and registers, and folded squarers and serial thresholds saved 15,214 cells from release 1.2; the FFE's tap-coded trees (2,406 more) missed placed timing and were withdrawn. `ffe`, `dfe_terms`, `dfe_loop` and `volterra` hold the count up. The specification's earlier figure of about 12 cells per full adder was measured again: the flow's synthesis maps one to 11.7 cells (`make adder-cost`), but that is ORFS's abc script, not the library, since abc's `&nf` and `map -a` mappers take 6. With `&nf` the whole block synthesizes to 50,141 cells (run 32), which the specification now takes as the floor of this function on SG13G2; that netlist placed 0.75 ns worse than the flow's and would leave the fixed outline below its 53% starting utilization, so the flow keeps its mapper. About 32,000 needs a smaller function.
 
 ## Layout of the repository
@@ -189,7 +189,7 @@ Open:
 - Mutant survivor 15 of the run 24 draw (no reset on `carrier_port`'s `pe_step`) is called harmless from reading the RTL, without a proof.
 - Release 2.0 was signed off on the platform folder's Liberty (revision 0.1.3). The kit's own copy (revision 0.1.4) gives each input pin a capacitance range of about 9% either side of its nominal value, and timed with it and sign-off's slow extraction in a session of our own, release 2.0's final layout misses setup at slow by 0.036 ns at one endpoint of the decision loop (TNS -0.04 ns) and keeps 0.014 ns of hold at fast, where sign-off read +0.212 and +0.055 ns (`runs/28_clean_signoff.rst`). A top that times release 2.0 with the kit's 0.1.4 cells should expect those figures. `main` reads 0.1.4 everywhere, and its layout passes sign-off on it (run 43).
 - The centroid entries are clocked later by a fixed chain of buffers per gate, three in release 2.0 and four on `main`, chosen from measured slacks (run 26 on 0.1.3; runs 28, 31, 34 and 37 on 0.1.4) and not measured again in each run; run 38's final layout read -0.209 ns into the entries (from `rd`) and 0.121 ns out of them with four. On run 41's final layout the worst paths at sign-off ran out of the entries into the tap-two rows (-0.241 ns), through the select gates that run 43's ECO buffered. A change that moves the entries' paths or their hold must look at it (`scripts/entry_clocks.tcl`).
-- The ECO's sizing reads its own result better than it is, because the resizer drops the extracted wires of each net that it changes. Each round is judged on a new extraction instead, and the pass after the last round only reports, so a miss left after four rounds reaches sign-off without stopping the flow. The weak-driver rule (a slew over 0.4 ns into more than 30 fF) was set from run 41's paths (`flow/eco.tcl`, `runs/40_frame_slicer_shift.rst`).
+- The ECO's sizing reads its own result better than it is, because the resizer drops the extracted wires of each net that it changes. Each round is judged on a new extraction instead, and the pass after the last round only reports, so a miss left after four rounds reaches sign-off without stopping the flow. The rounds are judged by the ECO session's own setup reading on the flow's saved SDC, not by the per-mode sessions that read as sign-off does: in run 45's fourth round the session read +0.051 ns, over the 0.05 ns margin, so that round made no setup repair, while the per-mode sessions read -0.0095 ns, and -0.0118 ns after it. Run 44's setup margin at sign-off is 5 ps. The weak-driver rule (a slew over 0.4 ns into more than 30 fF) was set from run 41's paths (`flow/eco.tcl`, `runs/40_frame_slicer_shift.rst`).
 - The multicycle path from `z` into the centroid entries rests on `eq_core`'s assertion, which `make check-update-hold` checks in five bench tests on the RTL. The sign-off bench builds without assertions, and the netlists are not checked against it; a change to the step enables must run that check.
 - Mutant 101 (`step_control`, `frame_kind` loaded in every state but `S_SET`) shows the new frame's kind one or two cycles early. The proof shows that every other output is unchanged and that the enables under which the kind is used are off while it differs; that `dfe_loop` and `centroid_store` use it only under those enables rests on reading the RTL. With `scan_en` high the step clock runs, so in scan the loop's registers would load such a decision.
 - `make miter-centroid-store` and `make miter-step-control` fail since `cf7ba23`, by the intended changes alone: the threshold unit's T1 where T0 lies above it, and `fc_pulse` one cycle earlier (first mismatching cycles 1151 and 8 in 250,000, seed 1). The miters compare with release `f9e9d22`'s units, so they no longer cover `centroid_store` and `step_control`; the bench and `make check-thresholds` still do.
