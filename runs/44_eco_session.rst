@@ -85,7 +85,9 @@ pass but ``check-placed-timing``, which reads the same tree as run 41::
      hold WNS 0.008 ns, in func with placement wires
    check-placed-timing: FAIL: setup WNS -0.453 ns is below -0.26 ns
 
-That miss now stands in ``signoff/pending``. Floorplan, reset, scan (9
+That miss now stands in ``signoff/pending``. ``make signoff`` then ran the same checks
+itself, with the same results, and exited with an error from
+``check-placed-timing`` alone, 4 h 34 min after it started. Floorplan, reset, scan (9
 chains), TopMetal2, clocks, ``check-ref`` (0 words differ), 705 feed points,
 thresholds and update hold pass.
 
